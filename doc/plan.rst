@@ -1,0 +1,392 @@
+Minicoy-ICE specification
+=========================
+
+Minicoy-ICE estimates the interference covariance of up to four NR carriers
+from their zero-power CSI-IM tones, turns it into an inverse Cholesky factor
+for every 16-PRB subband, and whitens the channel estimates with that factor
+before they go to the PMI and CQI search. It is one flat ASAP7 block,
+``minicoy_ice``, with a compute clock ``clk`` of 983.04 MHz (1017.25 ps) and an
+APB clock ``pclk`` of 200 MHz. The ports and registers are specified in
+:doc:`interface`. This document gives the data flow, the arithmetic to the
+bit, the schedule, the resets, and the floorplan and clocking.
+
+The reference model (``model/``) implements the arithmetic below and writes
+the test inputs and expected results in ``tests/cases/``. Where this document
+and the model disagree, the document is corrected first and the model after.
+
+Sizes
+-----
+
+============================  ==============================================
+Item                          Value
+============================  ==============================================
+Compute period                1017.25 ps (8 x 122.88 MHz)
+Carriers, antennas            4 carriers of up to 273 PRBs, 4 receive antennas
+Subbands                      18 per carrier (17 of 16 PRBs and one of 1 PRB
+                              at 273 PRBs), 72 in all
+Subband index                 carrier x 18 + PRB / 16
+OFDM symbol                   35,072 cycles (4096 + 288 samples at 122.88 MHz)
+CSI-IM tones per PRB          4 (4x1 pattern, or 2x2 over two symbols)
+Tones per four-carrier symbol 4 x 273 x 4 = 4,368
+Lanes                         ``LANES`` = 4
+============================  ==============================================
+
+Lane work in one four-carrier CSI-IM symbol is 10,920 cycles for covariance
+(10 complex products a tone, four lanes), 10,920 cycles for whitening 1,092
+PRBs (40 products a PRB) and about 2,300 cycles of factor products, so the
+lanes are busy about 69% of the 35,072-cycle symbol. Whitening at one PRB in
+10 cycles while tones arrive would need six lanes, so the sequencer serves
+tones first once the tone FIFO passes its threshold, and otherwise whitens
+whole PRBs of 10 lane cycles.
+
+We keep ``LANES`` at 4 because lane p takes port column p during whitening.
+Three lanes cannot hold 10 cycles a PRB, and a fifth lane would idle in every
+whitening cycle.
+
+Data flow
+---------
+
+Resource elements (REs) from the FFT enter ``mi_ingest`` on the west edge. It
+keeps the tones that the carrier's CSI-IM pattern names and writes them,
+tagged with carrier and subband, into the tone FIFO. It also writes a close
+marker into the FIFO when a carrier's RE stream passes the end of a subband.
+
+``mi_sequencer`` owns the four lanes. In a covariance cycle the crossbar
+feeds the lanes from the two oldest FIFO tones, and each lane product is
+added into the accumulator entry of its carrier (``mi_accum``). A close
+marker at the head of the FIFO freezes that carrier's accumulator set and
+hands it to ``mi_average``, which averages it with the stored covariance of
+the subband, writes the new average to the covariance banks, shrinks it and
+passes it to factorization. Factorization runs on the lanes and on
+``mi_rsqrt``, and its result goes to the factor banks.
+
+Channel estimates arrive on the north link into ``mi_est_buffer``, which
+fills one of two estimate banks while the other is whitened. For each PRB
+the sequencer loads the subband's factor from the factor banks into the
+factor register set and runs 10 lane cycles. ``mi_whiten_out`` turns the
+rows that the lanes produce into port columns, rounds them to 12 bits and
+sends them on the east link.
+
+Arithmetic
+----------
+
+Every quantity is an integer. Complex values have a real part I and an
+imaginary part Q, and every operation below is done on both unless it says
+otherwise.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rnd(x, s)`` divides by 2^s and rounds to nearest with ties away from zero:
+for s > 0 it is ``sign(x) * floor((|x| + 2^(s-1)) / 2^s)``, and for s = 0
+it is x. ``sat16(x)`` clamps x to [-32767, 32767]. The 16-bit range is
+symmetric so that every complex product of two 16-bit values, and the sum of
+its two real products, fits in 32 bits. ``sat12(x)`` clamps x to
+[-2048, 2047]. Every narrowing in the design is one of these.
+
+Entries of a 4x4 Hermitian matrix are numbered in row order of the lower
+triangle:
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+0      1       2       3       4       5       6       7       8       9
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+(0,0)  (1,0)   (1,1)   (2,0)   (2,1)   (2,2)   (3,0)   (3,1)   (3,2)   (3,3)
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Covariance sums
+~~~~~~~~~~~~~~~
+
+A tone brings the 12-bit samples x_0 to x_3 of the four antennas. Entry (i,j)
+of the carrier's accumulator set adds ``x_i * conj(x_j)``:
+
+* I: ``x_i.I * x_j.I + x_i.Q * x_j.Q``
+* Q: ``x_i.Q * x_j.I - x_i.I * x_j.Q``
+
+The accumulators are 32 bits. A subband has at most 64 tones of at most 2^23,
+so they never overflow. The set is cleared by the first tone of each subband.
+
+Averaging
+~~~~~~~~~
+
+A subband of n PRBs (n = min(16, width - 16 * b) for subband b of the
+carrier, 1 to 16) is closed when its last tone has been accumulated. The
+sums S are scaled to 64 tones and to 8 fraction bits with the 17-bit
+constant ``K[n] = floor(2^16 / n + 1/2)``:
+
+``N = rnd(S * K[n], 4)``
+
+so that a subband of any width carries the same weight. N fits in 40 bits.
+The stored average of the subband is held as 16-bit mantissas m and a 6-bit
+exponent e, and is widened to ``O = m * 2^e`` before use. With the average
+shift w (0 to 7):
+
+* 4x1 pattern, stored average valid: ``R = O + rnd(N - O, w)``
+* 4x1 pattern, no valid average: ``R = N``
+* 2x2 pattern, first symbol, stored average valid: ``R = O - rnd(O, w) + rnd(N, w)``
+* 2x2 pattern, first symbol, no valid average: ``R = N``
+* 2x2 pattern, second symbol, the first step averaged: ``R = O + rnd(N, w)``
+* 2x2 pattern, second symbol, the first step did not average: ``R = O + N``
+
+The two steps of a 2x2 occasion give one average per occasion. They differ
+from a one-step update of the summed symbols only by the rounding of the
+stored intermediate value.
+
+Block normalization
+~~~~~~~~~~~~~~~~~~~
+
+A matrix R of 40-bit entries is stored with one exponent. For each of the 20
+components x, ``len(x)`` is the bit length of x for x >= 0 and of -x-1 for
+x < 0. The exponent is ``e = max(0, max(len(x)) - 15)`` and each mantissa is
+``m = sat16(rnd(x, e))``. The stored average is the normalized R, before
+shrinking.
+
+Shrinking
+~~~~~~~~~
+
+With the shrink weight rho (0 to 255), every off-diagonal mantissa of the
+stored average becomes ``rnd(m * (256 - rho), 8)``. Diagonal entries are
+kept. The shrunk mantissas with the same exponent are the input of the
+factorization.
+
+Inverse Cholesky factor
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``d_max`` be the largest diagonal I of the shrunk mantissas. If
+``d_max <= 0`` the subband is all zero: the factor is the identity (diagonal
+1024, shift 10, whatever G is), its dead pivot mask is 0, and the zero count
+rises.
+
+Otherwise the matrix is shifted so that its largest diagonal lies in
+[2^12, 2^14) and the total scale is an even power of two. With
+``s0 = 14 - len(d_max)``, the shift s is s0 if ``6 + e - s0`` is even and
+``s0 - 1`` otherwise (s lies in [-2, 13]). Each shrunk mantissa becomes
+``a = sat16(m * 2^s)`` for s >= 0 and ``a = sat16(rnd(m, -s))`` for s < 0.
+The value of the covariance is then ``a * 2^(t - 14)`` with ``t = 6 + e - s``
+in the units of S. The pivot floor is ``f = a_max >> 8``, with a_max the
+largest diagonal I of a (so f is at least 16).
+
+The factor L (Q14, that is 2^14 stands for 1) and its inverse W (Q10) follow
+column by column, j = 0 to 3. Sums are exact and may need up to 35 bits.
+
+1. Pivot: ``p = sat16(rnd((a_jj.I << 14) - sum over k < j of |l_jk|^2, 14))``.
+   If ``p < f`` the pivot is dead: ``v_j = 0`` and the dead count rises.
+   Otherwise ``v_j = rsqrt(p)``.
+2. Column of L, for i > j:
+   ``u = sat16(rnd((a_ij << 14) - sum over k < j of l_ik * conj(l_jk), 14))``,
+   then ``l_ij = sat16(rnd(u * v_j, 10))``.
+
+The inverse follows row by row. ``W_ii = v_i``, and for i > j:
+
+``u = sat16(rnd(sum over k = j to i-1 of l_ik * W_kj, 14))``, then
+``W_ij = sat16(rnd(-(u * v_i), 10))``.
+
+A dead pivot gives a zero row of W, so that antenna's whitened output is
+zero, and a zero column of L, so that it does not disturb later columns.
+The whitening shift is ``sh = clamp(10 + t/2 - G, 0, 63)`` with the output
+gain G (0 to 15) sampled when the factorization starts. Note that
+``|l|^2`` is ``l.I^2 + l.Q^2`` with no rounding.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(p)`` for p in [16, 32767] returns about 2^17 / sqrt(p), which is the
+Q10 value of ``1 / sqrt(p / 2^14)``:
+
+1. k is the least value from 0 to 5 with ``p * 4^k >= 2^14``, and
+   ``q = p * 4^k`` lies in [2^14, 2^16).
+2. The table gives ``y0 = T[q >> 10]`` for indices 16 to 63, with
+   ``T[i] = floor(sqrt(2^35 / (2i + 1)) + 1/2)`` (the Q14 value of
+   1/sqrt((i + 0.5) / 64)). ``model/rsqrt_table.py`` writes the table into
+   the RTL.
+3. One Newton step in Q14: ``t1 = rnd(y0 * y0, 14)``,
+   ``t2 = rnd(q * t1, 16)``, ``t3 = 3 * 2^14 - t2``,
+   ``y1 = rnd(y0 * t3, 15)``.
+4. The result is ``min(rnd(y1, 5 - k), 32767)``.
+
+Whitening
+~~~~~~~~~
+
+An estimate word holds port column c of a PRB: h_0c to h_3c, the 12-bit
+samples of the four antennas, sign-extended to 16 bits in the bank. With the
+factor W and shift sh of the subband, the whitened column is
+
+``g_ic = sat12(rnd(sum over j <= i of W_ij * h_jc, sh))`` for i = 0 to 3
+
+and antenna slot i of the output word carries g_ic. A subband with no valid
+factor is whitened with the identity (W_ii = 1024, sh = 10), which returns
+the estimate unchanged, and the identity count rises for each such PRB.
+
+Memories
+--------
+
+All six banks are single-port kit macros behind ``mi_sram_256x64`` and
+``mi_sram_256x128``, with one read or one write a cycle. Read data leaves the
+macro 218 ps after the clock and is registered at once, one cycle after the
+access. Contents are not reset.
+
+A subband's covariance or factor takes six 64-bit words, three in each bank
+of the pair at address ``3 * subband + k`` (k = 0 to 2). Word k of bank 0
+holds entries 2k and 2k+1, word k of bank 1 holds entries 6 + 2k and 7 + 2k
+for k < 2, and its word 2 holds the exponent. An entry takes 32 bits, I in
+the low half and Q in the high half, and entry 2k+1 is the high half of its
+word.
+
+===========  ============================================================
+Word         Contents of bank 1, word 2
+===========  ============================================================
+Covariance   bits [5:0] exponent e, the rest zero
+Factor       bits [5:0] shift sh, [11:8] dead pivot mask, [12] zero
+             subband, the rest zero
+===========  ============================================================
+
+The estimate banks hold 256 words of 128 bits. A bank takes one group of
+four subbands (subbands 4g to 4g+3) at word ``(subband mod 4) * 64 + PRB * 4
++ port``, where PRB counts from 0 within the subband. Antenna a of a word
+holds I in bits [32a+15:32a] and Q in bits [32a+31:32a+16].
+
+Per-subband state
+~~~~~~~~~~~~~~~~~
+
+Flops hold, for each of the 72 subbands: the average valid bit, the step bit
+of a 2x2 occasion and whether that first step averaged, the factor valid bit
+and the factor epoch bit. ``rst_n`` clears them all. The epoch bit toggles
+at every factor write, and whitening reports the epoch of the factor that it
+used.
+
+================================  =========================================
+Event                             State change
+================================  =========================================
+4x1 close, full                   average written, average valid set,
+                                  factor written, factor valid set, epoch
+                                  toggles
+2x2 first close, full             intermediate written, step set, first
+                                  step averaged = old average valid,
+                                  average valid cleared
+2x2 second close, full, step set  average written, average valid set, step
+                                  cleared, factor written, factor valid set,
+                                  epoch toggles
+2x2 second close, step clear      discarded, short count rises
+any close short of tones          discarded, short count rises; for either
+                                  close of a 2x2 occasion the step is also
+                                  cleared
+================================  =========================================
+
+A close is full when the subband received exactly its expected tones: 4n for
+a 4x1 occasion and 2n for each symbol of a 2x2 occasion. A short first close
+clears the step, so the second close of that occasion is discarded as well
+and cannot add to an intermediate left by an earlier cut occasion.
+
+Ingest
+------
+
+A carrier is armed by its bit in ``CTRL``. An occasion of an armed carrier
+starts at the RE with subcarrier 0 of the configured symbol l0, and takes
+the carrier's configuration (pattern, l0, k0 and width) at that RE. A new
+configuration applies from the next occasion. An RE at subcarrier k of PRB
+``k / 12`` is kept when k < 12 * width and
+
+* 4x1: the symbol is l0 and ``k mod 12`` is in [k0, k0 + 3];
+* 2x2: the symbol is l0 or l0 + 1 (modulo 16) and ``k mod 12`` is k0 or
+  k0 + 1.
+
+Subband b of the carrier is closed by the first RE of the carrier in the
+same symbol with a subcarrier at or above ``min(192 * (b + 1), 12 * width)``,
+one subband for each RE. An RE closes a subband before its own tone is
+counted, and a tone is kept only if it belongs to the lowest subband still
+open after that close. If the REs skip a whole subband, tones that arrive
+before the skipped subbands have closed are not kept, and their subband
+closes short. This keeps the one accumulator set of a carrier from mixing
+two subbands. Offsets k0 above 8 (4x1) or 10 (2x2) leave fewer than the
+expected tones in every PRB, so every close of such an occasion is short.
+
+An occasion of a 2x2 pattern waits after its first
+symbol for subcarrier 0 of symbol l0 + 1. An occasion is cut, and its
+remaining subbands are not closed, when the carrier's REs move to another
+symbol before the last subband is closed, when a 2x2 occasion sees any other
+RE than subcarrier 0 of symbol l0 + 1 after its first symbol (other REs of
+symbol l0 aside), and while the APB domain is in reset. A cut counts in
+``OCCASIONS_CUT``.
+
+A kept tone is dropped, and counted, when the tone FIFO has fewer than five
+free entries. A close marker is written when the FIFO has a free entry, and
+otherwise the occasion is cut. Under the traffic model below neither
+happens.
+
+Traffic model and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FFT delivers at most one RE a cycle, each carrier's 4096 bins of a
+symbol in increasing order, interleaved over carriers. In the workload every
+carrier takes one cycle in eight, so a 4x1 pattern on four aligned carriers
+brings bursts of four tones in eight cycles and then 64 cycles without
+tones. The tone FIFO depth and the threshold at which tones take the lanes
+from whitening are parameters of ``mi_ingest`` and ``mi_sequencer``. The
+schedule section gives their values and the worst case that sets them.
+
+Reference model
+---------------
+
+The reference model in ``model/`` is Python with integer arithmetic only,
+one function for each step of the arithmetic above. It covers the
+covariance sums, the K[n] scaling, averaging with the per-subband state,
+block normalization, shrinking, the factor with its pivot floor, dead
+pivots and the all-zero identity, rsqrt and whitening. It also follows the
+ingest rules (kept tones, closes, full and short closes, cuts by symbol
+changes and resets) and packs the covariance and factor words as they are
+read over APB.
+
+``make model`` regenerates the cases in ``tests/cases``, whose README gives
+the file formats. ``make model-check`` runs the model's own checks and fails
+if the committed cases differ from what the model writes now. The checks
+compare rsqrt with 2^17 / sqrt(p) for every p, W R W^H with the identity
+for 200 covariances of condition number below about 60, the K[n] scaling
+with floating point, the all-zero, equal-diagonal and dead-antenna factors,
+and the tone and close counts of the ingest. One Newton step from the
+48-entry table leaves rsqrt within 1 LSB for p of 2^14 and above. Below
+that the error grows to 12 LSB at p = 16 (3.7 x 10^-4 of the result). The
+check holds every p to 1 LSB plus 1.5 e0^2 of the result, the error that
+one Newton step leaves from a seed of relative error e0, with e0 the
+table's largest (0.0153).
+
+The model has no notion of time. It leaves out cycle timing, the FIFO
+depths and dropped tones, the configuration transfer and the order of
+requests that meet. When a subband's factor may be written while its bank
+is whitened, the model cannot tell which factor a PRB loads. The case then
+gives the expected column for both values of ``wht_epoch``, and the
+testbench checks the one that the block reports.
+
+Schedule
+--------
+
+Each cycle the lanes serve one of: covariance (four product slots from the
+two oldest tones), a factor step, or a whitening PRB of 10 cycles that is
+never split. The operand loop, from issuing a bank read to the accumulated
+sum of the product that uses it, is at most 10 cycles without contention.
+The design measures it on every estimate read of a whitening PRB and holds
+the last value in ``LOOP_LATENCY``, and an assertion in the RTL bounds it.
+
+Resets
+------
+
+``rst_n`` (clk) and ``presetn`` (pclk) are active low and asynchronous at the
+pins. Each is synchronized by two flops into its own domain, and every
+register resets synchronously from its domain's synchronized reset. A domain
+is in reset from the second rising edge of its clock after its reset pin
+falls until the second rising edge after it rises. Each reset must be held
+low for at least 20 ns (four pclk periods), which covers the synchronizers of
+both domains and the clearing of every handshake.
+
+While the compute domain is in reset, ``est_ready`` and ``wht_valid`` are low
+and FFT REs are ignored. While either domain is in reset, both ends of every
+handshake between the domains are held idle. When a reset ends, the APB
+domain sends its whole configuration again, arm bits included, so the engine
+and the APB registers agree after a reset of either domain alone. The APB
+registers stay readable and writable while only ``rst_n`` is asserted, and
+the engine takes the values once its reset ends.
+
+A compute reset clears every per-subband valid bit, so whitening after it
+uses the identity until new factors are written. A reset of the APB domain
+alone cuts every occasion in progress, since the configuration returns to
+its reset values. A 2x2 occasion cut after its first symbol leaves the
+average invalid and the step set, so the next occasion of that subband
+starts a new average.

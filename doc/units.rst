@@ -1,0 +1,142 @@
+Unit interfaces
+===============
+
+The units of ``minicoy_ice`` talk over the signals below. All of them are in
+the ``clk`` domain except where a table says ``pclk``. ``rst`` is the
+domain's synchronized reset, active high and synchronous. A valid/ready pair
+transfers at a rising edge where both are high. Buses of several entries are
+packed with entry 0 in the low bits, and a complex value of 2n bits has I in
+the low n bits.
+
+Crossings and registers
+-----------------------
+
+``mi_cdc`` holds every crossing: the two reset synchronizers, the
+configuration transfer, the memory read request and its data, and the
+counter copies. ``mi_apb_regs`` is the APB slave in the ``pclk`` domain.
+
+=====================  ===  =====  ==========================================
+Signal of mi_cdc       Dir  Width  Meaning (clk side)
+=====================  ===  =====  ==========================================
+clk_rst                out  1      compute domain in reset (from ``rst_n``)
+apb_in_reset           out  1      APB domain in reset, seen in clk domain
+cfg_arm                out  4      arm bit of each carrier
+cfg_width              out  36     9 bits a carrier, already limited to 273
+cfg_pattern            out  4      1 for 2x2
+cfg_symbol             out  16     4 bits a carrier
+cfg_offset             out  16     4 bits a carrier
+cfg_shift              out  3      average shift w
+cfg_rho                out  8      shrink weight
+cfg_gain               out  4      output gain G
+mem_req                out  1      one-cycle pulse, a memory read is wanted
+mem_bank               out  2      held from mem_req until mem_done
+mem_addr               out  8      held from mem_req until mem_done
+mem_done               in   1      one-cycle pulse, mem_rdata is valid
+mem_rdata              in   64     held by the core after mem_done
+counters               in   416    the 13 counters of the register map,
+                                   TONES_KEPT in the low 32 bits
+=====================  ===  =====  ==========================================
+
+The ``cfg_`` outputs change together, in one cycle, when a transfer lands.
+
+Tone FIFO
+---------
+
+``mi_ingest`` writes entries of 106 bits: ``[105]`` marker, ``[104:103]``
+carrier, ``[102:96]`` subband, ``[95:0]`` the RE's samples for a tone. For a
+marker, ``[4:0]`` holds the subband's PRBs n, ``[5]`` the pattern (1 for
+2x2), ``[6]`` the second symbol of a 2x2 occasion and ``[7]`` full.
+
+=================  ===  =====  ==============================================
+Signal             Dir  Width  Meaning (of mi_ingest)
+=================  ===  =====  ==============================================
+fifo_count         out  6      entries held
+fifo_head          out  106    oldest entry, valid when fifo_count > 0
+fifo_next          out  106    second oldest, valid when fifo_count > 1
+fifo_pop           in   2      entries removed this cycle, at most the count
+tone_kept          out  1      event pulse
+tone_dropped       out  1      event pulse
+occasion_cut       out  1      event pulse
+=================  ===  =====  ==============================================
+
+Close and average
+-----------------
+
+``mi_average`` takes one close at a time, reads the frozen accumulator set
+one entry a cycle, and owns the covariance banks and the per-subband
+average state.
+
+=================  ===  =====  ==============================================
+Signal             Dir  Width  Meaning (of mi_average)
+=================  ===  =====  ==============================================
+close_valid        in   1      a close is requested
+close_ready        out  1      the close is taken
+close_carrier      in   2
+close_subband      in   7
+close_prbs         in   5      n, 1 to 16
+close_pattern      in   1      1 for 2x2
+close_second       in   1      second symbol of a 2x2 occasion
+close_full         in   1      expected tone count reached
+acc_carrier        out  2      set being read
+acc_index          out  4      entry being read, 0 to 9
+acc_data           in   64     that entry, registered, one cycle later
+acc_release        out  1      pulse, the set may be cleared and reused
+cfg_shift          in   3      taken when a close is taken
+cfg_rho            in   8      taken when a close is taken
+fac_valid          out  1      a shrunk matrix is offered to factorization
+fac_ready          in   1
+fac_subband        out  7
+fac_matrix         out  320    ten shrunk entries of 32 bits
+fac_exponent       out  6      e
+dbg_req            in   1      pulse, read covariance bank dbg_bank[0]
+dbg_bank           in   1
+dbg_addr           in   8
+dbg_done           out  1      pulse, dbg_rdata valid
+dbg_rdata          out  64
+close_full_event   out  1      event pulse
+close_short_event  out  1      event pulse
+=================  ===  =====  ==============================================
+
+``mi_rsqrt`` takes ``in_valid`` and a 16-bit ``in_value`` every cycle and
+returns ``out_valid`` and ``out_value`` a fixed number of cycles later, given
+by its parameter ``LATENCY``.
+
+Estimate buffer
+---------------
+
+``mi_est_buffer`` owns both estimate banks. It fills one from the north link
+and offers the other to the sequencer.
+
+=================  ===  =====  ==============================================
+Signal             Dir  Width  Meaning (of mi_est_buffer)
+=================  ===  =====  ==============================================
+bank_valid         out  1      a full bank waits for whitening
+bank_group         out  5      its group g, subbands 4g to 4g+3
+bank_mask          out  64     slot s = (subband mod 4) * 16 + PRB complete
+bank_done          in   1      pulse, the bank is whitened and is free
+read_req           in   1      read a word of the offered bank
+read_addr          in   8
+read_data          out  128    registered, two cycles after read_req
+tag_error          out  1      event pulse
+=================  ===  =====  ==============================================
+
+Whitened output
+---------------
+
+``mi_whiten_out`` takes the four rows of a PRB from the lanes, rounds them,
+turns them into port columns and sends them from an eight-column FIFO.
+
+=================  ===  =====  ==============================================
+Signal             Dir  Width  Meaning (of mi_whiten_out)
+=================  ===  =====  ==============================================
+prb_start          in   1      pulse, the sequencer starts a PRB
+room               out  1      four columns are free beyond those reserved
+row_valid          in   1      a row of the current PRB is complete
+row_index          in   2      row i, in order 0 to 3
+row_data           in   256    g_i of ports 0 to 3, 64 bits each
+row_shift          in   6      sh of the PRB's factor
+row_subband        in   7
+row_prb            in   4
+row_epoch          in   1
+row_last           in   1      the PRB is the last of its bank
+=================  ===  =====  ==============================================
