@@ -6,7 +6,7 @@ requirements, with concrete cases worked through it: ordinary operation,
 limits and mode changes, and budgets. A second reading of the plan added
 cases R2-1 to R2-4. Each row gives the case that broke the plan, its
 severity, the fix now in the specification, and the run that covers it. Run
-names are the bench's ``+test=`` values (:doc:`verification`).
+names are the bench's ``+test=`` values (Minicoy-ICE verification).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Minicoy-ICE interface
 
 This page specifies what is seen at the ports and registers of
 ``minicoy_ice``, fully enough to verify the block from its ports. The
-arithmetic behind the results is in :doc:`plan`.
+arithmetic behind the results is in Minicoy-ICE specification.
 
 Ports
 -----
@@ -61,7 +61,7 @@ FFT tones
 
 An RE is taken at each rising edge of ``clk`` where ``fft_valid`` is high.
 There is no back-pressure. Which REs are kept, and when a subband closes,
-is given in the ingest section of :doc:`plan`. REs are ignored while the
+is given in the ingest section of Minicoy-ICE specification. REs are ignored while the
 compute domain is in reset.
 
 Channel estimates

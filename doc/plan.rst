@@ -7,7 +7,7 @@ for every 16-PRB subband, and whitens the channel estimates with that factor
 before they go to the PMI and CQI search. It is one flat ASAP7 block,
 ``minicoy_ice``, with a compute clock ``clk`` of 983.04 MHz (1017.25 ps) and an
 APB clock ``pclk`` of 200 MHz. The ports and registers are specified in
-:doc:`interface`. This document gives the data flow, the arithmetic to the
+Minicoy-ICE interface. This document gives the data flow, the arithmetic to the
 bit, the schedule, the resets, and the floorplan and clocking.
 
 The reference model (``model/``) implements the arithmetic below and writes
@@ -17,19 +17,19 @@ and the model disagree, the document is corrected first and the model after.
 Sizes
 -----
 
-============================  ==============================================
-Item                          Value
-============================  ==============================================
-Compute period                1017.25 ps (8 x 122.88 MHz)
-Carriers, antennas            4 carriers of up to 273 PRBs, 4 receive antennas
-Subbands                      18 per carrier (17 of 16 PRBs and one of 1 PRB
-                              at 273 PRBs), 72 in all
-Subband index                 carrier x 18 + PRB / 16
-OFDM symbol                   35,072 cycles (4096 + 288 samples at 122.88 MHz)
-CSI-IM tones per PRB          4 (4x1 pattern, or 2x2 over two symbols)
-Tones per four-carrier symbol 4 x 273 x 4 = 4,368
-Lanes                         ``LANES`` = 4
-============================  ==============================================
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Compute period                  1017.25 ps (8 x 122.88 MHz)
+Carriers, antennas              4 carriers of up to 273 PRBs, 4 receive antennas
+Subbands                        18 per carrier (17 of 16 PRBs and one of 1 PRB
+                                at 273 PRBs), 72 in all
+Subband index                   carrier x 18 + PRB / 16
+OFDM symbol                     35,072 cycles (4096 + 288 samples at 122.88 MHz)
+CSI-IM tones per PRB            4 (4x1 pattern, or 2x2 over two symbols)
+Tones per four-carrier symbol   4 x 273 x 4 = 4,368
+Lanes                           ``LANES`` = 4
+==============================  ==============================================
 
 Lane work in one four-carrier CSI-IM symbol is 10,920 cycles for covariance
 (10 complex products a tone, four lanes), 10,920 cycles for whitening 1,092
@@ -339,7 +339,7 @@ read over APB.
 the file formats. ``make model-check`` runs the model's own checks and fails
 if the committed cases differ from what the model writes now. The checks
 compare rsqrt with 2^17 / sqrt(p) for every p, W R W^H with the identity
-for 200 covariances of condition number below about 60, the K[n] scaling
+for 200 covariances of condition number up to about 60, the K[n] scaling
 with floating point, the all-zero, equal-diagonal and dead-antenna factors,
 and the tone and close counts of the ingest. One Newton step from the
 48-entry table leaves rsqrt within 1 LSB for p of 2^14 and above. Below
