@@ -390,3 +390,128 @@ alone cuts every occasion in progress, since the configuration returns to
 its reset values. A 2x2 occasion cut after its first symbol leaves the
 average invalid and the step set, so the next occasion of that subband
 starts a new average.
+
+Clock-domain crossings
+----------------------
+
+Every signal between ``pclk`` and ``clk`` passes through ``mi_cdc``. A single
+bit crosses in ``mi_sync``, two plain flops without reset whose first stage
+sees only the foreign signal and drives only the second stage. Wider data
+never goes through a synchronizer. It waits in a register of the sending
+domain that cannot change while its handshake is busy, and the receiving
+register loads it only in the cycle in which the synchronized request or
+acknowledge first shows. The enable or clock gate of every receiving
+register comes from that synchronizer.
+
+The three handshakes are four-phase. The sender loads its held register and
+raises its request in the same cycle, and only when the request and the
+synchronized acknowledge are both low. The receiver takes the data and raises
+its acknowledge in the cycle in which the request first shows. The sender
+drops the request when it sees the acknowledge, and the receiver drops the
+acknowledge when it sees the request fall. A reset that forces a request low
+therefore looks like the end of a transfer, never like a new one.
+
+The table lists every crossing by the register names inside ``mi_cdc``.
+
+==================================  ================================  ============  ========================
+Source (domain)                     Destination (domain)              Scheme        Synchronizer
+==================================  ================================  ============  ========================
+``rst_n`` pin                       ``clk_running`` (clk)             reset         ``u_sync_rst``
+``presetn`` pin                     ``pclk_running`` (pclk)           reset         ``u_sync_preset``
+``pclk_running`` (pclk)             ``apb_running`` (clk)             synchronizer  ``u_sync_apb_state``
+``clk_running`` (clk)               ``compute_running`` (pclk)        synchronizer  ``u_sync_compute_state``
+``cfg_req`` (pclk)                  ``cfg_req_sync`` (clk)            synchronizer  ``u_sync_cfg_req``
+``cfg_ack`` (clk)                   ``cfg_ack_sync`` (pclk)           synchronizer  ``u_sync_cfg_ack``
+``cfg_hold`` (pclk), 91 bits        ``cfg_current`` (clk)             qualified     ``u_sync_cfg_req``
+``mem_request`` (pclk)              ``mem_request_sync`` (clk)        synchronizer  ``u_sync_mem_req``
+``mem_served`` (clk)                ``mem_served_sync`` (pclk)        synchronizer  ``u_sync_mem_ack``
+``mem_hold`` (pclk), 10 bits        ``mem_bank``, ``mem_addr`` (clk)  qualified     ``u_sync_mem_req``
+``mem_word`` (clk), 64 bits         ``mem_data`` (pclk)               qualified     ``u_sync_mem_ack``
+``count_req`` (pclk)                ``count_req_sync`` (clk)          synchronizer  ``u_sync_count_req``
+``count_ack`` (clk)                 ``count_ack_sync`` (pclk)         synchronizer  ``u_sync_count_ack``
+``snapshot`` (clk), 416 bits        ``counter_copies`` (pclk)         qualified     ``u_sync_count_ack``
+``snapshot_changed`` (clk), 4 bits  ``copies_changed`` (pclk)         qualified     ``u_sync_count_ack``
+==================================  ================================  ============  ========================
+
+Held data is launched at the same edge as its request, and the receiver
+loads it at the third receiving edge after that at the earliest, which is
+more than two receiving periods later. The 1.0 ns limit on every path between
+the domains therefore leaves at least one ``clk`` period of margin.
+
+Configuration
+~~~~~~~~~~~~~
+
+APB writes land in the registers of ``mi_apb_regs``. A write to ``CTRL``,
+``WEIGHTS`` or a ``CARRIER`` register marks the set dirty. When the handshake
+is idle, ``cfg_hold`` takes the whole set with every width limited to 273,
+and the mark is cleared unless another write lands in the same cycle. The
+``clk`` end loads every ``cfg_`` output from ``cfg_hold`` in one cycle.
+``STATUS`` bit 0 is high while the set is dirty or the request is up.
+
+From an idle handshake, ``STATUS`` bit 0 falls four pclk cycles after the
+write. A write that just misses a transfer waits for that round trip, and
+then bit 0 falls at most 12 pclk cycles after the write, counting one extra
+edge at every synchronizer. Note that ``STATUS`` bits 0 and 1 learn of a
+compute reset two or three pclk cycles late, so bit 0 can read 0 in that gap
+when a transfer completes just as the reset starts.
+
+Memory reads
+~~~~~~~~~~~~
+
+A ``MEM_ADDR`` write with no read pending loads ``mem_hold`` and raises the
+request. The ``clk`` end copies bank and address to ``mem_bank`` and
+``mem_addr`` and pulses ``mem_req`` in the next cycle, and they hold until
+``mem_done``. On ``mem_done`` the word is kept in ``mem_word`` and the
+acknowledge rises, so that the pclk end loads ``MEM_DATA`` and clears the
+pending bit.
+
+A compute reset cancels a pending read at the pclk end, and ``MEM_DATA``
+keeps its value. A ``MEM_ADDR`` write while ``STATUS`` bit 1 is set stores
+the address and starts no read. An APB reset cannot take back a read that
+the core has started, because the core holds the address until
+``mem_done``. The ``clk`` end therefore waits for that ``mem_done``, drops
+the word, and only then serves a new request.
+
+Counter copies
+~~~~~~~~~~~~~~
+
+The pclk end asks for a snapshot over and over. The ``clk`` end loads all 13
+counters into ``snapshot`` in one cycle, so the 13 copies always come from
+the same ``clk`` cycle. One round trip takes about eight pclk cycles, and a
+copy lags its counter by at most about 12 pclk cycles. The copies are 0 while
+either domain is in reset, and ``mi_apb_regs`` reads them as 0 while
+``STATUS`` bit 1 is set.
+
+For ``IRQ_STATUS``, the ``clk`` end compares each of the four interrupt
+counters with the value it sent last, or with 0 after a reset, and sends a
+change flag with the snapshot. The flag is set when the counter differs and
+is not 0, which is exactly when its copy will change to a value other than
+0. ``IRQ_STATUS`` is set in the cycle after the copy changes.
+
+Reset of the handshakes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin feeds only the data input of its synchronizer's first stage.
+``clk_rst`` and ``pclk_rst`` are the inverted synchronizer outputs, and
+``apb_in_reset`` and ``compute_in_reset`` carry each domain's state to the
+other through one more ``mi_sync``. The ``clk`` ends of the handshakes are
+held idle by ``clk_rst`` or ``apb_in_reset``, and the pclk ends by
+``pclk_rst`` or ``compute_in_reset``. The held registers have no reset and
+are loaded only by a running, idle pclk end, so they stay still while a
+stale request passes through a synchronizer. While the pclk end is held the
+set stays dirty, and it is sent again as soon as both domains run.
+
+A reset must keep each end held until the synchronizers between the two ends
+have flushed. With Tc = 1.017 ns and Tp = 5 ns, and a reset pin low for W:
+
+==================  ===============================================  ===============================
+Reset               Last stale signal is gone                        Running again, at the earliest
+==================  ===============================================  ===============================
+``rst_n`` alone     request at the ``clk`` end, 4 Tc + 3 Tp          ``clk`` end, W + 2 Tc
+``presetn`` alone   acknowledge at the pclk end, 3 Tc + 5 Tp         pclk end, W + 2 Tp
+==================  ===============================================  ===============================
+
+Both times count from the falling pin. The first case needs W > 2 Tc + 3 Tp
+= 17.0 ns and the second W > 3 Tc + 3 Tp = 18.1 ns. The minimum of 20 ns
+leaves 1.9 ns over the tighter case. When both resets fall together, each
+end is held at least as long as in the case of its own reset alone.

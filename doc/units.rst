@@ -39,6 +39,35 @@ counters               in   416    the 13 counters of the register map,
 
 The ``cfg_`` outputs change together, in one cycle, when a transfer lands.
 
+``mi_cdc`` also takes ``clk``, ``rst_n``, ``pclk``, ``presetn`` and
+``scan_en`` (for its clock gates) from the pins, and talks to
+``mi_apb_regs`` over the ``pclk`` signals below. ``mi_apb_regs`` takes
+``pclk``, ``pclk_rst`` as its ``rst``, and the ``apb_`` and ``irq`` pins.
+``mi_sync`` has the ports ``clk``, ``d`` and ``q``, each ``WIDTH`` bits.
+
+=====================  ===  =====  ==========================================
+Signal of mi_cdc       Dir  Width  Meaning (pclk side)
+=====================  ===  =====  ==========================================
+pclk_rst               out  1      APB domain in reset (from ``presetn``)
+compute_in_reset       out  1      compute domain in reset, seen in pclk
+                                   domain
+cfg_write              in   1      a configuration register is written in
+                                   this cycle
+cfg_set                in   91     the configuration registers, packed as the
+                                   ``cfg_`` outputs above in table order,
+                                   ``cfg_arm`` in bits [3:0]
+cfg_pending            out  1      the engine does not yet hold the set
+mem_start              in   1      ``MEM_ADDR`` is written without error in
+                                   this cycle
+mem_select             in   10     bank and address of that write
+mem_pending            out  1      a memory read is pending
+mem_data               out  64     the last word read
+counter_copies         out  416    copies of ``counters``
+counter_events         out  4      pulse, the copy of a counter of
+                                   ``IRQ_STATUS`` changed to a value other
+                                   than 0, in ``IRQ_STATUS`` bit order
+=====================  ===  =====  ==========================================
+
 Tone FIFO
 ---------
 
@@ -116,9 +145,28 @@ bank_mask          out  64     slot s = (subband mod 4) * 16 + PRB complete
 bank_done          in   1      pulse, the bank is whitened and is free
 read_req           in   1      read a word of the offered bank
 read_addr          in   8
-read_data          out  128    registered, two cycles after read_req
+read_data          out  128    the word read, valid three cycles after
+                               ``read_req`` (see below)
 tag_error          out  1      event pulse
+ram0_ce            out  1      estimate bank 0 (``u_est_ram0``)
+ram0_we            out  1
+ram0_addr          out  8
+ram0_wdata         out  128
+ram0_rdata         in   128    the macro's read data
+ram1_ce            out  1      estimate bank 1 (``u_est_ram1``)
+ram1_we            out  1
+ram1_addr          out  8
+ram1_wdata         out  128
+ram1_rdata         in   128    the macro's read data
 =================  ===  =====  ==============================================
+
+The bank inputs come from flops and the read data is registered at the
+macro, so a read takes three cycles. ``read_req`` in cycle t is registered at
+the end of t, the bank is read at the end of t + 1, and the word is
+registered at the end of t + 2. ``read_data`` therefore holds it from cycle
+t + 3 until the next read returns. ``read_req`` must be high only while
+``bank_valid`` is. ``mi_est_buffer`` also takes ``scan_en`` for its clock
+gates.
 
 Whitened output
 ---------------
