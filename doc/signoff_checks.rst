@@ -1,0 +1,189 @@
+Project sign-off checks
+=======================
+
+``minicoy_ice`` is signed off by the ``signoff`` command together with three
+short checks of our own. They cover what the command leaves to the project:
+the scan chains of the final netlist, unknown outputs after reset in the
+RTL, and the floorplan, threshold-voltage and clock targets of the
+specification that the command does not measure. ``make signoff`` runs them
+after ``signoff run``, and the design is signed off only when both pass.
+
+Running them
+------------
+
+The make targets come from ``scripts/checks.mk``, which the top Makefile
+includes. Every check prints one line per item with its figure and exits
+non-zero on any miss. A missing input, a report that cannot be parsed, a
+tool that fails or a run that times out is a failure too. The output is
+also kept in ``build/checks/NAME.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60
+
+   * - Target
+     - Reads
+   * - ``check-four-state``
+     - the RTL files of ``design.json`` and the cell models in ``tb/cells``
+   * - ``check-scan``
+     - ``build/minicoy_ice/final.v`` and the flow's ``scan_chains.txt``
+   * - ``check-targets``
+     - ``final.odb``, ``final_ss.spef``, ``final_ff.spef`` and ``synth.v``,
+       and the modes of ``signoff/minicoy_ice.toml``
+   * - ``checks``
+     - all three, each run even if another fails
+   * - ``checks-selftest``
+     - the bad inputs in ``tests/cases/checks``
+
+The inputs can be pointed elsewhere with ``CHECKS_NETLIST``,
+``CHECKS_CHAINS``, ``CHECKS_ODB``, ``CHECKS_SPEF``, ``CHECKS_SYNTH`` and
+``CHECKS_CONFIG``. The simulators and OpenROAD use at most
+``CHECKS_THREADS`` threads (4).
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` simulates the final netlist in shift mode with
+Verilator: ``scan_en`` and ``test_mode`` high, ``clk`` and ``pclk`` at
+100 MHz and every other input at 0. The standard cells are modelled from
+their functions in the SS Liberty (Yosys ``read_liberty``), which leaves out
+the clock gate, so ``tb/cells/ICGx1_ASAP7_75t_L.v`` stands in for every ICG
+size and flavor. The fakeram models also come from ``tb/cells``. All
+run-time copies are written under ``build/checks/scan``.
+
+Each chain gets its own random stream, so a chain wired to another port
+cannot match by accident. Flops start at random values. The stream is as
+long as twice the longest chain plus 576 bits. Because the ASAP7 scan flop
+(SDFH) has only QN, every stage inverts, and a chain of n flops must give
+
+  ``scan_out[t] = scan_in[t - n] xor (n mod 2)``
+
+for every bit from the n-th on, with n taken from the flow's chain report
+(``scan_chains.txt``). The report's flop names must all be in the netlist.
+When a chain fails, the script searches for the delay that the stream does
+fit, which tells a wrong report from a broken chain. These two lines come
+from the bad inputs below::
+
+  chain 5 clk       4 stages true       292 of   584 bits match  FAIL, no delay fits
+  chain 1 clk       3 stages inverted   290 of   585 bits match  FAIL, the stream fits 4 stages true
+
+Four-state simulation
+---------------------
+
+``scripts/four_state.py`` runs the RTL of ``design.json`` in Icarus
+(``iverilog -g2012``, four-state) with the kit cell models of ``tb/cells``.
+Both clocks run at their functional periods, every input is 0, and both
+resets are held low for their minimum length of 20 ns from time zero. A
+domain leaves reset at the second rising edge of its clock after its reset
+pin rises. From that edge on, and for 400 ``pclk`` cycles (2 us), the
+outputs below are sampled at every clock edge and at every change, and any
+X or Z fails.
+
+===============  ===================================
+Output           Checked from the end of reset of
+===============  ===================================
+``est_ready``    ``clk``
+``wht_valid``    ``clk``
+``wht_last``     ``clk``
+``apb_pready``   ``pclk``
+``apb_pslverr``  ``pclk``
+``irq``          ``pclk``
+``scan_out``     both
+===============  ===================================
+
+Icarus does not support concurrent assertions, so the RTL is compiled with
+``-gsupported-assertions`` and such assertions are left out here. Verilator,
+which runs the bench, checks them.
+
+Targets
+-------
+
+``scripts/check_targets.py`` reads the final database in OpenROAD, once for
+the layout and once for each mode and corner with that mode's SDC and the
+flow's parasitics of that corner. Latency and slew use the late (max)
+analysis with the SDC's derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Item
+     - Figure
+     - Bound
+   * - ``start_utilization``
+     - SS Liberty area of the cells in ``synth.v`` plus the macros' area,
+       over the core area
+     - 48%, within 1 point
+   * - ``outline_aspect``
+     - die width over height
+     - 1.25, within 1%
+   * - ``core_aspect``
+     - core width over height
+     - 1.25, within 1%
+   * - ``slvt_share``
+     - SLVT cells over all logic cells (taps, fill and decap left out)
+     - at most 35%
+   * - ``latency GROUP MODE CORNER``
+     - clock arrival at the registers on the ports of each group (``fft_``,
+       ``est_``, ``wht_``, ``apb_``): least, largest and mean, and their
+       spread as skew
+     - reported
+   * - ``clock_slew CLOCK MODE CORNER``
+     - slew at every pin of the clock network (buffers, gates, clock pins),
+       and the worst pin
+     - the SDC's ``-clock_path`` limit
+
+Port registers are the registers that the group's inputs reach and those
+that reach its outputs, traced through every arc, so that both modes judge
+the same registers. The specification sets no bound on their skew, and the
+``signoff`` command judges skew at port registers itself, so these lines are
+information.
+
+The clock slew item is judged only where an SDC sets
+``set_max_transition -clock_path``. The script records that command as the
+SDC is read, since OpenSTA cannot be asked for the limit afterwards. At
+present neither SDC sets one, and the item prints as N/A with that reason
+while the worst clock slews are still reported.
+
+Bad inputs
+----------
+
+``make checks-selftest`` runs each check on the inputs below and passes only
+when every one makes its check fail with the lines given in the case's
+``.expect`` file. The square case is built at run time from its netlist by
+``square_block.tcl``, database and parasitics alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Case
+     - Input
+     - Caught as
+   * - ``scan_broken_chain``
+     - ``scan/broken_chain.v``: eight short chains, chain 5 cut at its third
+       stage, clock gates on chains 3 and 7
+     - chain 5 fails and no delay fits, the other seven pass
+   * - ``scan_short_report``
+     - ``scan/short_report.txt``: chain 1 listed one stage short
+     - chain 1 fails, and the stream fits 4 stages
+   * - ``scan_garbled_report``
+     - ``scan/garbled_report.txt``: a chain without its stage count
+     - error, cannot parse
+   * - ``scan_missing_netlist``
+     - a netlist that is not there
+     - error, missing
+   * - ``four_state_unreset``
+     - ``four_state/unreset_irq.sv``: ``irq`` from a register without
+       reset, ``wht_last`` undriven
+     - ``irq`` and ``wht_last`` fail, the other five pass
+   * - ``four_state_missing_design``
+     - a ``design.json`` that is not there
+     - error, missing
+   * - ``targets_square``
+     - ``targets/square_block.v`` on a square die at 0.5%, 6 of its 8 cells
+       SLVT, and a clock slew limit of 5 ps (``tight_clock_slew.sdc``)
+     - utilization, both aspects, SLVT share and clock slew at SS and FF fail
+   * - ``targets_missing_database``
+     - a database that is not there
+     - error, missing
