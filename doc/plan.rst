@@ -365,6 +365,210 @@ sum of the product that uses it, is at most 10 cycles without contention.
 The design measures it on every estimate read of a whitening PRB and holds
 the last value in ``LOOP_LATENCY``, and an assertion in the RTL bounds it.
 
+Sequencer and lanes
+-------------------
+
+``mi_sequencer`` decides every cycle what the four lanes do in the next one,
+and registers the lane selects so that the crossbar stage starts from flops.
+An operation then moves through the stages below without stalls, and its
+tags (carrier and entry, factor slot and step, PRB and row) follow it in
+the sequencer.
+
+=====  ===================  =================================================
+Stage  Unit                 Work
+=====  ===================  =================================================
+X      ``mi_crossbar``      operands selected, negated or conjugated, and
+                            registered at the lane inputs
+M1     ``mi_lane``          16 x 8 partial products
+M2     ``mi_lane``          sums, 32-bit I and Q products
+R      ``mi_reduce``        products and the pair sums of the factor dot
+                            product registered, covariance entries read
+A      ``mi_accum``         covariance and dot-product adds (whitening rows
+                            add one stage earlier, straight from M2)
+N      ``mi_factor_regs``   dot product narrowed, rows sent to
+                            ``mi_whiten_out``
+W      ``mi_factor_regs``   factor step result written to its slot, pivots
+                            sent to ``mi_rsqrt``
+=====  ===================  =================================================
+
+Covariance
+~~~~~~~~~~
+
+The ten products of a tone take ten consecutive lane slots, so two tones
+fill five cycles. A tone starts on lane 0 or on lane 2, and entry e of a tone
+that starts on lane s is computed by lane (s + e) mod 4. A tone that starts
+on lane 0 ends on lanes 0 and 1 of its third cycle, and when the second FIFO
+entry is a tone that may be served, its entries 0 and 1 take lanes 2 and 3
+of that cycle. For example, tone A of carrier 0 and tone B of carrier 2 give
+lanes 0 to 3 the entries A0-A3, A4-A7, A8 A9 B0 B1, B2-B5 and B6-B9 in five
+cycles. A tone may be interrupted by a whitening PRB, which only delays its
+remaining products.
+
+Each lane has one 32-bit adder for I and one for Q. The entry that a
+product updates is read in the R stage and written in the A stage. This is
+safe because the same entry of two tones of one carrier is always at least
+two cycles apart. The first product after a set is released adds to zero.
+
+A close marker freezes its carrier's set. The marker is taken at the FIFO
+head, or in the second position when the head is not a tone of its carrier,
+so that a waiting head tone does not hold back the close of another
+carrier. The close is offered to ``mi_average`` five cycles after the
+marker, when the carrier's last products have landed, and frozen carriers
+are offered in the order in which they froze. Tones of a frozen carrier
+wait at the head until ``acc_release``.
+
+Lane priority
+~~~~~~~~~~~~~
+
+A whitening PRB is committed six cycles before its first lane decision,
+because its four estimate words must be read first. Once committed it holds the
+lanes for ten cycles. All other decisions follow this order.
+
+=====  =====================================================================
+Order  Lanes go to
+=====  =====================================================================
+1      the committed PRB
+2      tones, when the FIFO holds ``TONE_THRESHOLD`` (4) entries or more
+3      a ready factor step, when factorization is urgent
+4      a new PRB commit, when a PRB is loaded, ``room`` is high, no tone
+       is urgent and no urgent factor step is ready
+5      any tone that may be served
+6      any ready factor step
+=====  =====================================================================
+
+Factorization is urgent when all four slots are taken and ``mi_average``
+offers another matrix, or when a slot has run for 1,023 cycles. The second
+rule keeps factors moving when estimates arrive without a break. While an
+urgent step is ready no PRB is committed, and the step takes the first free
+decision after the running PRB. Between PRBs no lane cycle is left idle
+while a tone or a ready step waits.
+
+Tone FIFO depth and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under the traffic model a burst brings a tone every 2 cycles and each tone
+takes 2.5 lane cycles, so the FIFO fills during the 32 cycles of a burst and
+empties in the 64 cycles without tones. With estimates offered throughout a
+symbol, whitening gets about 1,900 PRBs in whatever the threshold, because
+the lanes are busy either way. We therefore set the threshold low (4) and
+size the FIFO for the case that really fills it.
+
+That case is four aligned carriers that close a subband together with
+k0 = 0. Each carrier's first tone of the next subband arrives with its
+marker and waits for its set. ``mi_average`` takes one close every 16
+cycles and releases the set about ten cycles after taking it, so the last
+carrier's tone waits about 60 cycles. Meanwhile the burst brings 16 tones
+and 4 markers, and nothing more comes until 96 cycles after the first
+marker. At the start of the burst at most ``TONE_THRESHOLD`` - 1 = 3 entries
+wait, since below the threshold only whitening holds tones back. The FIFO
+therefore never holds more than 3 + 20 = 23 entries, even if nothing left
+it during the burst. The ingest drops a tone when fewer than five entries
+are free, so a depth of 28 drops no tone. In simulation of this workload
+with whitening running throughout, over k0 from 0 to 8 and random carrier
+offsets, the largest occupancy was 18 entries.
+
+Factor program
+~~~~~~~~~~~~~~
+
+A slot takes the shrunk matrix from ``mi_average`` in one cycle. Four
+cycles later it has the alignment shift s, the whitening shift sh, the
+pivot floor f and the all-zero flag. An all-zero subband goes straight to
+the factor banks as the identity. Otherwise the slot runs the 35 steps
+below in order. A step issues when the steps whose results it reads have
+written back, and a round robin over the four slots picks one step a cycle.
+The registers are updated in place, so that D0 to D3 hold a_jj and then v_j,
+the L registers hold a_ij, then u_ij and then l_ij, and the W registers hold
+the sum of the W row and then W_ij.
+
+=====  ========  ============================================  =========
+Steps  Kind      Terms (lane 0 | lanes 1 to 3)                 Narrowing
+=====  ========  ============================================  =========
+0-9    align     m * 2^s (s >= 0), or m * 1                    0, 1 or 2
+10     pivot 0   a00 * 2^14                                    14, rsqrt
+11-13  L col 0   u_i0 * v0                                     10
+14     pivot 1   a11 * 2^14 | -l10 conj(l10)                   14, rsqrt
+15-16  L sum     a_i1 * 2^14 | -l_i0 conj(l10)                 14
+17     W sum     l10 * v0                                      14
+18-20  L, W      u_i1 * v1, -(w10 * v1)                        10
+21     pivot 2   a22 * 2^14 | -l2k conj(l2k)                   14, rsqrt
+22     L sum     a32 * 2^14 | -l3k conj(l2k)                   14
+23-24  W sums    l20 v0 + l21 W10, l21 v1                      14
+25-27  L, W      u32 * v2, -(w20 * v2), -(w21 * v2)            10
+28     pivot 3   a33 * 2^14 | -l3k conj(l3k)                   14, rsqrt
+29-31  W sums    sum of l3k * W_kj                             14
+32-34  W         -(w3j * v3)                                   10
+=====  ========  ============================================  =========
+
+Lane k + 1 always holds column k of L, which keeps the operand multiplexers
+of the factor registers small. A step's result is written back eight cycles
+after its issue decision, and a pivot's v_j fifteen cycles after it (seven
+of them in ``mi_rsqrt``). An isolated factorization takes 110 cycles from
+accepting the matrix to its bank write, and four slots let the steps of one
+subband fill the waits of another. The 72 subbands of a symbol take 2,520
+lane cycles.
+
+Whitening
+~~~~~~~~~
+
+The sequencer walks the complete PRB slots of the offered estimate bank in
+order. For each PRB it loads the subband's factor into the whitening set
+that is not in use, reading word 2 of both factor banks first so that sh is
+known before the PRB starts. A subband without a valid factor loads the
+identity without reading the banks. The load samples the subband's valid
+and epoch bits, so ``wht_epoch`` is the epoch of the factor that was read.
+
+A PRB committed in cycle K reads its four estimate words in K+1 to K+4
+(data returns three cycles later), and its ten lane decisions are K+6 to
+K+15. In cycle K+7 the crossbar takes port column p to lane p, antenna 0 of
+word 3 straight from the read data. Every cycle broadcasts one entry of W in
+row order, and row i ends after entries 0, 2, 5 and 9. The next PRB can
+commit at K+10, so PRBs follow each other every ten cycles, also across a
+bank change. A whitening set is loaded again only ten cycles after the
+commit of the PRB that used it, when that PRB has read the entries that the
+load overwrites first.
+
+Operand loop
+~~~~~~~~~~~~
+
+The loop that we measure runs from an estimate read to the accumulation of
+row 0, which uses all four words of the PRB. The first word of a PRB waits
+for the other three, which sets the longest loop.
+
+======================================  ==========  ==========
+Step                                    First word  Last word
+======================================  ==========  ==========
+read request into the bank registers    1           1
+SRAM access                             1           1
+read register at the macro              1           1
+wait for the other words                3           0
+crossbar                                1           1
+multiply                                2           2
+accumulate                              1           1
+Total                                   10          7
+======================================  ==========  ==========
+
+Whitening products skip the reduction register to stay within 10 cycles.
+Each read carries its issue time down the pipeline. ``LOOP_LATENCY[7:0]``
+holds the loop of the last PRB (its first read, 10 cycles), ``[15:8]`` the
+largest since reset, and an assertion in ``mi_sequencer`` fails on a loop of
+more than 10 cycles. Factor steps read their operands from flops, and their
+loop from issue to the next dependent issue is 8 cycles.
+
+Factor banks and memory reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whitening loads, factor writes and memory reads share the single port of
+the two factor banks, one whole operation at a time, with loads first,
+then writes, then memory reads. A load and a write of the same subband
+therefore never interleave. A write sets the subband's factor valid bit and
+toggles its epoch bit when it is granted. A memory read of a factor word
+(``MEM_ADDR`` bank 2 or 3) takes the port in a free cycle and answers five
+cycles after it is granted. A read of a covariance word goes through the
+debug port of ``mi_average``.
+
+The top level accepts only ``LANES`` = 4 and stops elaboration with a
+message for any other value.
+
 Resets
 ------
 

@@ -76,6 +76,12 @@ carrier, ``[102:96]`` subband, ``[95:0]`` the RE's samples for a tone. For a
 marker, ``[4:0]`` holds the subband's PRBs n, ``[5]`` the pattern (1 for
 2x2), ``[6]`` the second symbol of a 2x2 occasion and ``[7]`` full.
 
+The FIFO holds ``FIFO_DEPTH`` entries, a parameter of ``mi_ingest`` that the
+top sets to 28 (the plan derives it under Sequencer and lanes). The crossbar
+multiplexes ``fifo_head`` and ``fifo_next`` into the lane operand registers
+in the same cycle, so both should come straight from flops. ``mi_sequencer``
+drives ``fifo_pop`` from a flop and pops at most one entry a cycle.
+
 =================  ===  =====  ==============================================
 Signal             Dir  Width  Meaning (of mi_ingest)
 =================  ===  =====  ==============================================

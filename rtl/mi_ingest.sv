@@ -1,16 +1,16 @@
-// FFT ingest and tone FIFO
-//
-// Each RE from the west port is split into PRB and subcarrier within the
-// PRB, then checked against its carrier's occasion state: a carrier that is
-// armed starts an occasion at subcarrier 0 of its symbol, keeps the tones
-// its pattern names, and closes a subband with a marker when its REs pass
-// the subband's end. Tones and markers go into one FIFO, so the sequencer
-// sees a close only after every tone of the subband.
+// FFT ingest and tone FIFO. Each RE is registered at the pins, split into
+// PRB and subcarrier within the PRB, and checked against its carrier's
+// occasion: the kept tones, and a close marker whenever the RE passes the end
+// of the lowest open subband, are queued for the sequencer. The FIFO keeps its
+// two oldest entries in registers of their own, so that the crossbar takes
+// them straight from flops, and the rest in clock-gated ring entries.
+
 module mi_ingest #(
   parameter int FIFO_DEPTH = 16
 ) (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
   input  logic          apb_in_reset,
 
   input  logic          fft_valid,
@@ -35,15 +35,16 @@ module mi_ingest #(
   output logic          occasion_cut
 );
 
-  localparam int PointerWidth = $clog2(FIFO_DEPTH);
+  localparam int RING       = FIFO_DEPTH - 2;
+  localparam int RING_WIDTH = $clog2(RING);
 
-  typedef enum logic [1:0] {
-    Idle,
-    Active,
-    Wait
-  } occasion_t;
+  localparam logic [1:0] IDLE   = 2'd0;
+  localparam logic [1:0] SYMBOL = 2'd1;
+  localparam logic [1:0] WAIT   = 2'd2;
 
+  // ---------------------------------------------------------------------------
   // Port registers
+
   logic        port_valid;
   logic [1:0]  port_carrier;
   logic [3:0]  port_symbol;
@@ -51,307 +52,438 @@ module mi_ingest #(
   logic [95:0] port_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       port_valid <= 1'b0;
-    end else begin
+    else
       port_valid <= fft_valid;
-    end
   end
 
   always_ff @(posedge clk) begin
-    port_carrier <= fft_carrier;
-    port_symbol <= fft_symbol;
+    port_carrier    <= fft_carrier;
+    port_symbol     <= fft_symbol;
     port_subcarrier <= fft_subcarrier;
-    port_data <= fft_data;
+    port_data       <= fft_data;
   end
 
-  // PRB from the subcarrier: 2731 / 2^15 is exact for bins below 4096
+  // ---------------------------------------------------------------------------
+  // PRB and subcarrier within the PRB
+  //
+  // PRB = (k / 4) / 3, and (k / 4) * 683 / 2^11 is exact for k below 4096.
+  // With x = k / 4 and q = x / 3, x - 3q is (x + q) mod 4, so k mod 12 needs
+  // only the low bits of q.
+
+  logic [9:0]  quarter;
+  logic [8:0]  prb_of_port;
+  logic [1:0]  third_rest;
+
+  assign quarter     = port_subcarrier[11:2];
+  assign prb_of_port = 9'((20'(quarter) * 20'd683) >> 11);
+  assign third_rest  = quarter[1:0] + prb_of_port[1:0];
+
   logic        split_valid;
   logic [1:0]  split_carrier;
+  logic        split_start_ok;
+  logic        split_cfg_pattern;
+  logic [3:0]  split_cfg_symbol;
+  logic [3:0]  split_cfg_offset;
+  logic [8:0]  split_cfg_width;
   logic [3:0]  split_symbol;
-  logic [11:0] split_subcarrier;
-  logic [95:0] split_data;
+  logic        split_first;
   logic [8:0]  split_prb;
-  logic [8:0]  prb;
-
-  assign prb = 9'((24'(port_subcarrier) * 24'd2731) >> 15);
+  logic [3:0]  split_position;
+  logic [95:0] split_data;
+  logic        split_gated_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       split_valid <= 1'b0;
-    end else begin
+    else
       split_valid <= port_valid;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    split_carrier <= port_carrier;
-    split_symbol <= port_symbol;
-    split_subcarrier <= port_subcarrier;
-    split_data <= port_data;
-    split_prb <= prb;
+  mi_clock_gate u_split_gate (
+    .clk       (clk),
+    .enable    (port_valid),
+    .scan_en   (scan_en),
+    .gated_clk (split_gated_clk)
+  );
+
+  always_ff @(posedge split_gated_clk) begin
+    split_carrier  <= port_carrier;
+    split_symbol   <= port_symbol;
+    split_first    <= (port_subcarrier == 12'd0);
+    split_prb      <= prb_of_port;
+    split_position <= {third_rest, port_subcarrier[1:0]};
+    split_data     <= port_data;
   end
 
-  // Subcarrier within the PRB
-  logic        tone_valid;
-  logic [1:0]  tone_carrier;
-  logic [3:0]  tone_symbol;
-  logic [11:0] tone_subcarrier;
-  logic [95:0] tone_data;
-  logic [3:0]  tone_offset;
-  logic [11:0] prb_base;
+  // The carrier's configuration, as an occasion starting at this RE takes it
+  logic [3:0] port_cfg_symbol;
+  logic [8:0] port_cfg_width;
 
-  assign prb_base = {split_prb, 3'b000} + {1'b0, split_prb, 2'b00};
+  assign port_cfg_symbol = cfg_symbol[4*port_carrier +: 4];
+  assign port_cfg_width  = cfg_width[9*port_carrier +: 9];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tone_valid <= 1'b0;
-    end else begin
-      tone_valid <= split_valid;
-    end
+  always_ff @(posedge split_gated_clk) begin
+    split_start_ok    <= cfg_arm[port_carrier] && port_cfg_width != 9'd0
+                      && port_symbol == port_cfg_symbol && port_subcarrier == 12'd0;
+    split_cfg_pattern <= cfg_pattern[port_carrier];
+    split_cfg_symbol  <= port_cfg_symbol;
+    split_cfg_offset  <= cfg_offset[4*port_carrier +: 4];
+    split_cfg_width   <= port_cfg_width;
   end
 
-  always_ff @(posedge clk) begin
-    tone_carrier <= split_carrier;
-    tone_symbol <= split_symbol;
-    tone_subcarrier <= split_subcarrier;
-    tone_data <= split_data;
-    tone_offset <= 4'(split_subcarrier - prb_base);
-  end
-
+  // ---------------------------------------------------------------------------
   // Occasion state of each carrier
-  occasion_t   state [4];
-  logic        step [4];
-  logic        pattern [4];
-  logic [3:0]  first_symbol [4];
-  logic [3:0]  offset [4];
-  logic [11:0] limit [4];
-  logic [8:0]  width [4];
-  logic [11:0] end_current [4];
-  logic [11:0] end_next [4];
-  logic [8:0]  remaining [4];
-  logic [6:0]  subband [4];
-  logic [6:0]  count [4];
 
-  // Configuration of the RE's carrier, as an occasion start would take it
-  logic [1:0]  carrier;
-  logic        start_pattern;
-  logic [3:0]  start_symbol;
-  logic [3:0]  start_offset;
-  logic [8:0]  start_width;
-  logic [11:0] start_limit;
+  logic [1:0] phase     [4];
+  logic       second    [4];
+  logic       pattern   [4];
+  logic [3:0] symbol    [4];
+  logic [3:0] offset    [4];
+  logic [8:0] width     [4];
+  logic [4:0] band      [4];
+  logic [8:0] remaining [4];
+  logic [6:0] tones     [4];
 
-  assign carrier = tone_carrier;
-  assign start_pattern = cfg_pattern[carrier];
-  assign start_symbol = cfg_symbol[4*carrier +: 4];
-  assign start_offset = cfg_offset[4*carrier +: 4];
-  assign start_width = cfg_width[9*carrier +: 9];
-  assign start_limit = {start_width, 3'b000} + {1'b0, start_width, 2'b00};
+  // Free entries are counted against the FIFO and the entries on their way
+  // into it, before this cycle's pops.
+  logic [5:0] allocated;
+  logic       room_marker;
+  logic       room_tone;
+
+  assign room_marker = allocated <= 6'(FIFO_DEPTH - 1);
+  assign room_tone   = allocated <= 6'(FIFO_DEPTH - 5);
 
   // Decision for the RE
-  logic        starts;
-  logic        restarts;
-  logic        active;
-  logic        use_pattern;
-  logic [3:0]  use_offset;
-  logic [11:0] use_end_current;
-  logic [11:0] use_end_next;
-  logic [8:0]  use_remaining;
-  logic [6:0]  use_subband;
-  logic [6:0]  use_count;
-  logic        use_step;
-  logic        wrong_symbol;
-  logic        closes;
-  logic        last_subband;
-  logic [11:0] open_end;
-  logic        offset_match;
-  logic        keeps;
-  logic [4:0]  close_prbs;
-  logic [6:0]  expected;
-  logic [5:0]  free;
-  logic        push_marker;
-  logic        push_tone;
-  logic        marker_lost;
-  logic        cut;
+  logic [1:0] carrier;
 
-  assign starts = tone_valid && !apb_in_reset && state[carrier] == Idle && cfg_arm[carrier]
-                  && start_width != 9'd0 && tone_symbol == start_symbol && tone_subcarrier == 12'd0;
-  assign restarts = tone_valid && !apb_in_reset && state[carrier] == Wait
-                    && tone_symbol == first_symbol[carrier] + 4'd1 && tone_subcarrier == 12'd0;
-  assign active = tone_valid && !apb_in_reset && (starts || restarts || state[carrier] == Active);
+  assign carrier = split_carrier;
 
-  assign use_pattern = starts ? start_pattern : pattern[carrier];
-  assign use_offset = starts ? start_offset : offset[carrier];
-  assign use_step = restarts ? 1'b1 : (starts ? 1'b0 : step[carrier]);
+  logic       re_valid;
+  logic       ignore;
+  logic       cut_symbol;
+  logic       start;
+  logic       start_second;
+  logic       active;
+  logic       use_second;
+  logic       use_pattern;
+  logic [3:0] use_symbol;
+  logic [3:0] use_offset;
+  logic [8:0] use_width;
+  logic [4:0] use_band;
+  logic [8:0] use_remaining;
+  logic [6:0] use_tones;
+  logic [4:0] split_band;
+  logic       closes;
+  logic       last_band;
+  logic [4:0] close_prbs;
+  logic [6:0] expected;
+  logic [4:0] open_band;
+  logic       position_match;
+  logic       keeps;
+  logic       push_marker;
+  logic       marker_lost;
+  logic       push_tone;
+
+  assign re_valid   = split_valid && !apb_in_reset;
+  assign split_band = split_prb[8:4];
 
   always_comb begin
-    if (starts) begin
-      use_end_current = (start_limit < 12'd192) ? start_limit : 12'd192;
-      use_end_next = (start_limit < 12'd384) ? start_limit : 12'd384;
-      use_remaining = start_width;
-      use_subband = 7'(carrier) * 7'd18;
-      use_count = 7'd0;
-    end else if (restarts) begin
-      use_end_current = (limit[carrier] < 12'd192) ? limit[carrier] : 12'd192;
-      use_end_next = (limit[carrier] < 12'd384) ? limit[carrier] : 12'd384;
-      use_remaining = width[carrier];
-      use_subband = 7'(carrier) * 7'd18;
-      use_count = 7'd0;
-    end else begin
-      use_end_current = end_current[carrier];
-      use_end_next = end_next[carrier];
-      use_remaining = remaining[carrier];
-      use_subband = subband[carrier];
-      use_count = count[carrier];
+    ignore       = 1'b0;
+    cut_symbol   = 1'b0;
+    start_second = 1'b0;
+
+    // A 2x2 occasion between its symbols passes over the rest of symbol l0
+    if (phase[carrier] == WAIT) begin
+      if (split_symbol == symbol[carrier])
+        ignore = 1'b1;
+      else if (split_symbol == symbol[carrier] + 4'd1 && split_first)
+        start_second = 1'b1;
+      else
+        cut_symbol = 1'b1;
     end
+
+    if (phase[carrier] == SYMBOL && split_symbol != symbol[carrier] + 4'(second[carrier]))
+      cut_symbol = 1'b1;
+
+    // The RE that cuts an occasion may start the next one
+    start = (phase[carrier] == IDLE || cut_symbol) && split_start_ok;
+
+    active = (phase[carrier] == SYMBOL && !cut_symbol) || start || start_second;
+
+    use_second    = start_second || (!start && second[carrier]);
+    use_pattern   = start ? split_cfg_pattern : pattern[carrier];
+    use_symbol    = start ? split_cfg_symbol : symbol[carrier];
+    use_offset    = start ? split_cfg_offset : offset[carrier];
+    use_width     = start ? split_cfg_width : width[carrier];
+    use_band      = (start || start_second) ? 5'd0 : band[carrier];
+    use_remaining = start ? split_cfg_width : start_second ? width[carrier] : remaining[carrier];
+    use_tones     = (start || start_second) ? 7'd0 : tones[carrier];
+
+    // Close of the lowest open subband, then the tone against the next one
+    closes     = active && (split_band > use_band || split_prb >= use_width);
+    last_band  = use_remaining <= 9'd16;
+    close_prbs = last_band ? 5'(use_remaining) : 5'd16;
+    expected   = use_pattern ? {1'b0, close_prbs, 1'b0} : {close_prbs, 2'b00};
+    open_band  = closes ? use_band + 5'd1 : use_band;
+
+    if (use_pattern)
+      position_match = split_position == use_offset
+                    || {1'b0, split_position} == {1'b0, use_offset} + 5'd1;
+    else
+      position_match = split_position >= use_offset && {1'b0, split_position} <= {1'b0, use_offset} + 5'd3;
+
+    keeps = active && split_prb < use_width && position_match
+         && (closes ? split_band == use_band + 5'd1 : split_band == use_band);
+
+    push_marker = re_valid && closes && room_marker;
+    marker_lost = re_valid && closes && !room_marker;
+    push_tone   = re_valid && keeps && room_tone && !marker_lost;
   end
 
-  assign wrong_symbol = state[carrier] == Active && !restarts
-                        && tone_symbol != first_symbol[carrier] + 4'(step[carrier]);
-  assign closes = active && !wrong_symbol && tone_subcarrier >= use_end_current;
-  assign last_subband = use_remaining <= 9'd16;
-  assign open_end = closes ? use_end_next : use_end_current;
+  // While the APB domain is in reset, REs are passed over and the occasions
+  // are cut one carrier a cycle, so that each cut is counted.
+  logic [3:0] open_mask;
+  logic [1:0] reset_cut_carrier;
+  logic       reset_cut;
 
   always_comb begin
-    if (use_pattern) begin
-      offset_match = tone_offset == use_offset || tone_offset == use_offset + 4'd1;
-    end else begin
-      offset_match = tone_offset >= use_offset && {1'b0, tone_offset} <= {1'b0, use_offset} + 5'd3;
+    reset_cut_carrier = 2'd0;
+    for (int c = 0; c < 4; c++) begin
+      open_mask[c] = phase[c] != IDLE;
+      if (open_mask[3-c])
+        reset_cut_carrier = 2'(3 - c);
     end
-  end
-
-  assign keeps = active && !wrong_symbol && tone_subcarrier < open_end && offset_match;
-  assign close_prbs = last_subband ? 5'(use_remaining) : 5'd16;
-  assign expected = use_pattern ? {1'b0, close_prbs, 1'b0} : {close_prbs, 2'b00};
-  assign free = 6'(FIFO_DEPTH) - fifo_count;
-  assign push_marker = closes && free != 6'd0;
-  assign marker_lost = closes && free == 6'd0;
-  assign push_tone = keeps && free >= 6'd5 && !marker_lost;
-
-  // A reset of the APB domain cuts every occasion in progress; it counts once.
-  logic any_open;
-
-  always_comb begin
-    any_open = 1'b0;
-    for (int index = 0; index < 4; index++) begin
-      if (state[index] != Idle) begin
-        any_open = 1'b1;
-      end
-    end
-  end
-
-  assign cut = apb_in_reset ? any_open : (tone_valid && (wrong_symbol || marker_lost
-               || (state[carrier] == Wait && !restarts && tone_symbol != first_symbol[carrier])));
-
-  // State update
-  always_ff @(posedge clk) begin
-    if (rst || apb_in_reset) begin
-      for (int index = 0; index < 4; index++) begin
-        state[index] <= Idle;
-      end
-    end else if (tone_valid) begin
-      if (cut) begin
-        state[carrier] <= Idle;
-      end else if (closes && last_subband && use_pattern && !use_step) begin
-        state[carrier] <= Wait;
-      end else if (closes && last_subband) begin
-        state[carrier] <= Idle;
-      end else if (starts || restarts) begin
-        state[carrier] <= Active;
-      end
-    end
+    reset_cut = apb_in_reset && open_mask != 4'd0;
   end
 
   always_ff @(posedge clk) begin
-    if (active && !wrong_symbol) begin
-      step[carrier] <= use_step;
-      pattern[carrier] <= use_pattern;
-      offset[carrier] <= use_offset;
-      if (starts) begin
-        first_symbol[carrier] <= start_symbol;
-        limit[carrier] <= start_limit;
-        width[carrier] <= start_width;
-      end
-      if (closes) begin
-        end_current[carrier] <= use_end_next;
-        end_next[carrier] <= (use_end_next + 12'd192 < limit[carrier]) ? use_end_next + 12'd192 : limit[carrier];
-        remaining[carrier] <= use_remaining - 9'd16;
-        subband[carrier] <= use_subband + 7'd1;
-        count[carrier] <= push_tone ? 7'd1 : 7'd0;
-      end else begin
-        end_current[carrier] <= use_end_current;
-        end_next[carrier] <= use_end_next;
-        remaining[carrier] <= use_remaining;
-        subband[carrier] <= use_subband;
-        count[carrier] <= use_count + (push_tone ? 7'd1 : 7'd0);
-      end
+    if (rst) begin
+      for (int c = 0; c < 4; c++)
+        phase[c] <= IDLE;
+    end else if (reset_cut) begin
+      phase[reset_cut_carrier] <= IDLE;
+    end else if (re_valid && !ignore) begin
+      if (marker_lost || (cut_symbol && !start))
+        phase[carrier] <= IDLE;
+      else if (active && closes && last_band)
+        phase[carrier] <= (use_pattern && !use_second) ? WAIT : IDLE;
+      else if (active)
+        phase[carrier] <= SYMBOL;
     end
   end
 
-  // Entries: marker first, then the tone of the same RE
+  always_ff @(posedge clk) begin
+    if (re_valid && active) begin
+      second[carrier]    <= use_second;
+      pattern[carrier]   <= use_pattern;
+      symbol[carrier]    <= use_symbol;
+      offset[carrier]    <= use_offset;
+      width[carrier]     <= use_width;
+      band[carrier]      <= open_band;
+      remaining[carrier] <= closes ? use_remaining - 9'd16 : use_remaining;
+      if (closes)
+        tones[carrier] <= 7'(push_tone);
+      else if (push_tone && use_tones != 7'd127)
+        tones[carrier] <= use_tones + 7'd1;
+      else
+        tones[carrier] <= use_tones;
+    end
+  end
+
+  // Entries of the RE: the marker first, then the tone
+  logic [6:0]   carrier_base;
   logic [105:0] marker_entry;
   logic [105:0] tone_entry;
-  logic [7:0]   marker_fields;
 
-  assign marker_fields = {use_count == expected, use_step, use_pattern, close_prbs};
-  assign marker_entry = {1'b1, carrier, use_subband, 88'd0, marker_fields};
-  assign tone_entry = {1'b0, carrier, closes ? use_subband + 7'd1 : use_subband, tone_data};
-
-  // Tone FIFO
-  logic [105:0] entries [FIFO_DEPTH];
-  logic [PointerWidth-1:0] write_pointer;
-  logic [PointerWidth-1:0] read_pointer;
-  logic [PointerWidth-1:0] tone_slot;
-  logic [1:0] pushes;
-
-  function automatic logic [PointerWidth-1:0] advance(input logic [PointerWidth-1:0] pointer,
-                                                      input logic [1:0] step_size);
-    logic [PointerWidth:0] sum;
-    sum = {1'b0, pointer} + (PointerWidth+1)'(step_size);
-    if (sum >= (PointerWidth+1)'(FIFO_DEPTH)) begin
-      sum = sum - (PointerWidth+1)'(FIFO_DEPTH);
-    end
-    return sum[PointerWidth-1:0];
-  endfunction
-
-  assign pushes = {1'b0, push_marker} + {1'b0, push_tone};
-  assign tone_slot = push_marker ? advance(write_pointer, 2'd1) : write_pointer;
-
-  always_ff @(posedge clk) begin
-    if (push_marker) begin
-      entries[write_pointer] <= marker_entry;
-    end
-    if (push_tone) begin
-      entries[tone_slot] <= tone_entry;
-    end
+  always_comb begin
+    case (carrier)
+      2'd0:    carrier_base = 7'd0;
+      2'd1:    carrier_base = 7'd18;
+      2'd2:    carrier_base = 7'd36;
+      default: carrier_base = 7'd54;
+    endcase
+    marker_entry = {1'b1, carrier, carrier_base + 7'(use_band), 88'd0,
+                    use_tones == expected, use_second, use_pattern, close_prbs};
+    tone_entry   = {1'b0, carrier, carrier_base + 7'(split_band), split_data};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      fifo_count <= 6'd0;
-    end else begin
-      write_pointer <= advance(write_pointer, pushes);
-      read_pointer <= advance(read_pointer, fifo_pop);
-      fifo_count <= fifo_count + 6'(pushes) - 6'(fifo_pop);
-    end
-  end
-
-  assign fifo_head = entries[read_pointer];
-  assign fifo_next = entries[advance(read_pointer, 2'd1)];
-
-  // Events
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tone_kept <= 1'b0;
+      tone_kept    <= 1'b0;
       tone_dropped <= 1'b0;
       occasion_cut <= 1'b0;
     end else begin
-      tone_kept <= push_tone;
-      tone_dropped <= keeps && !push_tone;
-      occasion_cut <= cut;
+      tone_kept    <= push_tone;
+      tone_dropped <= re_valid && keeps && !push_tone;
+      occasion_cut <= reset_cut || (re_valid && !ignore && (marker_lost || cut_symbol));
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entries on their way into the FIFO
+
+  // The sequencer pops at most one entry a cycle
+  logic pop;
+
+  assign pop = fifo_pop[0];
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (fifo_pop[1] == 1'b0 && 6'(pop) <= fifo_count);
+
+  logic [1:0]   item_count;
+  logic [105:0] item_first;
+  logic [105:0] item_second;
+  logic         item_gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      item_count <= 2'd0;
+      allocated  <= 6'd0;
+    end else begin
+      item_count <= 2'(push_marker) + 2'(push_tone);
+      allocated  <= allocated + 6'(push_marker) + 6'(push_tone) - 6'(pop);
+    end
+  end
+
+  mi_clock_gate u_item_gate (
+    .clk       (clk),
+    .enable    (push_marker || push_tone),
+    .scan_en   (scan_en),
+    .gated_clk (item_gated_clk)
+  );
+
+  always_ff @(posedge item_gated_clk) begin
+    item_first  <= push_marker ? marker_entry : tone_entry;
+    item_second <= tone_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIFO
+  //
+  // After p pops and k new entries the FIFO reads as old[p:] followed by the
+  // new entries. The head and next registers take positions p and p + 1 of
+  // that sequence, and new entries beyond them go to the ring.
+
+  logic [105:0]          ring [RING];
+  logic [RING_WIDTH-1:0] ring_read;
+  logic [RING_WIDTH-1:0] ring_write;
+  logic [RING_WIDTH-1:0] ring_write_second;
+
+  function automatic logic [RING_WIDTH-1:0] ring_step(input logic [RING_WIDTH-1:0] index,
+                                                      input logic [1:0] count);
+    logic [RING_WIDTH:0] sum;
+    sum = {1'b0, index} + (RING_WIDTH+1)'(count);
+    if (sum >= (RING_WIDTH+1)'(RING))
+      sum = sum - (RING_WIDTH+1)'(RING);
+    return sum[RING_WIDTH-1:0];
+  endfunction
+
+  assign ring_write_second = ring_step(ring_write, 2'd1);
+
+  logic [5:0]   count_after;
+  logic [105:0] head_next;
+  logic [105:0] next_next;
+  logic         head_load;
+  logic         next_load;
+  logic         ring_taken;
+  logic [1:0]   ring_added;
+  logic [105:0] ring_first_item;
+
+
+  always_comb begin
+    count_after = fifo_count - 6'(pop) + 6'(item_count);
+
+    // Head: position p
+    if (6'(pop) < fifo_count)
+      head_next = pop ? fifo_next : fifo_head;
+    else
+      head_next = item_first;
+
+    // Next: position p + 1
+    if (6'(pop) + 6'd1 < fifo_count)
+      next_next = pop ? ring[ring_read] : fifo_next;
+    else if (6'(pop) + 6'd1 == fifo_count)
+      next_next = item_first;
+    else
+      next_next = item_second;
+
+    head_load = pop || (fifo_count == 6'd0 && item_count != 2'd0);
+    next_load = pop || (fifo_count <= 6'd1 && count_after >= 6'd2);
+
+    // A ring entry moves up on a pop, and new entries beyond p + 1 stay in
+    // the ring.
+    ring_taken = pop && fifo_count > 6'd2;
+
+    ring_added      = 2'd0;
+    ring_first_item = item_second;
+    if (item_count != 2'd0 && fifo_count >= 6'(pop) + 6'd2) begin
+      ring_added      = item_count;
+      ring_first_item = item_first;
+    end else if (item_count == 2'd2 && fifo_count + 6'd1 >= 6'(pop) + 6'd2) begin
+      ring_added = 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= 6'd0;
+      ring_read  <= '0;
+      ring_write <= '0;
+    end else begin
+      fifo_count <= count_after;
+      ring_read  <= ring_step(ring_read, {1'b0, ring_taken});
+      ring_write <= ring_step(ring_write, ring_added);
+    end
+  end
+
+  logic head_gated_clk;
+  logic next_gated_clk;
+
+  mi_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_gated_clk)
+  );
+
+  mi_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (next_load),
+    .scan_en   (scan_en),
+    .gated_clk (next_gated_clk)
+  );
+
+  always_ff @(posedge head_gated_clk)
+    fifo_head <= head_next;
+
+  always_ff @(posedge next_gated_clk)
+    fifo_next <= next_next;
+
+  // Ring entries are written only when they take a new entry, so each has a
+  // clock gate of its own.
+  for (genvar e = 0; e < RING; e++) begin : g_ring
+    logic         write_first;
+    logic         write_second;
+    logic         entry_gated_clk;
+    logic [105:0] entry;
+
+    assign write_first  = ring_added != 2'd0 && ring_write == RING_WIDTH'(e);
+    assign write_second = ring_added == 2'd2 && ring_write_second == RING_WIDTH'(e);
+
+    mi_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_first || write_second),
+      .scan_en   (scan_en),
+      .gated_clk (entry_gated_clk)
+    );
+
+    always_ff @(posedge entry_gated_clk)
+      entry <= write_first ? ring_first_item : item_second;
+
+    assign ring[e] = entry;
   end
 
 endmodule

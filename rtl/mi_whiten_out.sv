@@ -1,11 +1,13 @@
-// Whitened output formatter
-//
-// The lanes finish a PRB one row at a time, each row holding output i of
-// all four port columns. We round each row to 12 bits, keep rows 0 to 2,
-// and when row 3 arrives we write the four port columns into an
-// eight-column FIFO that feeds the east port. The sequencer reserves four
-// columns with prb_start, so the lanes never wait on wht_ready.
-module mi_whiten_out (
+// Whitened output formatter. Each PRB is given a slot of four port columns
+// when the sequencer starts it, so the lanes never wait for wht_ready. Row i
+// of the PRB is rounded to 12 bits as it arrives and written into antenna
+// slot i of all four columns, and the columns of a complete slot leave through
+// the port register in order. Column 0 goes straight to the port register
+// with row 3 when the port is free, which returns the slot a cycle earlier.
+
+module mi_whiten_out #(
+  parameter int PRB_SLOTS = 2
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -31,194 +33,170 @@ module mi_whiten_out (
   output logic         wht_epoch
 );
 
-  localparam int Depth = 8;
-  localparam int TagWidth = 7 + 4 + 1 + 1;
-  localparam int EntryWidth = 96 + TagWidth + 2;
+  localparam int SLOT_WIDTH = (PRB_SLOTS > 1) ? $clog2(PRB_SLOTS) : 1;
 
-  // Stage 1: add the rounding constant
-  logic        biased_valid;
-  logic [1:0]  biased_index;
-  logic [5:0]  biased_shift;
-  logic [TagWidth-1:0] biased_tag;
-  logic signed [33:0] biased [8];
+  // ---------------------------------------------------------------------------
+  // sat12(rnd(x, sh)) of the eight I and Q sums of a row
+  //
+  // The sum is shifted first and rounded up by one where the dropped bits are
+  // half or more (more than half for a negative sum, since ties go away from
+  // zero). Every shift above 32 gives the same result as 33.
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      biased_valid <= 1'b0;
-    end else begin
-      biased_valid <= row_valid;
-    end
-  end
+  function automatic logic [11:0] round_saturate(input logic signed [31:0] value,
+                                                 input logic [5:0] shift);
+    logic [5:0]         amount;
+    logic signed [33:0] wide;
+    logic signed [33:0] shifted;
+    logic [33:0]        below;
+    logic               half;
+    logic               rest;
+    logic signed [33:0] rounded;
+
+    amount  = (shift > 6'd33) ? 6'd33 : shift;
+    wide    = 34'(value);
+    shifted = wide >>> amount;
+    half    = (amount != 6'd0) && wide[amount - 6'd1];
+    below   = (amount > 6'd1) ? (34'd1 << (amount - 6'd1)) - 34'd1 : 34'd0;
+    rest    = (wide & below) != 34'd0;
+    rounded = shifted + 34'(half && (!value[31] || rest));
+
+    if (rounded > 34'sd2047)
+      return 12'h7FF;
+    if (rounded < -34'sd2048)
+      return 12'h800;
+    return rounded[11:0];
+  endfunction
+
+  logic [23:0] row_rounded [4];
+
+  always_comb
+    for (int port = 0; port < 4; port++)
+      row_rounded[port] = {round_saturate(row_data[64*port+32 +: 32], row_shift),
+                           round_saturate(row_data[64*port +: 32], row_shift)};
+
+  // ---------------------------------------------------------------------------
+  // Slots
+
+  logic [PRB_SLOTS-1:0]  slot_busy;
+  logic [PRB_SLOTS-1:0]  slot_ready;
+  logic [SLOT_WIDTH-1:0] alloc_slot;
+  logic [SLOT_WIDTH-1:0] fill_slot;
+  logic [SLOT_WIDTH-1:0] send_slot;
+  logic [1:0]            send_column;
+
+  logic [95:0] slot_column  [PRB_SLOTS][4];
+  logic [6:0]  slot_subband [PRB_SLOTS];
+  logic [3:0]  slot_prb     [PRB_SLOTS];
+  logic        slot_epoch   [PRB_SLOTS];
+  logic        slot_last    [PRB_SLOTS];
+
+  function automatic logic [SLOT_WIDTH-1:0] next_slot(input logic [SLOT_WIDTH-1:0] slot);
+    return (slot == SLOT_WIDTH'(PRB_SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (row_valid) begin
-      biased_index <= row_index;
-      biased_shift <= row_shift;
-      biased_tag <= {row_subband, row_prb, row_epoch, row_last};
-    end
-  end
-
-  // Ties round away from zero: x + 2^(s-1) - 1 for negative x, then an
-  // arithmetic shift, gives the same result as rounding the magnitude.
-  for (genvar value = 0; value < 8; value++) begin : g_bias
-    logic signed [31:0] component;
-    logic signed [33:0] half;
-    logic signed [33:0] nudge;
-
-    assign component = row_data[32*value +: 32];
-    assign half = (row_shift == 6'd0 || row_shift > 6'd32) ? 34'sd0 : (34'sd1 <<< (row_shift - 6'd1));
-    assign nudge = (row_shift != 6'd0 && component[31]) ? 34'sd1 : 34'sd0;
-
-    always_ff @(posedge clk) begin
-      if (row_valid) begin
-        biased[value] <= 34'(component) + half - nudge;
+      for (int port = 0; port < 4; port++)
+        slot_column[fill_slot][port][24*row_index +: 24] <= row_rounded[port];
+      if (row_index == 2'd0) begin
+        slot_subband[fill_slot] <= row_subband;
+        slot_prb[fill_slot]     <= row_prb;
+        slot_epoch[fill_slot]   <= row_epoch;
+        slot_last[fill_slot]    <= row_last;
       end
     end
   end
 
-  // Stage 2: shift and saturate to 12 bits
-  logic        rounded_valid;
-  logic [1:0]  rounded_index;
-  logic [TagWidth-1:0] rounded_tag;
-  logic [11:0] rounded [8];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rounded_valid <= 1'b0;
-    end else begin
-      rounded_valid <= biased_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (biased_valid) begin
-      rounded_index <= biased_index;
-      rounded_tag <= biased_tag;
-    end
-  end
-
-  for (genvar value = 0; value < 8; value++) begin : g_round
-    logic signed [33:0] shifted;
-
-    // Any 32-bit sum rounds to 0 at a shift above 32
-    assign shifted = (biased_shift > 6'd32) ? 34'sd0 : (biased[value] >>> biased_shift);
-
-    always_ff @(posedge clk) begin
-      if (biased_valid) begin
-        if (shifted > 34'sd2047) begin
-          rounded[value] <= 12'sd2047;
-        end else if (shifted < -34'sd2048) begin
-          rounded[value] <= -12'sd2048;
-        end else begin
-          rounded[value] <= shifted[11:0];
-        end
-      end
-    end
-  end
-
-  // Rows 0 to 2 wait for row 3
-  logic [23:0] held [3][4];
-
-  always_ff @(posedge clk) begin
-    if (rounded_valid && rounded_index != 2'd3) begin
-      for (int port = 0; port < 4; port++) begin
-        held[rounded_index][port] <= {rounded[2*port+1], rounded[2*port]};
-      end
-    end
-  end
-
-  // Row to column turn
-  logic               push;
-  logic [EntryWidth-1:0] column [4];
-
-  assign push = rounded_valid && rounded_index == 2'd3;
-
-  for (genvar port = 0; port < 4; port++) begin : g_column
-    logic [95:0] samples;
-    logic        last;
-
-    assign samples = {rounded[2*port+1], rounded[2*port], held[2][port], held[1][port], held[0][port]};
-    assign last = rounded_tag[0] && port == 3;
-    assign column[port] = {samples, rounded_tag[TagWidth-1:2], rounded_tag[1], last, 2'(port)};
-  end
-
-  // Column FIFO
-  logic [EntryWidth-1:0] entries [Depth];
-  logic [2:0] write_pointer;
-  logic [2:0] read_pointer;
-  logic [3:0] count;
-  logic       pop;
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      for (int port = 0; port < 4; port++) begin
-        entries[write_pointer + 3'(port)] <= column[port];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      count <= 4'd0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 3'd4;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
-      count <= count + (push ? 4'd4 : 4'd0) - (pop ? 4'd1 : 4'd0);
-    end
-  end
-
-  // Reservations for PRBs in flight
-  logic [3:0] reserved;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reserved <= 4'd0;
-    end else begin
-      reserved <= reserved + (prb_start ? 4'd4 : 4'd0) - (push ? 4'd4 : 4'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      room <= 1'b0;
-    end else begin
-      room <= 6'(Depth) - 6'(count) - 6'(reserved) - (prb_start ? 6'd4 : 6'd0) + (pop ? 6'd1 : 6'd0) >= 6'd4;
-    end
-  end
-
+  // ---------------------------------------------------------------------------
   // Port register
-  logic                  port_valid;
-  logic [EntryWidth-1:0] port_entry;
 
-  assign pop = count != 4'd0 && (!port_valid || wht_ready);
+  logic        port_valid;
+  logic        port_free;
+  logic        row_last_arrives;
+  logic        bypass;
+  logic        send;
+  logic        send_done;
+  logic [95:0] bypass_column;
+
+  assign port_free        = !port_valid || wht_ready;
+  assign row_last_arrives = row_valid && row_index == 2'd3;
+
+  // Column 0 of a PRB whose row 3 arrives now, when that PRB is next to go
+  assign bypass = row_last_arrives && fill_slot == send_slot && !slot_ready[send_slot] && port_free;
+  assign send   = slot_ready[send_slot] && port_free;
+
+  assign send_done     = send && send_column == 2'd3;
+  assign bypass_column = {row_rounded[0], slot_column[send_slot][0][71:0]};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       port_valid <= 1'b0;
-    end else if (!port_valid || wht_ready) begin
-      port_valid <= count != 4'd0;
-    end
+    else if (port_free)
+      port_valid <= bypass || send;
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      port_entry <= entries[read_pointer];
+    if (bypass || send) begin
+      wht_data    <= bypass ? bypass_column : slot_column[send_slot][send_column];
+      wht_subband <= slot_subband[send_slot];
+      wht_prb     <= slot_prb[send_slot];
+      wht_port    <= bypass ? 2'd0 : send_column;
+      wht_last    <= slot_last[send_slot] && !bypass && send_column == 2'd3;
+      wht_epoch   <= slot_epoch[send_slot];
     end
   end
 
   // Quiet from the second edge of a compute reset, before the flops clear
   assign wht_valid = port_valid && !rst;
-  assign wht_data = port_entry[EntryWidth-1 -: 96];
-  assign wht_subband = port_entry[14:8];
-  assign wht_prb = port_entry[7:4];
-  assign wht_epoch = port_entry[3];
-  assign wht_last = port_entry[2];
-  assign wht_port = port_entry[1:0];
+
+  // ---------------------------------------------------------------------------
+  // Slot bookkeeping
+
+  logic [PRB_SLOTS-1:0] busy_next;
+
+  always_comb begin
+    busy_next = slot_busy;
+    if (prb_start)
+      busy_next[alloc_slot] = 1'b1;
+    if (send_done)
+      busy_next[send_slot] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_busy   <= '0;
+      slot_ready  <= '0;
+      alloc_slot  <= '0;
+      fill_slot   <= '0;
+      send_slot   <= '0;
+      send_column <= 2'd0;
+      room        <= 1'b0;
+    end else begin
+      slot_busy <= busy_next;
+      room      <= !busy_next[prb_start ? next_slot(alloc_slot) : alloc_slot];
+
+      if (prb_start)
+        alloc_slot <= next_slot(alloc_slot);
+
+      if (row_last_arrives) begin
+        fill_slot             <= next_slot(fill_slot);
+        slot_ready[fill_slot] <= 1'b1;
+      end
+
+      if (bypass) begin
+        send_column <= 2'd1;
+      end else if (send) begin
+        send_column <= send_column + 2'd1;
+        if (send_done) begin
+          slot_ready[send_slot] <= 1'b0;
+          send_slot             <= next_slot(send_slot);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (!(prb_start && !room) && !(row_valid && !slot_busy[fill_slot]));
 
 endmodule

@@ -167,6 +167,7 @@ module minicoy_ice #(
   ) u_ingest (
     .clk            (clk),
     .rst            (clk_rst),
+    .scan_en        (scan_en),
     .apb_in_reset   (apb_in_reset),
     .fft_valid      (fft_valid),
     .fft_carrier    (fft_carrier),
