@@ -257,8 +257,8 @@ used.
 Event                             State change
 ================================  =========================================
 4x1 close, full                   average written, average valid set,
-                                  factor written, factor valid set, epoch
-                                  toggles
+                                  step cleared, factor written, factor
+                                  valid set, epoch toggles
 2x2 first close, full             intermediate written, step set, first
                                   step averaged = old average valid,
                                   average valid cleared
@@ -271,8 +271,9 @@ any close short of tones          discarded, short count rises; for either
                                   cleared
 ================================  =========================================
 
-A close is full when the subband received exactly its expected tones: 4n for
-a 4x1 occasion and 2n for each symbol of a 2x2 occasion. A short first close
+A close is full when exactly its expected tones were written to the tone
+FIFO for the subband: 4n for a 4x1 occasion and 2n for each symbol of a 2x2
+occasion. A tone dropped at a full FIFO therefore makes its close short. A short first close
 clears the step, so the second close of that occasion is discarded as well
 and cannot add to an intermediate left by an earlier cut occasion.
 
@@ -322,6 +323,55 @@ brings bursts of four tones in eight cycles and then 64 cycles without
 tones. The tone FIFO depth and the threshold at which tones take the lanes
 from whitening are parameters of ``mi_ingest`` and ``mi_sequencer``. The
 schedule section gives their values and the worst case that sets them.
+
+Tone FIFO
+~~~~~~~~~
+
+``mi_ingest`` takes an RE through three register stages before its entries
+reach the FIFO. An RE on the ``fft_`` pins in cycle t can be at
+``fifo_head`` in cycle t + 4.
+
+=====  ======================================================================
+Cycle  The RE is held in
+=====  ======================================================================
+t + 1  the port registers
+t + 2  registers with PRB ``k / 12``, ``k mod 12`` and the configuration of its
+       carrier as an occasion starting here takes it
+t + 3  the entry registers (marker, then tone), after the occasion decision
+       that also updates the carrier's state
+t + 4  the FIFO
+=====  ======================================================================
+
+The PRB is computed without a divider. With x = k / 4 (a shift), PRB =
+x * 683 / 2^11, which is exact for every bin below 4096, and
+``k mod 12`` = 4 * ((x + PRB) mod 4) + (k mod 4). For example, k = 1000 gives
+x = 250, PRB = 83 and k mod 12 = 4 * (333 mod 4) + 0 = 4.
+
+The decision follows the ingest rules above for the RE's carrier. Free
+entries are counted as ``FIFO_DEPTH`` minus the entries in the FIFO and in
+the entry registers, before the pops of the same cycle. A close marker needs
+one free entry and a tone five, and a marker goes before the tone of the same
+RE. A tone that is not written counts as dropped. When a close marker does
+not fit, the occasion is cut, and its tone, if any, is dropped as well. The
+tones written since the carrier's last marker are counted (up to 127), and a
+close is full when that count is the expected one.
+
+A cut leaves the tones of the open subband in the carrier's accumulator set.
+When the carrier's next occasion starts, ``mi_ingest`` therefore writes a
+clear marker (a marker with n = 0) before any of its tones, and the set is
+released without a close. The occasion starts only if the marker fits, since
+otherwise its tones would add to the old ones. While the APB domain is in
+reset, REs leave the occasions alone and one open occasion a cycle is cut,
+the lowest carrier first, so that each cut counts once.
+
+The FIFO keeps its oldest entry in ``fifo_head`` and the second in
+``fifo_next``, both registers, and the others in a ring of ``FIFO_DEPTH`` - 2
+entries. After a pop (0 or 1) and up to two new entries, the queue reads as
+the old entries after the popped one followed by the new ones. The head and
+next registers load positions 0 and 1 of that queue, and new entries further
+back are written into the ring. Each ring entry has its own clock gate and is
+clocked only when it takes a new entry. The 96-bit data of the second and
+third stages is clock-gated with the RE's valid bit as well.
 
 Reference model
 ---------------
@@ -568,6 +618,90 @@ debug port of ``mi_average``.
 
 The top level accepts only ``LANES`` = 4 and stops elaboration with a
 message for any other value.
+
+Close and factor input
+----------------------
+
+``mi_average`` works on one real component a cycle. A close has 16: the I
+and Q of the six off-diagonal entries and the I of the four diagonal ones,
+whose Q is zero. Component p counts in entry order (0 is the I of entry 0,
+1 and 2 the I and Q of entry 1, and so on up to 15, the I of entry 9), which
+is also the order of the 16-bit fields in the covariance words. A close
+passes through three slots of 16 cycles, a, b and c, in lockstep with the
+closes before and after it. Cycle 0 of a close is the cycle after it leaves
+the request register.
+
+======================  =====================================================
+Cycle of the close      Work
+======================  =====================================================
+0 to 9                  accumulator entries 0 to 9 presented, the set
+                        released with entry 9
+0, 3, 6                 bank 0 words 0, 1, 2 of the old average read, if it
+                        is used
+0, 9, 13                bank 1 word 2 (exponent) and words 0, 1 read
+p + 2                   S x K as two partial products (K split into bits
+                        16:8 and 7:0), old mantissa widened to O = m x 2^e
+p + 3                   Y = N - O (4x1 with a valid average) or N, where the
+                        rounding of N = rnd(S x K, 4) and the subtraction of
+                        16 O form one sum; also rnd(O, w) and X = O or 0
+p + 4                   rnd(Y, w), with w = 0 where the update has no weight
+p + 5                   R = X - rnd(O, w) + rnd(Y, w) into the 16-entry
+                        average buffer, and the OR of R or ~R updated
+21                      block exponent from the OR
+21 + p                  component p read back from the buffer
+22 + p                  rounding bias of rnd(R, e) added
+23 + p                  shifted, saturated and placed in its word
+24                      bank 1 word 2 (exponent) written
+26, 29, 33              bank 0 words 0, 1, 2 written
+36, 39                  bank 1 words 0, 1 written
+38                      a close that yields a factor joins the offer queue
+======================  =====================================================
+
+The table covers all five updates of the averaging section with one
+expression: X - rnd(Z, w) + rnd(Y, w). A 4x1 update with a valid average
+takes X = O, Y = N - O and Z = 0, the first 2x2 step X = Z = O and Y = N, the
+second step X = O and Y = N (with w = 0 when the first step did not
+average), and an update without a valid average X = Z = 0, Y = N and w = 0.
+
+Modulo 16 the fixed bank cycles never meet: bank 0 reads in cycles 0, 3 and 6
+and writes in 10, 13 and 1, bank 1 reads in 0, 9 and 13 and writes in 8, 4
+and 7. Three closes 16 cycles apart therefore share the two banks, and the
+next close writes component p into the average buffer in the cycle in which
+this close reads it out. While any slot is taken, a close starts only at a
+slot boundary. When all three are empty it starts at once.
+
+A close that goes to averaging waits for the slot boundary, and also while
+either of the following holds:
+
+* a close of the same subband is in a slot, in the offer queue or being
+  offered, since the new close would read or overwrite an average that is
+  not final;
+* it yields a factor and four factor closes are already in the slots or the
+  offer queue.
+
+A discarded close only changes the subband's state and releases the set. It
+is taken in any cycle that is not followed by an accumulator read of slot a,
+so the releases keep the order in which the closes were taken.
+
+A factor close is offered from its words in the banks. When the output
+register is free, the offer takes the oldest entry of the four-entry queue
+(subband and rho), reads the six words into the output register in cycles
+that the fixed accesses leave free, and shrinks the six off-diagonal entries
+in place, one entry a cycle through two 16 x 9 multipliers. ``fac_valid`` then
+rises. Debug reads take the bank cycles left over after the offer, so a read
+of a covariance word returns it before or after a close, never half written.
+
+Measured in the unit testbench, with ``fac_ready`` held high:
+
+=============================================  ========
+Figure                                         Cycles
+=============================================  ========
+close handshake to ``acc_release``             11
+spacing of closes that average, back to back   16
+close handshake to ``fac_valid``, 4x1          55
+``fac_valid`` spacing at one close in 16       16
+discarded close, handshake to ``acc_release``  2
+=============================================  ========
 
 Resets
 ------

@@ -80,7 +80,13 @@ The FIFO holds ``FIFO_DEPTH`` entries, a parameter of ``mi_ingest`` that the
 top sets to 28 (the plan derives it under Sequencer and lanes). The crossbar
 multiplexes ``fifo_head`` and ``fifo_next`` into the lane operand registers
 in the same cycle, so both should come straight from flops. ``mi_sequencer``
-drives ``fifo_pop`` from a flop and pops at most one entry a cycle.
+drives ``fifo_pop`` from a flop and pops at most one entry a cycle, so
+``fifo_pop`` is 0 or 1 (an assertion fails on 2). ``mi_ingest`` also takes
+``scan_en`` for the clock gates of its FIFO entries.
+
+A marker with n = 0 is a clear marker. It carries no close and only has the
+carrier's set released, and ``mi_ingest`` writes it when an occasion starts
+while the set still holds tones of a cut occasion.
 
 =================  ===  =====  ==============================================
 Signal             Dir  Width  Meaning (of mi_ingest)
@@ -130,11 +136,39 @@ dbg_done           out  1      pulse, dbg_rdata valid
 dbg_rdata          out  64
 close_full_event   out  1      event pulse
 close_short_event  out  1      event pulse
+cov0_ce            out  1      covariance bank 0 (``u_cov_ram0``)
+cov0_we            out  1
+cov0_addr          out  8
+cov0_wdata         out  64
+cov0_rdata         in   64     the macro's read data
+cov1_ce            out  1      covariance bank 1 (``u_cov_ram1``)
+cov1_we            out  1
+cov1_addr          out  8
+cov1_wdata         out  64
+cov1_rdata         in   64     the macro's read data
 =================  ===  =====  ==============================================
+
+``close_ready`` comes from a flop and is high while the request register of
+``mi_average`` is empty, so a close is taken into that register and started
+from there. The set stays frozen until ``acc_release``. A close that goes on
+to averaging reads entries 0 to 9 in ten consecutive cycles, and
+``acc_release`` is high in the cycle that presents index 9. ``acc_data`` of
+entry 9 is registered at the end of that cycle, so the set may be written
+from then on. A discarded close (short, a second 2x2 close without the step,
+or a clear marker) is not read, and its set is released once it leaves the
+request register, with ``acc_carrier`` naming it. Every close gets exactly
+one ``acc_release``, in the order the closes were taken. A clear marker
+counts in neither event. The diagonal Q of ``acc_data`` is taken as zero, as
+the covariance sums make it. ``dbg_rdata`` holds the word from ``dbg_done``
+until the next debug read returns. The bank inputs come from flops and the
+read data is registered at the macro inside ``mi_average``.
 
 ``mi_rsqrt`` takes ``in_valid`` and a 16-bit ``in_value`` every cycle and
 returns ``out_valid`` and ``out_value`` a fixed number of cycles later, given
-by its parameter ``LATENCY``.
+by its parameter ``LATENCY``. ``LATENCY`` is 6 by default, and a larger value
+adds output registers. The first stage decodes ``in_value`` and looks up the
+seed, about half a cycle of logic, so ``in_value`` should come from a flop.
+``out_value`` is not defined for ``in_value`` below 16.
 
 Estimate buffer
 ---------------
@@ -178,7 +212,8 @@ Whitened output
 ---------------
 
 ``mi_whiten_out`` takes the four rows of a PRB from the lanes, rounds them,
-turns them into port columns and sends them from an eight-column FIFO.
+turns them into port columns and sends them from slots of four columns, one
+for each PRB in flight.
 
 =================  ===  =====  ==============================================
 Signal             Dir  Width  Meaning (of mi_whiten_out)
@@ -194,3 +229,17 @@ row_prb            in   4
 row_epoch          in   1
 row_last           in   1      the PRB is the last of its bank
 =================  ===  =====  ==============================================
+
+``prb_start`` takes a slot and ``room`` (a flop) is high while the next slot
+is free. A row is rounded in the cycle it arrives, from ``row_data``
+directly. A slot is returned when its column 3 enters the port register, and
+column 0 enters it in the cycle after row 3 if the port is free. With
+``wht_ready`` high a slot therefore returns three cycles after its row 3,
+and ``room`` follows a cycle later. ``wht_valid`` is gated with ``rst``, so
+the port is quiet from the edge that puts the compute domain in reset.
+
+The number of slots is the parameter ``PRB_SLOTS``, 3 by default. A PRB's
+row 3 arrives 20 cycles after its ``prb_start``, so its slot is free again
+24 cycles after the start. One PRB every 10 cycles needs the slot back
+within 30 cycles, which three slots (twelve columns) give. Two slots (eight
+columns) hold whitening to one PRB in 12 cycles.

@@ -124,6 +124,7 @@ module mi_average (
   logic [SUBBANDS-1:0] first_averaged;
 
   logic request_discard;
+  logic request_clear;
   logic request_factor;
   logic request_use_old;
   logic request_subtract_old;
@@ -139,7 +140,10 @@ module mi_average (
     old_step  = step_set[request_subband];
     old_first = first_averaged[request_subband];
 
-    request_discard      = !request_full || (request_pattern && request_second && !old_step);
+    // A marker with n = 0 only clears the set of a cut occasion
+    request_clear        = request_prbs == 5'd0;
+    request_discard      = request_clear || !request_full
+                        || (request_pattern && request_second && !old_step);
     request_factor       = !request_pattern || request_second;
     request_use_old      = (request_pattern && request_second) || old_valid;
     request_subtract_old = !request_pattern && old_valid;
@@ -303,7 +307,7 @@ module mi_average (
       average_valid  <= '0;
       step_set       <= '0;
       first_averaged <= '0;
-    end else if (take) begin
+    end else if (take && !request_clear) begin
       if (request_discard) begin
         if (request_pattern)
           step_set[request_subband] <= 1'b0;
@@ -324,7 +328,7 @@ module mi_average (
       close_short_event <= 1'b0;
     end else begin
       close_full_event  <= take_full;
-      close_short_event <= take_discard;
+      close_short_event <= take_discard && !request_clear;
     end
   end
 

@@ -145,6 +145,7 @@ module mi_ingest #(
   logic [4:0] band      [4];
   logic [8:0] remaining [4];
   logic [6:0] tones     [4];
+  logic [3:0] dirty;
 
   // Free entries are counted against the FIFO and the entries on their way
   // into it, before this cycle's pops.
@@ -183,6 +184,7 @@ module mi_ingest #(
   logic       position_match;
   logic       keeps;
   logic       push_marker;
+  logic       push_clear;
   logic       marker_lost;
   logic       push_tone;
 
@@ -207,8 +209,11 @@ module mi_ingest #(
     if (phase[carrier] == SYMBOL && split_symbol != symbol[carrier] + 4'(second[carrier]))
       cut_symbol = 1'b1;
 
-    // The RE that cuts an occasion may start the next one
-    start = (phase[carrier] == IDLE || cut_symbol) && split_start_ok;
+    // The RE that cuts an occasion may start the next one. When the carrier's
+    // set still holds tones of a cut occasion, the start needs room for a
+    // clear marker (n = 0), which has the set released before the new tones.
+    start = (phase[carrier] == IDLE || cut_symbol) && split_start_ok
+         && (!dirty[carrier] || room_marker);
 
     active = (phase[carrier] == SYMBOL && !cut_symbol) || start || start_second;
 
@@ -237,6 +242,7 @@ module mi_ingest #(
     keeps = active && split_prb < use_width && position_match
          && (closes ? split_band == use_band + 5'd1 : split_band == use_band);
 
+    push_clear  = re_valid && start && dirty[carrier];
     push_marker = re_valid && closes && room_marker;
     marker_lost = re_valid && closes && !room_marker;
     push_tone   = re_valid && keeps && room_tone && !marker_lost;
@@ -249,12 +255,12 @@ module mi_ingest #(
   logic       reset_cut;
 
   always_comb begin
-    reset_cut_carrier = 2'd0;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < 4; c++)
       open_mask[c] = phase[c] != IDLE;
-      if (open_mask[3-c])
-        reset_cut_carrier = 2'(3 - c);
-    end
+    reset_cut_carrier = 2'd0;
+    for (int c = 3; c >= 0; c--)
+      if (open_mask[c])
+        reset_cut_carrier = 2'(c);
     reset_cut = apb_in_reset && open_mask != 4'd0;
   end
 
@@ -272,6 +278,16 @@ module mi_ingest #(
       else if (active)
         phase[carrier] <= SYMBOL;
     end
+  end
+
+  // Tones in the carrier's set since its last marker
+  always_ff @(posedge clk) begin
+    if (rst)
+      dirty <= '0;
+    else if (push_tone)
+      dirty[carrier] <= 1'b1;
+    else if (push_marker || push_clear)
+      dirty[carrier] <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -295,6 +311,7 @@ module mi_ingest #(
   // Entries of the RE: the marker first, then the tone
   logic [6:0]   carrier_base;
   logic [105:0] marker_entry;
+  logic [105:0] clear_entry;
   logic [105:0] tone_entry;
 
   always_comb begin
@@ -306,6 +323,7 @@ module mi_ingest #(
     endcase
     marker_entry = {1'b1, carrier, carrier_base + 7'(use_band), 88'd0,
                     use_tones == expected, use_second, use_pattern, close_prbs};
+    clear_entry  = {1'b1, carrier, carrier_base, 96'd0};
     tone_entry   = {1'b0, carrier, carrier_base + 7'(split_band), split_data};
   end
 
@@ -343,20 +361,20 @@ module mi_ingest #(
       item_count <= 2'd0;
       allocated  <= 6'd0;
     end else begin
-      item_count <= 2'(push_marker) + 2'(push_tone);
-      allocated  <= allocated + 6'(push_marker) + 6'(push_tone) - 6'(pop);
+      item_count <= 2'(push_marker || push_clear) + 2'(push_tone);
+      allocated  <= allocated + 6'(push_marker || push_clear) + 6'(push_tone) - 6'(pop);
     end
   end
 
   mi_clock_gate u_item_gate (
     .clk       (clk),
-    .enable    (push_marker || push_tone),
+    .enable    (push_marker || push_clear || push_tone),
     .scan_en   (scan_en),
     .gated_clk (item_gated_clk)
   );
 
   always_ff @(posedge item_gated_clk) begin
-    item_first  <= push_marker ? marker_entry : tone_entry;
+    item_first  <= push_clear ? clear_entry : push_marker ? marker_entry : tone_entry;
     item_second <= tone_entry;
   end
 

@@ -6,7 +6,7 @@
 // with row 3 when the port is free, which returns the slot a cycle earlier.
 
 module mi_whiten_out #(
-  parameter int PRB_SLOTS = 2
+  parameter int PRB_SLOTS = 3
 ) (
   input  logic         clk,
   input  logic         rst,
