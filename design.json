@@ -50,7 +50,39 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "minicoy_ice_tb",
+    "files": [
+      "tb/mi_tb_pkg.sv",
+      "tb/mi_tb_apb.sv",
+      "tb/mi_tb_fft.sv",
+      "tb/mi_tb_est.sv",
+      "tb/mi_tb_wht.sv",
+      "tb/minicoy_ice_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=pivots",
+      "+test=twobytwo",
+      "+test=narrow",
+      "+test=short",
+      "+test=toneburst",
+      "+test=backpressure +seed=3",
+      "+test=resets +seed=5",
+      "+test=reset_min",
+      "+test=reset_random +seed=7 +verilator+rand+reset+2",
+      "+test=registers",
+      "+test=estlink +seed=2"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/minicoy_model.py",
   "macros": [

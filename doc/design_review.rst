@@ -54,8 +54,10 @@ names are the bench's ``+test=`` values (Minicoy-ICE verification).
      - A 2-entry output skid cannot take the columns in flight when
        ``wht_ready`` falls, and stalling the lanes overflows the tone FIFO.
      - medium
-     - Eight-column output FIFO, and a PRB starts only when four columns
-       are free beyond those in flight.
+     - Output FIFO of three PRBs (12 columns), and a PRB starts only when
+       four columns are free beyond those in flight. Eight columns were
+       planned, but rows reach the formatter 20 cycles after a PRB starts,
+       so two PRBs in flight gave 11.97 cycles a PRB in the workload run.
      - backpressure
    * - DR-6
      - A reset of one domain alone leaves the engine's configuration and

@@ -1,0 +1,221 @@
+Verification
+============
+
+The testbench ``minicoy_ice_tb`` checks ``minicoy_ice`` at its ports only.
+Expected results come from the reference model: ``tests/cases`` holds a
+script, the generator matrices and the expected memory words and whitened
+columns of each case (the formats are in ``tests/cases/README.rst``). The
+bench executes a case script, expands the FFT traffic and the channel
+estimates with the same generator as the model, and compares every
+covariance and factor word read through the APB memory window and every
+whitened column with the model. Directed parts that the model does not
+describe are checked against rules of :doc:`interface` that need no
+arithmetic, for example the identity factor, which returns an estimate
+unchanged.
+
+Testbench
+---------
+
+The bench is written in SystemVerilog for Verilator (``--binary
+--timing``) and has seven files.
+
+========================  ==================================================
+File                      Contents
+========================  ==================================================
+``tb/minicoy_ice_tb.sv``  clocks, resets, the design, reset window checks,
+                          the case loader and script interpreter
+``tb/mi_tb_tests.svh``    the runs, included in the top module
+``tb/mi_tb_apb.sv``       APB master
+``tb/mi_tb_fft.sv``       FFT stream driver with the keep rule of the ingest
+``tb/mi_tb_est.sv``       estimate link driver
+``tb/mi_tb_wht.sv``       whitened link monitor, ``wht_ready`` policy and
+                          rate measurement
+``tb/mi_tb_pkg.sv``       register map, error reporting and the generator
+========================  ==================================================
+
+``clk`` runs at the period given by ``+period_ns`` (1.01725 ns by default)
+and ``pclk`` at 5 ns from a start offset between 0.7 and 4 ns that the seed
+selects, so the phase between the clocks keeps moving. Every run starts
+with both resets held for their minimum length of 20 ns. Random choices
+come from the bench's own xorshift sequence, seeded by ``+seed``.
+
+A counter is read 1,400 cycles after the traffic that moves it: 1,000 for
+closes and factorizations to finish, as the model's scripts allow, and 400
+for the copy in the APB domain, which follows within 64 ``pclk`` cycles.
+
+The bench drives its inputs and samples the outputs at falling clock edges,
+which keeps it free of races with the design under Verilator and in
+zero-delay gate simulation. A domain is taken to be in reset from the
+second rising edge of its clock after the reset pin falls until the second
+rising edge after it rises. In that window ``est_ready`` and ``wht_valid``
+must be low in every cycle, ``est_ready`` must be high in the first cycle
+after a compute reset (the banks are empty), and ``irq`` must be low in the
+first ``pclk`` cycle after an APB reset. These checks are always on.
+
+The whitened monitor compares each column with the next expected one
+(tags, ``wht_last``, ``wht_epoch`` among the epochs that the model allows,
+and the data for that epoch) and checks that every ``wht_`` output holds
+while ``wht_valid`` is high and ``wht_ready`` low. A watchdog ends every
+run, and every error prints what was expected and what was seen. The last
+line of a run is ``BENCH PASS`` or ``BENCH FAIL``.
+
+Running
+-------
+
+``make bench`` builds the bench with the RTL files of ``design.json`` and
+the cell models in ``tb/cells``, runs every entry of the bench's plusargs
+list from the project root with ``+period_ns`` of ``clk`` added, and
+prints one line per run and a closing count. Logs are in ``build/bench``.
+A single run is repeated with, for example::
+
+    build/bench/obj/minicoy_ice_tb +test=resets +seed=5 +period_ns=1.01725
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 38 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Case ``workload``: two 4x1 occasions of full four-carrier FFT traffic
+       (35,072 cycles each, bin k of carrier c in cycle 8k + 2c). Groups 0 to
+       15 and 17 are offered during the second occasion, group 16 (64 PRBs)
+       after it.
+     - Every covariance and factor word after each occasion, every whitened
+       column by its epoch, all counters. The figures below.
+     - DR-1, DR-2, R2-1, R2-2, R2-4, sustained workload, bit-exact results
+   * - ``pivots``
+     - Case ``pivots``, then one PRB of subband 0 with nothing else running.
+     - Words and columns of the case. ``LOOP_LATENCY`` after the isolated PRB
+       is 1 to 10 and below the port latency from ``est_last`` to the first
+       column.
+     - DR-8, operand loop bound
+   * - ``twobytwo``
+     - Case ``average_2x2``. Then the first symbols of its first occasion, a
+       compute reset, the second symbols, and the first occasion again from its
+       seeds.
+     - Words, columns and counters of the case. No tone kept and no close after
+       the reset. The replayed occasion gives the case's first averages, as
+       after power-up.
+     - DR-3, R2-3
+   * - ``narrow``
+     - Case ``narrow``: widths of 106, 300, 100 and 51 PRBs, with last subbands
+       of 10, 1, 4 and 3 PRBs.
+     - Words, columns and counters, so the 16/n scaling of the short last
+       subbands.
+     - R2-1
+   * - ``short``
+     - Case ``short``: REs missing from a subband, a compute reset in
+       mid-symbol.
+     - Short closes discarded, invalid subbands whitened with the identity.
+     - DR-7
+   * - ``toneburst``
+     - Case ``narrow`` with only the bins that matter sent: bursts of 16 tones
+       at one RE a cycle, 128 cycles apart. A burst into an empty FIFO cannot
+       reach the drop level, and the gap covers the covariance of the burst and
+       a close of four carriers.
+     - Words and counters of the case, no drop, ``COV_CYCLES`` / ``TONES_KEPT``
+       from 2.5 to 2.55.
+     - DR-4
+   * - ``backpressure``
+     - Case ``workload`` with ``wht_ready`` low for 1 to 48 cycles and high for
+       1 to 32, and the words checked after the second occasion only. Once,
+       ``wht_ready`` is held after PRB 1 of a subband until the stream has
+       passed the subband's close by 128 bins. Meanwhile covariance and factor
+       words of the subbands being closed are read through the memory window.
+     - Every word and column, no drop. The held subband shows the old epoch at
+       PRB 0 and the new one at PRB 15. Each word read during the closes is
+       that of the first occasion or that of the second, and both are seen.
+     - DR-5, R2-2, requests that meet
+   * - ``resets``
+     - Case ``pivots``, then ``presetn`` at bin 100 of a four-carrier occasion
+       with one RE every 6 cycles, so that some carriers bring no RE during the
+       reset, while a bank is whitened, ``rst_n`` at column 21 of a subband of
+       a fill while another bank is whitened and an occasion arrives, a quiet
+       ``rst_n`` followed by the case without its configuration writes, and
+       both resets in traffic followed by the whole case.
+     - First access after each reset. After ``presetn``: ``OCCASIONS_CUT`` = 4,
+       registers at their reset values, no tone kept while unarmed, stored
+       words and factors kept. After ``rst_n``: a column taken in the first
+       cycle, only the PRBs complete after the reset whitened (identity, epoch
+       0), counters cleared, and the case passes on the configuration that the
+       registers hold.
+     - DR-6, DR-7, DR-9, resets in traffic
+   * - ``reset_min``
+     - 129 resets of 20 ns after a write of ``CARRIER0``, at 43 offsets from 0
+       to 90 ns, for ``rst_n``, ``presetn`` and both. Each write changes the
+       width, l0 and k0, so a stale configuration keeps no tone.
+     - First access after each reset (an APB read or an estimate column in the
+       first cycle), ``STATUS[0]`` clears, registers as the reset leaves them,
+       tones kept and closes exactly as the APB registers name.
+     - DR-6, DR-9, resets at their minimum length in each cycle of a transfer
+   * - ``reset_random``
+     - Random initial values in the design (``+verilator+rand+reset+2``),
+       random configuration and traffic, then ``rst_n``, ``presetn`` and both
+       at 20 ns, in random order and at random times.
+     - Quiet windows, first APB access, registers and counters after each
+       reset, then case ``short`` bit-exact.
+     - DR-6, DR-9, resets from a random start state
+   * - ``registers``
+     - Every register, patterns on the RW registers, writes to RO registers and
+       outside the map, a second ``MEM_ADDR`` write, each interrupt source: a
+       cut occasion, subbands with antennas 2 and 3 silent (one of them right
+       after the cut occasion of its carrier), a column outside its group, and
+       200 tones at one RE a cycle. Then a width change and a cleared arm bit
+       during an occasion, a width of 0, and APB accesses during a long compute
+       reset.
+     - Reset values, exact RW fields, RO writes ignored, ``apb_pslverr``
+       outside the map and on the second ``MEM_ADDR`` write, ``STATUS[0]`` set
+       by the write and cleared within 16 ``pclk`` cycles, each counter and its
+       ``IRQ_STATUS`` bit, W1C, ``irq`` as the enabled bits. Four dead pivots
+       show that sums start again after a cut. The running occasion keeps its
+       width and finishes after its arm bit is cleared, and a width of 0 keeps
+       nothing. During the compute reset ``STATUS[1]`` is set, counters read 0,
+       registers take writes, and a memory read is cancelled with ``MEM_DATA``
+       unchanged.
+     - register map, interrupt, configuration transfer
+   * - ``estlink``
+     - Three groups with the output held, bad tags, a shuffled group with a
+       missing and a repeated column, the same group twice, random gaps and
+       ``wht_ready``.
+     - ``est_ready`` low with both banks busy, three tag errors, columns at
+       their tags, the incomplete PRB skipped, the repeated column overwriting,
+       identity results.
+     - DR-7, estimate link
+
+Figures
+-------
+
+The workload run prints the figures of the specification's throughput
+targets, the pivots run prints the operand loop and the toneburst run the
+covariance rate.
+
+================================  ==========================================================  ===========
+Figure                            Meaning                                                     Bound
+================================  ==========================================================  ===========
+``tones_dropped``                 ``TONES_DROPPED`` at the end, which must agree with the     0
+                                  covariance words
+``whiten_cycles_per_prb``         cycles from the first column of the first PRB of group 16   10
+                                  to that of its last PRB, over 63
+``whiten_port_cycles_per_prb``    the same over the PRBs that leave while the second          reported
+                                  occasion's REs arrive
+``tones_kept``                    kept REs sent in the second occasion                        4,368
+``prbs_whitened``                 PRBs at the ``wht_`` port from the second occasion's        1,092
+                                  groups
+``operand_loop_cycles``           ``LOOP_LATENCY[7:0]`` after the isolated PRB                10
+``covariance_cycles_per_tone``    ``COV_CYCLES`` / ``TONES_KEPT``                             2.5 to 2.55
+================================  ==========================================================  ===========
+
+Open points
+-----------
+
+Only the whitened columns of the identity are checked without the model,
+so the directed parts of the reset runs compare data only where the
+identity applies or a case command is replayed. The random traffic of
+``reset_random`` is checked for protocol only. Scan shift is not driven
+here (``scan_en`` and ``test_mode`` are held at 0).
