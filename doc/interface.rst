@@ -153,9 +153,10 @@ Every RW register resets to 0 on ``presetn``. A width above 273 acts as
 273, and a width of 0 never starts an occasion.
 
 Counters are 32 bits, count in the compute domain, wrap, and are cleared by
-``rst_n``. The APB domain holds a copy of each, which follows the engine's
-count within 64 pclk cycles and reads 0 while the compute domain is in
-reset. ``IRQ_STATUS`` bit n is set when the copy of its counter
+``rst_n``. An APB reset adds one to ``OCCASIONS_CUT`` for each occasion in
+progress that it ends. The APB domain holds a copy of each counter, which
+follows the engine's count within 64 pclk cycles and reads 0 while the
+compute domain is in reset. ``IRQ_STATUS`` bit n is set when the copy of its counter
 (``TONES_DROPPED``, ``EST_TAG_ERRORS``, ``DEAD_PIVOTS``, ``OCCASIONS_CUT``)
 changes to a value other than 0. ``irq`` is high while any enabled status
 bit is set.

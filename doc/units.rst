@@ -3,7 +3,11 @@ Unit interfaces
 
 The units of ``minicoy_ice`` talk over the signals below. All of them are in
 the ``clk`` domain except where a table says ``pclk``. ``rst`` is the
-domain's synchronized reset, active high and synchronous. A valid/ready pair
+domain's synchronized reset, active high and synchronous. ``mi_ingest``,
+``mi_est_buffer``, ``mi_sequencer`` and ``mi_whiten_out`` also take the
+``rst_n`` pin, which only their assertions read. An assertion is checked only
+while ``rst_n`` is high and ``rst`` is low, because ``rst`` comes from
+synchronizer flops that can power up deasserted. A valid/ready pair
 transfers at a rising edge where both are high. Buses of several entries are
 packed with entry 0 in the low bits, and a complex value of 2n bits has I in
 the low n bits.

@@ -62,21 +62,44 @@ module mi_average (
   localparam int SUBBANDS    = 72;
   localparam int QUEUE_DEPTH = 4;
 
+  // The tables are flat vectors with index 0 in the top bits, because Icarus,
+  // which runs the four-state check, takes no array parameters.
+
   // Component order: entries in row order, I then Q, diagonal Q left out.
   // Position p of a component gives its 16-bit field in the covariance word
   // (entry 2k and 2k+1 of word k) and its place in the scaling buffer.
-  localparam logic [1:0] FIELD_OF [16] = '{2'd0, 2'd2, 2'd3, 2'd0, 2'd2, 2'd3, 2'd0, 2'd1,
-                                           2'd2, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2};
+  localparam logic [31:0] FIELD_OF = {2'd0, 2'd2, 2'd3, 2'd0, 2'd2, 2'd3, 2'd0, 2'd1,
+                                      2'd2, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2};
 
   // Accumulator entry k is read in cycle k of its slot and lands one cycle
   // later; its I and Q go to scaling buffer places (position mod 8).
-  localparam logic [2:0] PLACE_I [10] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd6, 3'd0, 3'd1, 3'd3, 3'd5, 3'd7};
-  localparam logic [2:0] PLACE_Q [10] = '{3'd0, 3'd2, 3'd0, 3'd5, 3'd7, 3'd0, 3'd2, 3'd4, 3'd6, 3'd0};
+  localparam logic [29:0] PLACE_I = {3'd0, 3'd1, 3'd3, 3'd4, 3'd6, 3'd0, 3'd1, 3'd3, 3'd5, 3'd7};
+  localparam logic [29:0] PLACE_Q = {3'd0, 3'd2, 3'd0, 3'd5, 3'd7, 3'd0, 3'd2, 3'd4, 3'd6, 3'd0};
   localparam logic [9:0] OFF_DIAGONAL = 10'b01_1101_1010;
 
   // Shrunk entries of the factor offer, in the order their words arrive
-  localparam logic [3:0] SHRINK_ENTRY [6] = '{4'd1, 4'd3, 4'd4, 4'd6, 4'd7, 4'd8};
-  localparam logic [2:0] SHRINK_WORD  [6] = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd3, 3'd4};
+  localparam logic [23:0] SHRINK_ENTRY = {4'd1, 4'd3, 4'd4, 4'd6, 4'd7, 4'd8};
+  localparam logic [17:0] SHRINK_WORD  = {3'd0, 3'd1, 3'd2, 3'd3, 3'd3, 3'd4};
+
+  function automatic logic [1:0] field_of(input logic [3:0] p);
+    return FIELD_OF[2*(15 - int'(p)) +: 2];
+  endfunction
+
+  function automatic logic [2:0] place_i(input logic [3:0] k);
+    return PLACE_I[3*(9 - int'(k)) +: 3];
+  endfunction
+
+  function automatic logic [2:0] place_q(input logic [3:0] k);
+    return PLACE_Q[3*(9 - int'(k)) +: 3];
+  endfunction
+
+  function automatic logic [3:0] shrink_entry_of(input logic [2:0] n);
+    return SHRINK_ENTRY[4*(5 - int'(n)) +: 4];
+  endfunction
+
+  function automatic logic [2:0] shrink_word_of(input logic [2:0] n);
+    return SHRINK_WORD[3*(5 - int'(n)) +: 3];
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Close request register, so that the decision to take a close starts from
@@ -362,9 +385,9 @@ module mi_average (
 
   always_ff @(posedge clk) begin
     if (a_valid && tick >= 4'd1 && tick <= 4'd10) begin
-      scale_buffer[PLACE_I[landing_entry]] <= acc_data[31:0];
+      scale_buffer[place_i(landing_entry)] <= acc_data[31:0];
       if (OFF_DIAGONAL[landing_entry])
-        scale_buffer[PLACE_Q[landing_entry]] <= acc_data[63:32];
+        scale_buffer[place_q(landing_entry)] <= acc_data[63:32];
     end
   end
 
@@ -418,7 +441,7 @@ module mi_average (
 
   assign old_exponent = (issue_p == 4'd0) ? old_word1[5:0] : old_exponent_held;
   assign old_word     = (issue_p >= 4'd9) ? old_word1 : old_word0;
-  assign old_mantissa = old_word[16*FIELD_OF[issue_p] +: 16];
+  assign old_mantissa = old_word[16*field_of(issue_p) +: 16];
   assign old_value    = 40'($signed(old_mantissa)) << old_exponent;
 
   always_ff @(posedge clk)
@@ -661,7 +684,7 @@ module mi_average (
     word_first = (ntag2.p == 4'd0) || (ntag2.p == 4'd3) || (ntag2.p == 4'd6)
               || (ntag2.p == 4'd9) || (ntag2.p == 4'd13);
     word_next  = word_first ? 64'd0 : {16'd0, word_gather};
-    word_next[16*FIELD_OF[ntag2.p] +: 16] = mantissa;
+    word_next[16*field_of(ntag2.p) +: 16] = mantissa;
   end
 
   always_ff @(posedge clk)
@@ -906,7 +929,7 @@ module mi_average (
     shrink_issue = 1'b0;
     shrink_index = 3'd0;
     for (int i = 5; i >= 0; i--)
-      if (offer_landed[SHRINK_WORD[i]] && !offer_shrunk[i]) begin
+      if (offer_landed[shrink_word_of(3'(i))] && !offer_shrunk[i]) begin
         shrink_issue = offer_busy;
         shrink_index = 3'(i);
       end
@@ -972,8 +995,8 @@ module mi_average (
   logic [15:0]        shrunk_q;
 
   always_ff @(posedge clk) begin
-    shrink_in        <= fac_matrix[32*SHRINK_ENTRY[shrink_index] +: 32];
-    shrink_entry1    <= SHRINK_ENTRY[shrink_index];
+    shrink_in        <= fac_matrix[32*shrink_entry_of(shrink_index) +: 32];
+    shrink_entry1    <= shrink_entry_of(shrink_index);
     shrink_product_i <= $signed(shrink_in[15:0]) * $signed({1'b0, offer_weight});
     shrink_product_q <= $signed(shrink_in[31:16]) * $signed({1'b0, offer_weight});
     shrink_entry2    <= shrink_entry1;

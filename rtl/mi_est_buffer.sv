@@ -8,6 +8,7 @@
 module mi_est_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         scan_en,
 
   // north link
@@ -267,9 +268,10 @@ module mi_est_buffer (
 
   assign read_data = read_select ? g_bank[1].read_word : g_bank[0].read_word;
 
-  // Protocol checks
+  // Protocol checks, once the rst_n pin is high too, because rst can power
+  // up low
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst_n && !rst) begin
       assert (!(column && bank_full[fill_bank]));
       assert (!(bank_write[0] && bank_read[0]) && !(bank_write[1] && bank_read[1]));
       assert (!bank_done || bank_valid);

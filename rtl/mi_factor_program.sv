@@ -107,6 +107,12 @@ module mi_factor_program (
     logic [Steps-1:0]  needs;
   } step_t;
 
+  // Needed steps are ORed in as masks, because Icarus cannot write a variable
+  // bit of a struct member.
+  function automatic logic [Steps-1:0] step_bit(input int n);
+    return Steps'(1) << n;
+  endfunction
+
   // Values are numbered as in mi_factor_regs.
   // Lanes 1 to 3 hold the terms of L columns 0 to 2. In the pivot and L
   // column sums they are -l * conj(l), in the W column sums l * W.
@@ -152,7 +158,7 @@ module mi_factor_program (
         s.issue.l0_b = 2'd0;
         s.issue.narrow = NarrowTen;
         s.needs[10] = 1'b1;
-        s.needs[step - 6'd10] = 1'b1;
+        s.needs |= step_bit(int'(step) - 10);
       end
       // pivot 1
       6'd14: begin
@@ -180,9 +186,9 @@ module mi_factor_program (
         s.issue.l1_b = 2'd0;
         s.issue.target = s.issue.l0_a;
         s.issue.narrow = NarrowFourteen;
-        s.needs[step == 6'd15 ? 5 : 6] = 1'b1;
+        s.needs |= step_bit(step == 6'd15 ? 5 : 6);
         s.needs[11] = 1'b1;
-        s.needs[step == 6'd15 ? 12 : 13] = 1'b1;
+        s.needs |= step_bit(step == 6'd15 ? 12 : 13);
       end
       // l10 * W00
       6'd17: begin
@@ -200,7 +206,7 @@ module mi_factor_program (
         s.issue.l0_b = 2'd1;
         s.issue.target = s.issue.l0_a;
         s.issue.narrow = NarrowTen;
-        s.needs[step == 6'd18 ? 15 : 16] = 1'b1;
+        s.needs |= step_bit(step == 6'd18 ? 15 : 16);
         s.needs[14] = 1'b1;
       end
       // W10
@@ -294,7 +300,7 @@ module mi_factor_program (
         s.issue.l0_negate = 1'b1;
         s.issue.target = s.issue.l0_a;
         s.issue.narrow = NarrowTen;
-        s.needs[step == 6'd26 ? 23 : 24] = 1'b1;
+        s.needs |= step_bit(step == 6'd26 ? 23 : 24);
         s.needs[21] = 1'b1;
       end
       // pivot 3
@@ -366,7 +372,7 @@ module mi_factor_program (
         s.issue.l0_negate = 1'b1;
         s.issue.target = s.issue.l0_a;
         s.issue.narrow = NarrowTen;
-        s.needs[step == 6'd32 ? 29 : step == 6'd33 ? 30 : 31] = 1'b1;
+        s.needs |= step_bit(step == 6'd32 ? 29 : step == 6'd33 ? 30 : 31);
         s.needs[28] = 1'b1;
       end
     endcase
@@ -532,15 +538,19 @@ module mi_factor_program (
   // Issue: round robin over slots whose next step has its inputs. Each slot
   // keeps the code of its next step in flops, loaded when the step moves,
   // so that the table lookup stays off the issue decision.
-  step_t      code [4];
-  logic [3:0] ready;
-  logic [1:0] last_slot;
-  logic [1:0] pick;
-  logic [3:0] steps_left;
+  // The code is held as the three fields of step_t, because Icarus cannot
+  // select a member of an array element.
+  issue_t           code_issue [4];
+  logic             code_align [4];
+  logic [Steps-1:0] code_needs [4];
+  logic [3:0]       ready;
+  logic [1:0]       last_slot;
+  logic [1:0]       pick;
+  logic [3:0]       steps_left;
 
   always_comb begin
     for (int n = 0; n < 4; n++)
-      ready[n] = state[n] == SlotRun && steps_left[n] && (code[n].needs & ~done[n]) == '0;
+      ready[n] = state[n] == SlotRun && steps_left[n] && (code_needs[n] & ~done[n]) == '0;
     pick = last_slot;
     for (int n = 4; n >= 1; n--)
       if (ready[2'(last_slot + 2'(n))])
@@ -566,10 +576,10 @@ module mi_factor_program (
 
   always_ff @(posedge clk)
     if (issue) begin
-      issued <= code[pick].issue;
+      issued <= code_issue[pick];
       issued_step <= step[pick];
       read_slot <= pick;
-      immediate <= !code[pick].l0_align ? One : align_one[pick];
+      immediate <= !code_align[pick] ? One : align_one[pick];
     end
 
   assign select_a0 = issued.l0_a;
@@ -675,8 +685,12 @@ module mi_factor_program (
             if (accept && free_slot == 2'(n))
               state[n] <= SlotAlign;
           SlotAlign:
-            if (intake[3] && intake_slot == 2'(n))
-              state[n] <= intake_zero ? SlotStore : SlotRun;
+            if (intake[3] && intake_slot == 2'(n)) begin
+              if (intake_zero)
+                state[n] <= SlotStore;
+              else
+                state[n] <= SlotRun;
+            end
           SlotRun:
             if (done[n] == '1)
               state[n] <= SlotStore;
@@ -695,7 +709,7 @@ module mi_factor_program (
     for (int n = 0; n < 4; n++) begin
       if (accept && free_slot == 2'(n)) begin
         step[n] <= '0;
-        code[n] <= program_step(6'd0);
+        {code_issue[n], code_align[n], code_needs[n]} <= program_step(6'd0);
         steps_left[n] <= 1'b1;
         done[n] <= '0;
         dead[n] <= '0;
@@ -703,7 +717,7 @@ module mi_factor_program (
       end else begin
         if (issue && pick == 2'(n)) begin
           step[n] <= step[n] + 6'd1;
-          code[n] <= program_step(step[n] + 6'd1);
+          {code_issue[n], code_align[n], code_needs[n]} <= program_step(step[n] + 6'd1);
           steps_left[n] <= step[n] != 6'(Steps - 1);
         end
         if (write_valid && write_slot == 2'(n))

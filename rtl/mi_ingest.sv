@@ -10,6 +10,7 @@ module mi_ingest #(
 ) (
   input  logic          clk,
   input  logic          rst,
+  input  logic          rst_n,
   input  logic          scan_en,
   input  logic          apb_in_reset,
 
@@ -342,13 +343,14 @@ module mi_ingest #(
   // ---------------------------------------------------------------------------
   // Entries on their way into the FIFO
 
-  // The sequencer pops at most one entry a cycle
+  // The sequencer pops at most one entry a cycle. The check waits for the
+  // rst_n pin as well, because rst can power up low.
   logic pop;
 
   assign pop = fifo_pop[0];
 
   always_ff @(posedge clk)
-    if (!rst)
+    if (rst_n && !rst)
       assert (fifo_pop[1] == 1'b0 && 6'(pop) <= fifo_count);
 
   logic [1:0]   item_count;

@@ -10,6 +10,7 @@ module mi_sequencer #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
 
   // tone FIFO
   input  logic [5:0]   fifo_count,
@@ -163,19 +164,22 @@ module mi_sequencer #(
   localparam logic [2:0] PhaseTwoTwo = 3'd3;
   localparam logic [2:0] PhaseTwoSix = 3'd4;
 
-  // antennas (i, j) of entry e, lower triangle in row order
-  function automatic logic [3:0] entry_antennas(input logic [3:0] e);
+  // Antennas (i, j) of entry e, lower triangle in row order
+  function automatic logic [1:0] entry_row(input logic [3:0] e);
     case (e)
-      4'd0: return {2'd0, 2'd0};
-      4'd1: return {2'd1, 2'd0};
-      4'd2: return {2'd1, 2'd1};
-      4'd3: return {2'd2, 2'd0};
-      4'd4: return {2'd2, 2'd1};
-      4'd5: return {2'd2, 2'd2};
-      4'd6: return {2'd3, 2'd0};
-      4'd7: return {2'd3, 2'd1};
-      4'd8: return {2'd3, 2'd2};
-      default: return {2'd3, 2'd3};
+      4'd0:             return 2'd0;
+      4'd1, 4'd2:       return 2'd1;
+      4'd3, 4'd4, 4'd5: return 2'd2;
+      default:          return 2'd3;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] entry_column(input logic [3:0] e);
+    case (e)
+      4'd0, 4'd1, 4'd3, 4'd6: return 2'd0;
+      4'd2, 4'd4, 4'd7:       return 2'd1;
+      4'd5, 4'd8:             return 2'd2;
+      default:                return 2'd3;
     endcase
   endfunction
 
@@ -402,14 +406,14 @@ module mi_sequencer #(
       cov_enable <= lane_valid;
       cov_tone <= lane_tone;
       for (int lane = 0; lane < 4; lane++) begin
-        cov_antenna_a[2*lane +: 2] <= entry_antennas(lane_entry[lane])[3:2];
-        cov_antenna_b[2*lane +: 2] <= entry_antennas(lane_entry[lane])[1:0];
+        cov_antenna_a[2*lane +: 2] <= entry_row(lane_entry[lane]);
+        cov_antenna_b[2*lane +: 2] <= entry_column(lane_entry[lane]);
       end
     end
     if (grant_whiten) begin
       whiten_entry <= whiten_entry_now;
       whiten_set <= whiten_set_now;
-      whiten_antenna <= entry_antennas(whiten_entry_now)[1:0];
+      whiten_antenna <= entry_column(whiten_entry_now);
       meta_x <= whiten_meta_now;
       tokens_x <= whiten_tokens_now;
     end
@@ -505,7 +509,7 @@ module mi_sequencer #(
   assign row_first = row_starts(row_pipe_entry[3]);
 
   assign row_valid = row_pipe_valid[4] && row_ends(row_pipe_entry[4]);
-  assign row_index = entry_antennas(row_pipe_entry[4])[3:2];
+  assign row_index = entry_row(row_pipe_entry[4]);
   assign row_subband = row_pipe_meta[4][6:0];
   assign row_prb = row_pipe_meta[4][10:7];
   assign row_epoch = row_pipe_meta[4][11];
@@ -563,8 +567,11 @@ module mi_sequencer #(
 
   assign loop_latency = {loop_largest, loop_last};
 
+  // The check also waits for the rst_n pin, because rst comes from
+  // synchronizer flops that can power up low. With the pin held for its
+  // minimum, rst has cleared the loop pipeline by the time both allow it.
   always_ff @(posedge clk)
-    if (!rst && loop_step[0])
+    if (rst_n && !rst && loop_step[0])
       for (int word = 0; word < 4; word++)
         assert (loop_word[word] <= LoopBound);
 

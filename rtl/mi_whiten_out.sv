@@ -10,6 +10,7 @@ module mi_whiten_out #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
 
   input  logic         prb_start,
   output logic         room,
@@ -141,9 +142,17 @@ module mi_whiten_out #(
       wht_subband <= slot_subband[send_slot];
       wht_prb     <= slot_prb[send_slot];
       wht_port    <= bypass ? 2'd0 : send_column;
-      wht_last    <= slot_last[send_slot] && !bypass && send_column == 2'd3;
       wht_epoch   <= slot_epoch[send_slot];
     end
+  end
+
+  // wht_last is reset because it is a control output and must not be unknown
+  // before the first column.
+  always_ff @(posedge clk) begin
+    if (rst)
+      wht_last <= 1'b0;
+    else if (bypass || send)
+      wht_last <= slot_last[send_slot] && !bypass && send_column == 2'd3;
   end
 
   // Quiet from the second edge of a compute reset, before the flops clear
@@ -195,8 +204,9 @@ module mi_whiten_out #(
     end
   end
 
+  // Checked only once the rst_n pin is high too, because rst can power up low
   always_ff @(posedge clk)
-    if (!rst)
+    if (rst_n && !rst)
       assert (!(prb_start && !room) && !(row_valid && !slot_busy[fill_slot]));
 
 endmodule

@@ -167,6 +167,7 @@ module minicoy_ice #(
   ) u_ingest (
     .clk            (clk),
     .rst            (clk_rst),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .apb_in_reset   (apb_in_reset),
     .fft_valid      (fft_valid),
@@ -206,6 +207,7 @@ module minicoy_ice #(
   mi_est_buffer u_est_buffer (
     .clk         (clk),
     .rst         (clk_rst),
+    .rst_n       (rst_n),
     .scan_en     (scan_en),
     .est_valid   (est_valid),
     .est_ready   (est_ready),
@@ -595,6 +597,7 @@ module minicoy_ice #(
   ) u_sequencer (
     .clk                  (clk),
     .rst                  (clk_rst),
+    .rst_n                (rst_n),
     .fifo_count           (fifo_count),
     .head_tag             (fifo_head[105:96]),
     .head_payload         (fifo_head[7:0]),
@@ -714,6 +717,7 @@ module minicoy_ice #(
   mi_whiten_out u_whiten_out (
     .clk         (clk),
     .rst         (clk_rst),
+    .rst_n       (rst_n),
     .prb_start   (prb_start),
     .room        (room),
     .row_valid   (row_valid),

@@ -1,0 +1,161 @@
+# Minicoy-ICE build
+
+TOP := minicoy_ice
+DESIGN_JSON ?= design.json
+BUILD := build/$(TOP)
+LOGS := $(BUILD)/logs
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
+
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+export PLATFORM_DIR NUM_THREADS DESIGN_FILES
+export BUILD_DIR := $(BUILD)
+export FLOW_SDC := constraints/$(TOP)_func.sdc
+
+LIBRARY := flow/lib.tcl flow/minicoy_ice/setup.tcl $(FLOW_SDC)
+
+# Each stage runs in its own tool session with its log, run time and peak
+# memory under $(LOGS).
+define stage
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@/usr/bin/time -f "$(1): %e s, %M KiB peak" -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 40 $(LOGS)/$(1).log; cat $(LOGS)/$(1).time; exit 1; }
+	@grep -h -E "^$(1): " $(LOGS)/$(1).log || true
+	@cat $(LOGS)/$(1).time
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
+
+.PHONY: synth floorplan pdn gpl place cts route final gds eco image check-floorplan check-floorplan-case early signoff-sources ci signoff clean-flow FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+gpl: $(BUILD)/gpl.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final gds: $(BUILD)/final.gds
+
+# A stage reruns when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that holds a digest of its input files, and
+# the stamp is rewritten only when the digest differs.
+define content_stamp
+$(BUILD)/$(1).stamp: FORCE
+	@mkdir -p $(BUILD)
+	@{ echo "$(2)"; cat $(2); } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(DESIGN_FILES) flow/synth.tcl flow/abc_delay.script flow/minicoy_ice/setup.tcl))
+$(eval $(call content_stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/minicoy_ice/floorplan.tcl $(LIBRARY)))
+$(eval $(call content_stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LIBRARY)))
+$(eval $(call content_stamp,gpl,$(BUILD)/pdn.odb flow/gpl.tcl flow/scan.tcl flow/minicoy_ice/floorplan.tcl $(LIBRARY)))
+$(eval $(call content_stamp,place,$(BUILD)/gpl.odb flow/place.tcl $(LIBRARY)))
+$(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/cts.tcl flow/minicoy_ice/clock.tcl $(LIBRARY)))
+$(eval $(call content_stamp,route,$(BUILD)/cts.odb flow/route.tcl $(LIBRARY)))
+$(eval $(call content_stamp,finish,$(BUILD)/route.odb flow/finish.tcl $(LIBRARY)))
+$(eval $(call content_stamp,stream,$(BUILD)/final.odb flow/stream.py flow/kit.py))
+$(eval $(call content_stamp,eco,$(BUILD)/final.odb flow/eco.tcl flow/minicoy_ice/eco.tcl $(LIBRARY)))
+$(eval $(call content_stamp,eco_stream,$(BUILD)/eco.odb flow/stream.py flow/kit.py))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@test -n "$(DESIGN_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
+	$(call stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp
+	$(call stage,floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(BUILD)/pdn.stamp
+	$(call stage,pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+
+$(BUILD)/gpl.odb: $(BUILD)/pdn.odb $(BUILD)/gpl.stamp
+	$(call stage,gpl,$(OPENROAD_RUN) flow/gpl.tcl)
+
+$(BUILD)/place.odb: $(BUILD)/gpl.odb $(BUILD)/place.stamp
+	$(call stage,place,$(OPENROAD_RUN) flow/place.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
+	$(call stage,cts,$(OPENROAD_RUN) flow/cts.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
+	$(call stage,route,$(OPENROAD_RUN) flow/route.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/finish.stamp
+	$(call stage,finish,$(OPENROAD_RUN) flow/finish.tcl)
+
+STREAM = $(KLAYOUT) -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stream.stamp
+	$(call stage,stream,$(STREAM) -rd def=$(BUILD)/final.def -rd gds=$@)
+
+eco: $(BUILD)/eco.gds
+
+$(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
+	$(call stage,eco,$(OPENROAD_RUN) flow/eco.tcl)
+
+$(BUILD)/eco.gds: $(BUILD)/eco.odb $(BUILD)/eco_stream.stamp
+	$(call stage,eco_stream,$(STREAM) -rd def=$(BUILD)/eco.def -rd gds=$@)
+
+# layout pictures: make image STAGE=place
+STAGE ?= final
+image: $(BUILD)/$(STAGE).odb flow/image.py flow/kit.py
+	@mkdir -p $(LOGS)
+	STAGE=$(STAGE) $(OPENROAD) -no_init -exit flow/write_def.tcl > $(LOGS)/image_$(STAGE).log 2>&1
+	$(KLAYOUT) -zz -r flow/image.py -rd platform=$(PLATFORM_DIR) -rd input=$(BUILD)/$(STAGE).def \
+	  -rd output=$(BUILD)/$(STAGE).png >> $(LOGS)/image_$(STAGE).log 2>&1
+	@echo "image: $(BUILD)/$(STAGE).png"
+
+# checks of the placed design, on the global placement or the repaired one
+CHECK_STAGE ?= place
+export CHECK_STAGE
+
+check-floorplan: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a design that breaks each kind of target.
+check-floorplan-case: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
+	@mkdir -p $(LOGS)
+	@CHECK_CASE=tests/cases/floorplan_faults.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) " $(LOGS)/check_floorplan_case.log; \
+	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a faulty design"; exit 1; fi; \
+	  for item in outline orientation pin_side chain_link routing_layers; do \
+	    grep -q "^FAIL $$item" $(LOGS)/check_floorplan_case.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	  done; echo "check_floorplan: the faulty design fails as expected"
+
+early: $(BUILD)/$(CHECK_STAGE).odb
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/$(TOP).early
+
+# Sign-off of the sources on every landing: lock, design, bench and mutants.
+signoff-sources:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/$(TOP).sources
+
+# The README's test command: the sources' sign-off, then the flow through
+# global placement with its checks and the early sign-off of the placed
+# database.
+ci:
+	$(MAKE) signoff-sources
+	$(MAKE) gpl check-floorplan check-floorplan-case early CHECK_STAGE=gpl
+
+# Every level from a clean checkout to GDS, the sign-off command, and the
+# project's own checks of what it does not measure.
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	  $(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS) || status=1; \
+	  $(MAKE) checks || status=1; \
+	  exit $$status
+
+clean-flow:
+	rm -rf $(BUILD)
+
+include model/model.mk
+include tb/bench.mk
+include scripts/checks.mk
