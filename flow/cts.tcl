@@ -1,0 +1,41 @@
+# Clock tree: built at the slow corner, then hold repair at the fast corner
+
+source flow/lib.tcl
+source flow/minicoy_ice/clock.tcl
+open_stage place [list $setup_corner $hold_corner]
+read_constraints
+
+# The builder gives the clock gates a short tree of their own. Balancing
+# levels across them keeps the gated registers from running well ahead of
+# the free ones.
+set detached [detach_macro_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -balance_levels -apply_ndr none
+attach_macro_clocks $detached
+
+create_ndr -name clock_trunk \
+  -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+foreach port {clk pclk} {
+  assign_trunk_rule $port $trunk_depth
+}
+repair_clock_nets
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, which the tree
+# has just set, so the constraints are read again.
+estimate_parasitics -placement
+read_constraints 1
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+check_constraints cts
+report_stage cts
+save_stage cts

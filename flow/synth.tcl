@@ -1,0 +1,59 @@
+# Synthesis: RTL to a mapped netlist at the slow corner
+
+yosys -import
+source flow/minicoy_ice/setup.tcl
+set out $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+
+# cells and macros as black boxes
+foreach lib [concat $synth_libs $macro_libs] {
+  read_liberty -lib -overwrite $lib
+}
+
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(DESIGN_FILES)
+hierarchy -check -top $top
+
+# Adders get Kogge-Stone carry logic and multipliers Booth encoding, because
+# the ripple and array forms miss the compute period at the slow corner.
+synth -top $top -flatten -booth -run :fine
+synth -top $top -flatten -noabc -run fine:check
+opt_clean -purge
+
+# Registers take the names of the nets they drive, so that equivalence and
+# scan reports match the RTL.
+splitnets
+yosys rename -wire t:*DFF*
+
+set dont_use_args {}
+foreach cell $synth_dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $synth_flop_lib {*}$dont_use_args
+opt
+
+set liberty_args {}
+foreach lib $synth_libs {
+  lappend liberty_args -liberty $lib
+}
+set macro_args {}
+foreach lib $macro_libs {
+  lappend macro_args -liberty $lib
+}
+set constraints $out/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell BUFx4_ASAP7_75t_L"
+puts $channel "set_load 3.9"
+close $channel
+abc -script flow/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $synth_period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+setundef -zero
+opt_clean -purge
+
+tee -o $reports/synth_check.txt check -assert -mapped
+tee -o $reports/synth_stat.txt stat {*}$liberty_args {*}$macro_args
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
