@@ -62,43 +62,91 @@ module mi_average (
   localparam int SUBBANDS    = 72;
   localparam int QUEUE_DEPTH = 4;
 
-  // The tables are flat vectors with index 0 in the top bits, because Icarus,
-  // which runs the four-state check, takes no array parameters.
-
   // Component order: entries in row order, I then Q, diagonal Q left out.
   // Position p of a component gives its 16-bit field in the covariance word
   // (entry 2k and 2k+1 of word k) and its place in the scaling buffer.
-  localparam logic [31:0] FIELD_OF = {2'd0, 2'd2, 2'd3, 2'd0, 2'd2, 2'd3, 2'd0, 2'd1,
-                                      2'd2, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2};
+  // The tables are case statements, which every simulator and Yosys read alike.
+  function automatic logic [1:0] field_of(input logic [3:0] p);
+    case (p)
+      0: return 2'd0;
+      1: return 2'd2;
+      2: return 2'd3;
+      3: return 2'd0;
+      4: return 2'd2;
+      5: return 2'd3;
+      6: return 2'd0;
+      7: return 2'd1;
+      8: return 2'd2;
+      9: return 2'd0;
+      10: return 2'd1;
+      11: return 2'd2;
+      12: return 2'd3;
+      13: return 2'd0;
+      14: return 2'd1;
+      15: return 2'd2;
+      default: return '0;
+    endcase
+  endfunction
 
   // Accumulator entry k is read in cycle k of its slot and lands one cycle
   // later; its I and Q go to scaling buffer places (position mod 8).
-  localparam logic [29:0] PLACE_I = {3'd0, 3'd1, 3'd3, 3'd4, 3'd6, 3'd0, 3'd1, 3'd3, 3'd5, 3'd7};
-  localparam logic [29:0] PLACE_Q = {3'd0, 3'd2, 3'd0, 3'd5, 3'd7, 3'd0, 3'd2, 3'd4, 3'd6, 3'd0};
-  localparam logic [9:0] OFF_DIAGONAL = 10'b01_1101_1010;
-
-  // Shrunk entries of the factor offer, in the order their words arrive
-  localparam logic [23:0] SHRINK_ENTRY = {4'd1, 4'd3, 4'd4, 4'd6, 4'd7, 4'd8};
-  localparam logic [17:0] SHRINK_WORD  = {3'd0, 3'd1, 3'd2, 3'd3, 3'd3, 3'd4};
-
-  function automatic logic [1:0] field_of(input logic [3:0] p);
-    return FIELD_OF[2*(15 - int'(p)) +: 2];
-  endfunction
-
   function automatic logic [2:0] place_i(input logic [3:0] k);
-    return PLACE_I[3*(9 - int'(k)) +: 3];
+    case (k)
+      0: return 3'd0;
+      1: return 3'd1;
+      2: return 3'd3;
+      3: return 3'd4;
+      4: return 3'd6;
+      5: return 3'd0;
+      6: return 3'd1;
+      7: return 3'd3;
+      8: return 3'd5;
+      9: return 3'd7;
+      default: return '0;
+    endcase
   endfunction
 
   function automatic logic [2:0] place_q(input logic [3:0] k);
-    return PLACE_Q[3*(9 - int'(k)) +: 3];
+    case (k)
+      0: return 3'd0;
+      1: return 3'd2;
+      2: return 3'd0;
+      3: return 3'd5;
+      4: return 3'd7;
+      5: return 3'd0;
+      6: return 3'd2;
+      7: return 3'd4;
+      8: return 3'd6;
+      9: return 3'd0;
+      default: return '0;
+    endcase
   endfunction
 
+  localparam logic [9:0] OFF_DIAGONAL = 10'b01_1101_1010;
+
+  // Shrunk entries of the factor offer, in the order their words arrive
   function automatic logic [3:0] shrink_entry_of(input logic [2:0] n);
-    return SHRINK_ENTRY[4*(5 - int'(n)) +: 4];
+    case (n)
+      0: return 4'd1;
+      1: return 4'd3;
+      2: return 4'd4;
+      3: return 4'd6;
+      4: return 4'd7;
+      5: return 4'd8;
+      default: return '0;
+    endcase
   endfunction
 
   function automatic logic [2:0] shrink_word_of(input logic [2:0] n);
-    return SHRINK_WORD[3*(5 - int'(n)) +: 3];
+    case (n)
+      0: return 3'd0;
+      1: return 3'd1;
+      2: return 3'd2;
+      3: return 3'd3;
+      4: return 3'd3;
+      5: return 3'd4;
+      default: return '0;
+    endcase
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -684,7 +732,14 @@ module mi_average (
     word_first = (ntag2.p == 4'd0) || (ntag2.p == 4'd3) || (ntag2.p == 4'd6)
               || (ntag2.p == 4'd9) || (ntag2.p == 4'd13);
     word_next  = word_first ? 64'd0 : {16'd0, word_gather};
-    word_next[16*field_of(ntag2.p) +: 16] = mantissa;
+    // A case rather than a part-select at a variable offset, for the same
+    // Yosys fault as the output register below
+    case (field_of(ntag2.p))
+      2'd0: word_next[15:0] = mantissa;
+      2'd1: word_next[31:16] = mantissa;
+      2'd2: word_next[47:32] = mantissa;
+      default: word_next[63:48] = mantissa;
+    endcase
   end
 
   always_ff @(posedge clk)
@@ -1005,18 +1060,25 @@ module mi_average (
     shrunk_q <= 16'((shrink_product_q + (shrink_product_q[25] ? 26'sd127 : 26'sd128)) >>> 8);
   end
 
-  // Output register: raw words as they land, shrunk entries written back
+  // Output register: raw words as they land, shrunk entries written back.
+  // The word and entry selects are compared against constants, because
+  // Yosys dropped the upper words of a part-select written at a variable
+  // offset here.
   always_ff @(posedge clk) begin
-    if (kind0_data == READ_OFFER)
-      fac_matrix[64*offer_word0_data +: 64] <= cov0_rdata;
-    if (kind1_data == READ_OFFER) begin
-      if (offer_word1_data == 2'd2)
-        fac_exponent <= cov1_rdata[5:0];
-      else
-        fac_matrix[192 + 64*offer_word1_data +: 64] <= cov1_rdata;
+    for (int word = 0; word < 3; word++) begin
+      if (kind0_data == READ_OFFER && offer_word0_data == 2'(word))
+        fac_matrix[64*word +: 64] <= cov0_rdata;
     end
-    if (shrink_valid3)
-      fac_matrix[32*shrink_entry3 +: 32] <= {shrunk_q, shrunk_i};
+    if (kind1_data == READ_OFFER && offer_word1_data == 2'd2)
+      fac_exponent <= cov1_rdata[5:0];
+    for (int word = 0; word < 2; word++) begin
+      if (kind1_data == READ_OFFER && offer_word1_data == 2'(word))
+        fac_matrix[192 + 64*word +: 64] <= cov1_rdata;
+    end
+    for (int entry = 0; entry < 10; entry++) begin
+      if (shrink_valid3 && shrink_entry3 == 4'(entry))
+        fac_matrix[32*entry +: 32] <= {shrunk_q, shrunk_i};
+    end
     if (queue_pop)
       fac_subband <= queue_subband[0];
   end

@@ -98,7 +98,9 @@ module mi_whiten_out #(
   always_ff @(posedge clk) begin
     if (row_valid) begin
       for (int port = 0; port < 4; port++)
-        slot_column[fill_slot][port][24*row_index +: 24] <= row_rounded[port];
+        for (int row = 0; row < 4; row++)
+          if (row_index == 2'(row))
+            slot_column[fill_slot][port][24*row +: 24] <= row_rounded[port];
       if (row_index == 2'd0) begin
         slot_subband[fill_slot] <= row_subband;
         slot_prb[fill_slot]     <= row_prb;
