@@ -107,11 +107,9 @@ $(BUILD)/eco.gds: $(BUILD)/eco.odb $(BUILD)/eco_stream.stamp
 
 # layout pictures: make image STAGE=place
 STAGE ?= final
-image: $(BUILD)/$(STAGE).odb flow/image.py flow/kit.py
+image: $(BUILD)/$(STAGE).odb flow/image.tcl
 	@mkdir -p $(LOGS)
-	STAGE=$(STAGE) $(OPENROAD) -no_init -exit flow/write_def.tcl > $(LOGS)/image_$(STAGE).log 2>&1
-	$(KLAYOUT) -zz -r flow/image.py -rd platform=$(PLATFORM_DIR) -rd input=$(BUILD)/$(STAGE).def \
-	  -rd output=$(BUILD)/$(STAGE).png >> $(LOGS)/image_$(STAGE).log 2>&1
+	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(LOGS)/image_$(STAGE).log 2>&1
 	@echo "image: $(BUILD)/$(STAGE).png"
 
 # checks of the placed design, on the global placement or the repaired one

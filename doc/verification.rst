@@ -4,12 +4,12 @@ Verification
 The testbench ``minicoy_ice_tb`` checks ``minicoy_ice`` at its ports only.
 Expected results come from the reference model: ``tests/cases`` holds a
 script, the generator matrices and the expected memory words and whitened
-columns of each case (the formats are in ``tests/cases/README.rst``). The
+columns of each case (the formats are in Test cases, under ``tests/cases``). The
 bench executes a case script, expands the FFT traffic and the channel
 estimates with the same generator as the model, and compares every
 covariance and factor word read through the APB memory window and every
 whitened column with the model. Directed parts that the model does not
-describe are checked against rules of :doc:`interface` that need no
+describe are checked against rules of Minicoy-ICE interface that need no
 arithmetic, for example the identity factor, which returns an estimate
 unchanged.
 

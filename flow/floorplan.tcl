@@ -24,12 +24,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The width follows the height at 1.25:1 rather than the area, so that
+# rounding both to their grids moves the utilization and not the outline.
 # The core height is a multiple of both the row height (0.27 um) and the M4
 # pitch (0.048 um), and the width of both the site (0.054 um) and the M5
 # pitch, so that macros flush with any core edge keep their pins on tracks.
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
-set core_width [expr {round($core_area / $core_height / 0.432) * 0.432}]
+set core_width [expr {round($aspect_ratio * $core_height / 0.432) * 0.432}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -37,7 +37,7 @@ proc snap {value {grid 0.048}} {
 }
 
 proc place_block_macros {} {
-  global macro_plan macro_channel south_gap
+  global macro_plan macro_channel south_gap macro_halo
   lassign [core_box] x0 y0 x1 y1
   set middle [expr {($x0 + $x1) / 2}]
   foreach {wrapper master corner orientation} $macro_plan {
@@ -68,6 +68,14 @@ proc place_block_macros {} {
     }
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [snap $y]] -orientation $orientation
     $inst setPlacementStatus FIRM
+
+    # The halo is a placement blockage, so that global placement keeps
+    # cells out of it too and not only the tap and legalizer steps.
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    odb::dbBlockage_create [ord::get_db_block] \
+      [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
   }
 }
 
