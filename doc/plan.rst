@@ -648,8 +648,10 @@ p + 4                   rnd(Y, w), with w = 0 where the update has no weight
 p + 5                   R = X - rnd(O, w) + rnd(Y, w) into the 16-entry
                         average buffer, and the OR of R or ~R updated
 21                      block exponent from the OR
-21 + p                  component p read back from the buffer
-22 + p                  rounding bias of rnd(R, e) added
+21 + p                  component p read back from the buffer, and the
+                        rounding biases of rnd(R, e) for either sign
+                        decoded from e
+22 + p                  bias of the component's sign added
 23 + p                  shifted, saturated and placed in its word
 24                      bank 1 word 2 (exponent) written
 26, 29, 33              bank 0 words 0, 1, 2 written

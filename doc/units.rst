@@ -235,15 +235,18 @@ row_last           in   1      the PRB is the last of its bank
 =================  ===  =====  ==============================================
 
 ``prb_start`` takes a slot and ``room`` (a flop) is high while the next slot
-is free. A row is rounded in the cycle it arrives, from ``row_data``
-directly. A slot is returned when its column 3 enters the port register, and
-column 0 enters it in the cycle after row 3 if the port is free. With
-``wht_ready`` high a slot therefore returns three cycles after its row 3,
-and ``room`` follows a cycle later. ``wht_valid`` is gated with ``rst``, so
-the port is quiet from the edge that puts the compute domain in reset.
+is free. A row is rounded in two stages. The cycle it arrives, ``row_data``
+is shifted and the round-up bits are found, and both are registered with the
+row's tags. In the next cycle the bits are added, the sums saturated and the
+row written into its slot. A slot is returned when its column 3 enters the
+port register, and column 0 enters it two cycles after row 3 arrives if the
+port is free. With ``wht_ready`` high a slot therefore returns four cycles
+after its row 3, and ``room`` follows a cycle later. ``wht_valid`` is gated
+with ``rst``, so the port is quiet from the edge that puts the compute domain
+in reset.
 
 The number of slots is the parameter ``PRB_SLOTS``, 3 by default. A PRB's
 row 3 arrives 20 cycles after its ``prb_start``, so its slot is free again
-24 cycles after the start. One PRB every 10 cycles needs the slot back
+25 cycles after the start. One PRB every 10 cycles needs the slot back
 within 30 cycles, which three slots (twelve columns) give. Two slots (eight
-columns) hold whitening to one PRB in 12 cycles.
+columns) would need it within 20 cycles and slow whitening down.

@@ -670,24 +670,28 @@ module mi_average (
   norm_tag_t ntag1;
   norm_tag_t ntag2;
 
-  // Stage 1: read the buffer
+  // Stage 1: read the buffer, and decode both rounding biases of rnd(x, e)
+  // from the exponent, so that stage 2 only picks one by the sign
   logic signed [39:0] norm_value1;
+  logic signed [40:0] norm_bias_positive1;
+  logic signed [40:0] norm_bias_negative1;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     norm_value1 <= average_buffer[norm_p];
-
-  // Stage 2: add the rounding bias of rnd(x, e)
-  logic signed [40:0] norm_bias;
-  logic signed [40:0] norm_sum2;
-
-  always_comb begin
-    norm_bias = 41'sd0;
-    if (ntag1.exponent != 6'd0)
-      norm_bias = (41'sd1 <<< (ntag1.exponent - 6'd1)) - 41'(norm_value1[39]);
+    if (norm_exponent == 6'd0) begin
+      norm_bias_positive1 <= 41'sd0;
+      norm_bias_negative1 <= 41'sd0;
+    end else begin
+      norm_bias_positive1 <= 41'sd1 <<< (norm_exponent - 6'd1);
+      norm_bias_negative1 <= (41'sd1 <<< (norm_exponent - 6'd1)) - 41'sd1;
+    end
   end
 
+  // Stage 2: add the rounding bias
+  logic signed [40:0] norm_sum2;
+
   always_ff @(posedge clk)
-    norm_sum2 <= 41'(norm_value1) + norm_bias;
+    norm_sum2 <= 41'(norm_value1) + (norm_value1[39] ? norm_bias_negative1 : norm_bias_positive1);
 
   // Stage 3: shift and saturate to 16 bits. The shifted value lies in
   // [-2^15, 2^15] because of the way e is chosen.

@@ -9,6 +9,16 @@ module mi_counters (
   output logic [415:0] counters
 );
 
+  // The events come from deep logic in the units, so they are registered
+  // here and the 32-bit increments start from flops.
+  logic [11:0] events_held;
+
+  always_ff @(posedge clk)
+    if (rst)
+      events_held <= '0;
+    else
+      events_held <= events;
+
   for (genvar n = 0; n < 13; n++) begin : g_word
     if (n == 11) begin : g_loop
       assign counters[32*n +: 32] = {16'd0, loop_latency};
@@ -19,7 +29,7 @@ module mi_counters (
       always_ff @(posedge clk)
         if (rst)
           count <= '0;
-        else if (events[Event])
+        else if (events_held[Event])
           count <= count + 32'd1;
 
       assign counters[32*n +: 32] = count;

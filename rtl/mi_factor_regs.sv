@@ -76,34 +76,52 @@ module mi_factor_regs (
   logic [31:0] inverse [4][6];
 
   // Narrowing: rnd to the code's shift, then sat16
+  //
+  // We shift first and add the round-up bit after, so that the carry runs
+  // over 16 bits rather than 35. The up bit is the first dropped bit, and
+  // for a negative value the bits below it must not all be zero, since ties
+  // go away from zero. A shifted value outside 16 bits, or at -32768 or
+  // 32767, saturates whatever the up bit.
   function automatic logic [15:0] narrow(input logic [34:0] value, input logic [2:0] code);
-    logic [34:0] bias;
-    logic [34:0] total;
     logic [34:0] shifted;
-    bias = '0;
+    logic        half;
+    logic        rest;
+    logic        up;
+    logic        clamp;
+
     case (code)
-      3'd1: bias = 35'd1;
-      3'd2: bias = 35'd2;
-      3'd3: bias = 35'd512;
-      3'd4: bias = 35'd8192;
-      default: ;
+      3'd1: begin
+        shifted = 35'($signed(value) >>> 1);
+        half = value[0];
+        rest = 1'b0;
+      end
+      3'd2: begin
+        shifted = 35'($signed(value) >>> 2);
+        half = value[1];
+        rest = value[0];
+      end
+      3'd3: begin
+        shifted = 35'($signed(value) >>> 10);
+        half = value[9];
+        rest = value[8:0] != '0;
+      end
+      3'd4: begin
+        shifted = 35'($signed(value) >>> 14);
+        half = value[13];
+        rest = value[12:0] != '0;
+      end
+      default: begin
+        shifted = value;
+        half = 1'b0;
+        rest = 1'b0;
+      end
     endcase
-    if (code != 3'd0 && value[34])
-      bias = bias - 35'd1;
-    total = value + bias;
-    case (code)
-      3'd1: shifted = $signed(total) >>> 1;
-      3'd2: shifted = $signed(total) >>> 2;
-      3'd3: shifted = $signed(total) >>> 10;
-      3'd4: shifted = $signed(total) >>> 14;
-      default: shifted = total;
-    endcase
-    if ($signed(shifted) > 35'sd32767)
-      return 16'sd32767;
-    else if ($signed(shifted) < -35'sd32767)
-      return -16'sd32767;
-    else
-      return shifted[15:0];
+
+    up = half && (!value[34] || rest);
+    clamp = shifted[34:15] != {20{shifted[34]}} || shifted[14:0] == {15{!shifted[15]}};
+    if (clamp)
+      return value[34] ? 16'h8001 : 16'h7FFF;
+    return shifted[15:0] + 16'(up);
   endfunction
 
   logic [31:0] narrowed;

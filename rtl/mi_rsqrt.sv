@@ -56,25 +56,45 @@ module mi_rsqrt #(
 
   logic [15:0] q1;
   logic [14:0] y0_1;
+  logic [5:0]  index1;
   logic [2:0]  shift1;
 
   always_ff @(posedge clk) begin
     q1     <= scaled;
     y0_1   <= seed[14:0];
+    index1 <= index;
     shift1 <= 3'd5 - scale;
   end
 
+  // Seed squares
+  // t1 depends only on the table index, so every index gets its own table
+  // instance with a constant input. Synthesis folds these squares to
+  // constants, and stage 2 is a lookup rather than a 15 x 15 multiply.
+  logic [15:0] seed_square [64];
+
+  for (genvar i = 0; i < 64; i++) begin : g_square
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [29:0] square;
+
+    mi_rsqrt_table u_entry (
+      .index (6'(i)),
+      .value (entry)
+    );
+
+    assign square = entry[14:0] * entry[14:0];
+    assign seed_square[i] = 16'((square + 30'd8192) >> 14);
+  end
+
   // Stage 2: t1 = rnd(y0^2, 14)
-  logic [29:0] y0_square;
   logic [15:0] t1;
   logic [15:0] q2;
   logic [14:0] y0_2;
   logic [2:0]  shift2;
 
-  assign y0_square = y0_1 * y0_1;
-
   always_ff @(posedge clk) begin
-    t1     <= 16'((y0_square + 30'd8192) >> 14);
+    t1     <= seed_square[index1];
     q2     <= q1;
     y0_2   <= y0_1;
     shift2 <= shift1;

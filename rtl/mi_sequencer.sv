@@ -505,8 +505,15 @@ module mi_sequencer #(
     return e == 4'd0 || e == 4'd2 || e == 4'd5 || e == 4'd9;
   endfunction
 
+  // row_first selects the zero base of all 256 row adder bits, so it is
+  // decoded a stage early and leaves a flop.
+  logic row_first_held;
+
+  always_ff @(posedge clk)
+    row_first_held <= row_starts(row_pipe_entry[2]);
+
   assign row_accumulate = row_pipe_valid[3];
-  assign row_first = row_starts(row_pipe_entry[3]);
+  assign row_first = row_first_held;
 
   assign row_valid = row_pipe_valid[4] && row_ends(row_pipe_entry[4]);
   assign row_index = entry_row(row_pipe_entry[4]);

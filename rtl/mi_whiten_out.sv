@@ -1,9 +1,10 @@
 // Whitened output formatter. Each PRB is given a slot of four port columns
 // when the sequencer starts it, so the lanes never wait for wht_ready. Row i
-// of the PRB is rounded to 12 bits as it arrives and written into antenna
-// slot i of all four columns, and the columns of a complete slot leave through
-// the port register in order. Column 0 goes straight to the port register
-// with row 3 when the port is free, which returns the slot a cycle earlier.
+// of the PRB is rounded to 12 bits in the two cycles after it arrives and
+// written into antenna slot i of all four columns, and the columns of a
+// complete slot leave through the port register in order. Column 0 goes
+// straight to the port register with row 3 when the port is free, which
+// returns the slot a cycle earlier.
 
 module mi_whiten_out #(
   parameter int PRB_SLOTS = 3
@@ -39,41 +40,73 @@ module mi_whiten_out #(
   // ---------------------------------------------------------------------------
   // sat12(rnd(x, sh)) of the eight I and Q sums of a row
   //
-  // The sum is shifted first and rounded up by one where the dropped bits are
-  // half or more (more than half for a negative sum, since ties go away from
-  // zero). Every shift above 32 gives the same result as 33.
+  // The first stage shifts the sum and finds the round-up bit, which is set
+  // where the dropped bits are half or more (more than half for a negative
+  // sum, since ties go away from zero). Every shift above 32 gives the same
+  // result as 33. The second stage adds the bit and saturates. The row and its
+  // tags are registered between the two, and everything below works on the
+  // registered row.
 
-  function automatic logic [11:0] round_saturate(input logic signed [31:0] value,
-                                                 input logic [5:0] shift);
+  function automatic logic [32:0] shift_round(input logic signed [31:0] value,
+                                              input logic [5:0] shift);
     logic [5:0]         amount;
     logic signed [33:0] wide;
-    logic signed [33:0] shifted;
+    logic signed [31:0] shifted;
     logic [33:0]        below;
     logic               half;
     logic               rest;
-    logic signed [33:0] rounded;
 
     amount  = (shift > 6'd33) ? 6'd33 : shift;
     wide    = 34'(value);
-    shifted = wide >>> amount;
+    shifted = 32'(wide >>> amount);
     half    = (amount != 6'd0) && wide[amount - 6'd1];
     below   = (amount > 6'd1) ? (34'd1 << (amount - 6'd1)) - 34'd1 : 34'd0;
     rest    = (wide & below) != 34'd0;
-    rounded = shifted + 34'(half && (!value[31] || rest));
+    return {half && (!value[31] || rest), shifted};
+  endfunction
 
-    if (rounded > 34'sd2047)
+  function automatic logic [11:0] saturate(input logic [32:0] staged);
+    logic signed [32:0] rounded;
+
+    rounded = 33'($signed(staged[31:0])) + 33'(staged[32]);
+    if (rounded > 33'sd2047)
       return 12'h7FF;
-    if (rounded < -34'sd2048)
+    if (rounded < -33'sd2048)
       return 12'h800;
     return rounded[11:0];
   endfunction
+
+  logic [32:0] row_staged [8];
+  logic        staged_valid;
+  logic [1:0]  staged_index;
+  logic [6:0]  staged_subband;
+  logic [3:0]  staged_prb;
+  logic        staged_epoch;
+  logic        staged_last;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      staged_valid <= 1'b0;
+    else
+      staged_valid <= row_valid;
+  end
+
+  always_ff @(posedge clk)
+    if (row_valid) begin
+      for (int part = 0; part < 8; part++)
+        row_staged[part] <= shift_round(row_data[32*part +: 32], row_shift);
+      staged_index   <= row_index;
+      staged_subband <= row_subband;
+      staged_prb     <= row_prb;
+      staged_epoch   <= row_epoch;
+      staged_last    <= row_last;
+    end
 
   logic [23:0] row_rounded [4];
 
   always_comb
     for (int port = 0; port < 4; port++)
-      row_rounded[port] = {round_saturate(row_data[64*port+32 +: 32], row_shift),
-                           round_saturate(row_data[64*port +: 32], row_shift)};
+      row_rounded[port] = {saturate(row_staged[2*port+1]), saturate(row_staged[2*port])};
 
   // ---------------------------------------------------------------------------
   // Slots
@@ -96,16 +129,16 @@ module mi_whiten_out #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (row_valid) begin
+    if (staged_valid) begin
       for (int port = 0; port < 4; port++)
         for (int row = 0; row < 4; row++)
-          if (row_index == 2'(row))
+          if (staged_index == 2'(row))
             slot_column[fill_slot][port][24*row +: 24] <= row_rounded[port];
-      if (row_index == 2'd0) begin
-        slot_subband[fill_slot] <= row_subband;
-        slot_prb[fill_slot]     <= row_prb;
-        slot_epoch[fill_slot]   <= row_epoch;
-        slot_last[fill_slot]    <= row_last;
+      if (staged_index == 2'd0) begin
+        slot_subband[fill_slot] <= staged_subband;
+        slot_prb[fill_slot]     <= staged_prb;
+        slot_epoch[fill_slot]   <= staged_epoch;
+        slot_last[fill_slot]    <= staged_last;
       end
     end
   end
@@ -122,7 +155,7 @@ module mi_whiten_out #(
   logic [95:0] bypass_column;
 
   assign port_free        = !port_valid || wht_ready;
-  assign row_last_arrives = row_valid && row_index == 2'd3;
+  assign row_last_arrives = staged_valid && staged_index == 2'd3;
 
   // Column 0 of a PRB whose row 3 arrives now, when that PRB is next to go
   assign bypass = row_last_arrives && fill_slot == send_slot && !slot_ready[send_slot] && port_free;
@@ -209,6 +242,6 @@ module mi_whiten_out #(
   // Checked only once the rst_n pin is high too, because rst can power up low
   always_ff @(posedge clk)
     if (rst_n && !rst)
-      assert (!(prb_start && !room) && !(row_valid && !slot_busy[fill_slot]));
+      assert (!(prb_start && !room) && !(staged_valid && !slot_busy[fill_slot]));
 
 endmodule
