@@ -14,6 +14,11 @@ place_block_pins
 
 global_placement -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 stitch_scan_chains
+
+# Legal rows already here, so that the floorplan check judges keep-outs and
+# taps on cells that sit where they will stay.
+detailed_placement
+check_placement -verbose
 global_connect
 
 estimate_parasitics -placement

@@ -45,7 +45,7 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx4_ASAP7_75t_L"
 puts $channel "set_load 3.9"
 close $channel
-abc -script flow/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $synth_period_ps
+abc -script flow/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $synth_delay_target_ps
 
 splitnets
 opt_clean -purge

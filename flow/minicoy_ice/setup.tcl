@@ -39,7 +39,10 @@ set synth_libs [list \
   $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
 set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+# ABC maps for a delay target below the period, to leave room for wires,
+# clock skew and the 5% derate that the placed design sees.
 set synth_period_ps 1017.25
+set synth_delay_target_ps 800
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
