@@ -140,8 +140,10 @@ signoff-sources:
 # global placement with its checks and the early sign-off of the placed
 # database.
 ci:
-	$(MAKE) signoff-sources
-	$(MAKE) gpl check-floorplan check-floorplan-case early CHECK_STAGE=gpl
+	@status=0; \
+	  $(MAKE) signoff-sources || status=1; \
+	  $(MAKE) gpl check-floorplan check-floorplan-case early CHECK_STAGE=gpl || status=1; \
+	  exit $$status
 
 # Every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what it does not measure.
