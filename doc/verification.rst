@@ -87,21 +87,22 @@ Runs
        15 and 17 are offered during the second occasion, group 16 (64 PRBs)
        after it.
      - Every covariance and factor word after each occasion, every whitened
-       column by its epoch, all counters. The figures below.
+       column by its epoch, all counters. ``LOOP_LATENCY`` reads 10 for the
+       last PRB and 10 as the largest since reset. The figures below.
      - DR-1, DR-2, R2-1, R2-2, R2-4, sustained workload, bit-exact results
    * - ``pivots``
      - Case ``pivots``, then one PRB of subband 0 with nothing else running.
      - Words and columns of the case. ``LOOP_LATENCY`` after the isolated PRB
        is 1 to 10 and below the port latency from ``est_last`` to the first
-       column.
+       column, and its largest since reset is at most 10.
      - DR-8, operand loop bound
    * - ``twobytwo``
      - Case ``average_2x2``. Then the first symbols of its first occasion, a
        compute reset, the second symbols, and the first occasion again from its
-       seeds.
-     - Words, columns and counters of the case. No tone kept and no close after
-       the reset. The replayed occasion gives the case's first averages, as
-       after power-up.
+       seeds. After one more compute reset, case ``average_low``.
+     - Words, columns and counters of both cases. No tone kept and no close
+       after the reset. The replayed occasion gives the case's first averages,
+       as after power-up.
      - DR-3, R2-3
    * - ``narrow``
      - Case ``narrow``: widths of 106, 300, 100 and 51 PRBs, with last subbands
@@ -167,8 +168,9 @@ Runs
        cut occasion, subbands with antennas 2 and 3 silent (one of them right
        after the cut occasion of its carrier), a column outside its group, and
        200 tones at one RE a cycle. Then a width change and a cleared arm bit
-       during an occasion, a width of 0, and APB accesses during a long compute
-       reset.
+       during an occasion, a width of 0, APB accesses during a long compute
+       reset, and reads and writes inside and outside the map during a long
+       APB reset.
      - Reset values, exact RW fields, RO writes ignored, ``apb_pslverr``
        outside the map and on the second ``MEM_ADDR`` write, ``STATUS[0]`` set
        by the write and cleared within 16 ``pclk`` cycles, each counter and its
@@ -177,7 +179,8 @@ Runs
        width and finishes after its arm bit is cleared, and a width of 0 keeps
        nothing. During the compute reset ``STATUS[1]`` is set, counters read 0,
        registers take writes, and a memory read is cancelled with ``MEM_DATA``
-       unchanged.
+       unchanged. During the APB reset ``apb_prdata`` and ``apb_pslverr`` read
+       0, since both are registers of the APB domain.
      - register map, interrupt, configuration transfer
    * - ``estlink``
      - Three groups with the output held, bad tags, a shuffled group with a
@@ -210,6 +213,65 @@ Figure                            Meaning                                       
 ``operand_loop_cycles``           ``LOOP_LATENCY[7:0]`` after the isolated PRB                10
 ``covariance_cycles_per_tone``    ``COV_CYCLES`` / ``TONES_KEPT``                             2.5 to 2.55
 ================================  ==========================================================  ===========
+
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/minicoy_ice.toml --only
+mutants``) must catch 26 of the 30 mutants drawn over all modules and 14 of
+the 20 drawn in control logic. The table lists the mutants that survived an
+earlier version of the bench, with the check that now catches each or the
+reason why no input can expose it. The numbers are those of the draw on the
+current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 4
+     - ``u_whiten.tokens[10]`` stuck at 0, so the issue time of the second
+       estimate read of a PRB loses bit 2
+     - Caught by ``workload`` and ``pivots``, which now hold the largest
+       ``LOOP_LATENCY`` since reset to 10. The loop of that word reads 13
+       whenever bit 2 of its issue time is set, and both runs saw 13.
+   * - 28
+     - ``rounded_old3[9]`` stuck at 0 in the first 2x2 step
+     - Caught by ``twobytwo`` with case ``average_low``. At the level of
+       ``average_2x2`` the exponent of the stored average is 17 or 18, so
+       rnd(O, w) with w = 2 never has bit 9 set. The new case keeps the
+       exponent at 6.
+   * - 29
+     - Bit 3 of the rounding bias in rnd(O, w) inverted
+     - Caught by ``twobytwo`` with case ``average_low``. There w = 4, so the
+       bias of 8 becomes 0, and with an exponent of 6 the change reaches the
+       mantissas. In ``average_2x2`` (w = 2) the bias grows from 2 to 10 and
+       moves R by 2, which the normalization with an exponent of 17 rounds
+       away.
+   * - 97
+     - ``apb_pslverr`` no longer cleared by the APB reset
+     - Caught by ``registers``, which reads and writes outside the map while
+       the APB domain is in reset and expects no error.
+   * - 0
+     - Bit 47 (Q) of accumulator entry 9 of carrier 2 stuck at 0
+     - Not observable. Entry 9 is the diagonal (3,3), whose Q half is never
+       read by ``mi_average`` and only feeds its own adder. Its products are
+       also zero, since x.Q x.I - x.I x.Q = 0.
+   * - 13
+     - Bit 10 of the seed square of table index 30 in ``mi_rsqrt`` stuck at 1
+     - Not observable. That bit of rnd(T[30]^2, 14) = 34,378 is already 1.
+   * - 91
+     - ``phase == PhaseNew`` dropped from ``marker_skip`` in ``mi_sequencer``
+     - Not observable. The phase leaves ``PhaseNew`` only for a tone at the
+       head, and while it is elsewhere the only pop moves the head to the next
+       tone. The head is therefore never a marker outside ``PhaseNew``.
+
+The draw taken before the output rounding was retimed also left two mutants
+of the tags in ``mi_whiten_out`` (``row_valid`` stuck at 1 for the last flag,
+and ``row_index == 2'd0`` inverted for the epoch). That RTL no longer exists,
+and the current draw holds no mutant of those tags.
 
 Open points
 -----------

@@ -130,6 +130,37 @@ def average_2x2():
     return case
 
 
+# Two-step averaging at a low level. Block exponents stay small, so the
+# rounding of the stored average with w = 4 reaches the mantissas.
+
+def average_low():
+    case = Case("average_low")
+    carriers = {
+        0: (32, True, 5, 0),
+        1: (32, True, 5, 2),
+        2: (32, True, 5, 6),
+        3: (32, True, 15, 10),
+    }
+    case.configure(ALL_CARRIERS, shift=4, rho=32, gain=12, carriers=carriers)
+    for carrier in range(4):
+        index = case.add_matrix(random_matrix(0x2B20 + carrier, 12))
+        case.gen_fft(carrier, index, 8, 0x23000000 + carrier)
+        case.gen_est(carrier, index, 8, 0x23E50000 + carrier)
+    subbands = [subband for carrier in range(4) for subband in subbands_of(carrier, 32)]
+
+    for _ in range(2):
+        two_symbol_occasion(case)
+        case.settle()
+        case.mem_check(subbands)
+
+    case.est(0, [2, 2, 0, 0])
+    case.est(9, [2, 0, 0, 0])
+    case.wht_wait()
+    case.check_counters()
+    case.end()
+    return case
+
+
 # Dead pivots and the all-zero subband
 
 def pivots():
@@ -259,7 +290,7 @@ def short():
     return case
 
 
-CASES = [workload, average_2x2, pivots, narrow, short]
+CASES = [workload, average_2x2, average_low, pivots, narrow, short]
 
 
 def main():
