@@ -321,8 +321,8 @@ symbol in increasing order, interleaved over carriers. In the workload every
 carrier takes one cycle in eight, so a 4x1 pattern on four aligned carriers
 brings bursts of four tones in eight cycles and then 64 cycles without
 tones. The tone FIFO depth and the threshold at which tones take the lanes
-from whitening are parameters of ``mi_ingest`` and ``mi_sequencer``. The
-schedule section gives their values and the worst case that sets them.
+from whitening are parameters of ``mi_ingest`` and ``mi_sequencer``, and
+the section Tone FIFO depth and threshold derives them.
 
 Tone FIFO
 ~~~~~~~~~
@@ -704,6 +704,80 @@ close handshake to ``fac_valid``, 4x1          55
 ``fac_valid`` spacing at one close in 16       16
 discarded close, handshake to ``acc_release``  2
 =============================================  ========
+
+Workload
+--------
+
+The throughput targets are measured by the bench's workload run. It sends
+one CSI-IM symbol of four-carrier FFT traffic (35,072 cycles, each carrier's
+4,096 bins at one cycle in eight, the 4x1 pattern on all 273 PRBs, 4,368
+kept tones) after an earlier occasion that gives the factors. During the
+symbol the estimator offers every group of four subbands except group 16,
+whose 64 PRBs it offers once the FFT traffic has ended.
+
+=============================  ====================================  =====
+Figure                         Meaning                               Bound
+=============================  ====================================  =====
+tones_dropped                  kept tones lost (TONES_DROPPED over   0
+                               APB, and the covariance bit-exact)
+whiten_cycles_per_prb          elapsed cycles a PRB at the ``wht_``  10
+                               port over group 16, no tone waiting
+whiten_port_cycles_per_prb     the same while the tones arrive       none
+tones_kept, prbs_whitened      counts at the ports                   4,368
+                                                                     and
+                                                                     1,092
+operand_loop_cycles            LOOP_LATENCY after an isolated PRB    10
+=============================  ====================================  =====
+
+Floorplan and clocking
+----------------------
+
+The core is sized from the first synthesis. The netlist of synth-02 has
+18,345 um2 of standard cells (LEF area) and 5,618 um2 of macros, so a
+starting utilization of 48% needs 49,760 um2. At 1.25:1 and on the row and
+track grids that is a core of 250.992 x 200.880 um, 2.16 um inside the die
+(255.312 x 205.200 um). Scan flops, the clock tree and timing repair then
+add cells on top of that start.
+
+========================  ==============  ===============================
+Macro                     Place           Orientation and pins
+========================  ==============  ===============================
+estimate bank 0           north-west      MY, pins east
+estimate bank 1           north-east      R0, pins west
+covariance banks 0 and 1  south, left     MY and R0, facing across 20 um
+factor banks 0 and 1      south, right    MY and R0, facing across 20 um
+========================  ==============  ===============================
+
+Every macro stands upright and flush with the core edge, so no row beside
+it is shorter than 14 um, and a 2 um halo around it is a placement
+blockage. The FFT pins are on the west edge, the estimate pins on the
+north, the whitened outputs on the east, and the APB, interrupt, scan,
+clock and reset pins on the south, with ``clk`` and ``pclk`` in the middle
+between the two pairs of banks.
+
+The supply grid has M1 and M2 rails on the 0.54 um row pitch, M5 straps
+every 5.4 um, M6 straps every 5.4 um and M7 straps every 10.8 um. The M7
+straps are the block's supply pins, and M8 and M9 stay free for the
+modem's grid. The macros get their own M5 straps over their M4 supply
+pins. Signals route on M2 to M7.
+
+Both clocks enter at the south middle. The tree is built from clock
+buffers on the register sinks only; the SRAM clock pins are taken off
+before the tree is built and hung on the register tree afterwards, so
+that the macros are clocked with their read registers and not ahead of
+them. The trunk gets a non-default rule of double width and spacing, the
+tree's wire estimate uses M5's resistance, and the SDC is read again
+after the tree so that the port budgets count from the mean clock arrival
+at the registers. Setup is repaired at SS and hold at FF.
+
+In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` at 1. Every flop becomes a scan flop, and eight chains are
+stitched by place after global placement: chains 0 to 6 on ``clk``,
+balanced within 5% (2,894 or 2,895 flops in gpl-02), and chain 7 on
+``pclk`` (728 flops), so no chain crosses a clock and none needs a lockup
+latch. No chain ends on the first stage of a synchronizer. The clock gates
+are ``mi_clock_gate`` wrappers around the kit's ICG, with the test enable
+on ``scan_en``.
 
 Resets
 ------
