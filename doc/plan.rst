@@ -773,7 +773,7 @@ at the registers. Setup is repaired at SS and hold at FF.
 In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. Every flop becomes a scan flop, and eight chains are
 stitched by place after global placement: chains 0 to 6 on ``clk``,
-balanced within 5% (2,894 or 2,895 flops in gpl-02), and chain 7 on
+balanced within 5% (2,948 or 2,949 flops in gpl-02), and chain 7 on
 ``pclk`` (728 flops), so no chain crosses a clock and none needs a lockup
 latch. No chain ends on the first stage of a synchronizer. The clock gates
 are ``mi_clock_gate`` wrappers around the kit's ICG, with the test enable
