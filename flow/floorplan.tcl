@@ -43,6 +43,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 setup_tools
 
 replace_scan_flops
+
+# ABC buffers high fanout as chains of ten-load buffers, which put eleven
+# buffers on the lane operand selects. The placer's electrical repair
+# builds trees on placed cells instead.
+remove_buffers
 place_block_macros
 place_block_pins
 

@@ -4,6 +4,8 @@ source flow/lib.tcl
 open_stage gpl $setup_corner
 read_constraints
 
+# Every switching port gets its own buffer at the pin.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
