@@ -735,8 +735,10 @@ Floorplan and clocking
 The core is sized from the first synthesis. The netlist of synth-02 has
 18,345 um2 of standard cells (LEF area) and 5,618 um2 of macros, so a
 starting utilization of 48% needs 49,760 um2. At 1.25:1 and on the row and
-track grids that is a core of 250.992 x 200.880 um, 2.16 um inside the die
-(255.312 x 205.200 um). Scan flops, the clock tree and timing repair then
+track grids that is a core of 250.992 x 200.880 um (50,419 um2), 2.16 um
+inside the die (255.312 x 205.200 um). By the Liberty areas of synth-02
+(23,849 um2 with the macros) the starting utilization is 47.3%, inside the
+floorplan check's tolerance of one point. Scan flops, the clock tree and timing repair then
 add cells on top of that start.
 
 ========================  ==============  ===============================
