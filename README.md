@@ -11,30 +11,39 @@ accumulate lanes and six SRAM macros.
 
 ![Placement of minicoy_ice](doc/images/place.png)
 
-The picture is the global placement of run gpl-01: estimate banks in the
-north corners, covariance and factor pairs on the south edge, FFT pins on
-the west, whitened outputs on the east.
+The picture is the legal global placement of run gpl-02: estimate banks in
+the north corners, covariance and factor pairs on the south edge, FFT pins
+on the west, estimate pins on the north, whitened outputs on the east.
 
-**The block is not signed off.** It has been synthesized and placed at full
-size; clock tree, routing, GDS and the sign-off run are still open.
+**The block is not signed off.** The RTL passes its bench bit-exact and has
+been synthesized and placed at full size on its floorplan. It misses the
+compute clock after placement, and the clock tree, routing, GDS and the
+whole sign-off run are still open. Every open check is listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass | signoff `--only bench` at 9902c31 |
+| Function | bit-exact against the reference model | 12 of 12 bench runs pass | sign-off `--only bench`, CI |
 | Tones dropped, four-carrier workload | 0 | 0 | bench `+test=workload` |
 | Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | bench `+test=workload` |
 | Whitening while tones arrive | reported | 20.72 cycles a PRB | bench `+test=workload` |
 | Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
 | Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 8 survivors listed | signoff `--only mutants` |
-| Compute clock at SS, OCV | 1017.25 ps, setup WNS 0 | see runs/runs.csv | place-01 |
-| Cells | about 50,000 | 133,887 at synthesis | synth-02 |
-| Outline | 1.25:1 at 48% starting utilization | 1.25:1 at 47.5% | gpl-01 |
-| Signal layers | M1 to M7 | M2 to M7 set in the flow | gpl-01 |
-| SLVT share | at most 35% of cells | 0% before repair | gpl-01 |
-| Hold at FF, clock tree, routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `--only mutants` |
+| Compute clock at SS with OCV | 1017.25 ps, no negative slack | -888.7 ps after electrical repair | gpl-02 |
+| APB clock | 200 MHz | constraints pass the early sign-off, not timed on a layout | gpl-02 |
+| Cells | about 50,000 | 148,289 at synthesis (135,900 without buffers) | synth-02 |
+| Outline | 1.25:1 at 48% starting utilization | 1.249:1 at 47.3% | gpl-02 |
+| Scan | full scan, 8 chains | 7 chains of 2,948 or 2,949 on `clk`, 728 on `pclk` | gpl-02 |
+| SLVT share | at most 35% of cells | 0% before repair | gpl-02 |
+| Signal layers | M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7 | gpl-02 |
+| Hold at FF, clock tree, routing, IR drop, DRC, LVS | sign-off | not run | |
+
+The cell count is about three times the plan's estimate with `LANES` at 4,
+the only setting that keeps one lane for each port column. The runs are
+recorded in `runs/`.
 
 ## Layout of the repository
 
@@ -73,4 +82,11 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-The items that fail are listed with their figures in `signoff/pending`.
+- Setup at SS after placement (-888.7 ps at gpl-02). The worst paths ran
+  through chains of synthesis buffers on the lane operand selects, which
+  the flow now removes at the floorplan.
+- Clock tree, routing, GDS, the whole sign-off run, and the project's scan
+  shift and targets checks on the final netlist.
+- Coverage is measured from RTL freeze on.
+- Three mutants survive that the verification plan argues no input can
+  expose.
