@@ -34,7 +34,7 @@ whole sign-off run are still open. Every open check is listed in
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `--only mutants` |
 | Compute clock at SS with OCV | 1017.25 ps, no negative slack | -888.7 ps after electrical repair | gpl-02 |
 | APB clock | 200 MHz | constraints pass the early sign-off, not timed on a layout | gpl-02 |
-| Cells | about 50,000 | 148,289 at synthesis (135,900 without buffers) | synth-02 |
+| Cells | about 50,000 | 148,289 at synthesis (135,840 without buffers) | synth-02 |
 | Outline | 1.25:1 at 48% starting utilization | 1.249:1 at 47.3% | gpl-02 |
 | Scan | full scan, 8 chains | 7 chains of 2,948 or 2,949 on `clk`, 728 on `pclk` | gpl-02 |
 | SLVT share | at most 35% of cells | 0% before repair | gpl-02 |
