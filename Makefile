@@ -140,10 +140,12 @@ signoff-sources:
 # global placement with its checks and the early sign-off of the placed
 # database.
 ci:
-	@status=0; \
-	  $(MAKE) signoff-sources || status=1; \
-	  $(MAKE) gpl check-floorplan check-floorplan-case early CHECK_STAGE=gpl || status=1; \
-	  exit $$status
+	@passed=0; failed=0; \
+	  if $(MAKE) signoff-sources; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  if $(MAKE) gpl check-floorplan check-floorplan-case early CHECK_STAGE=gpl; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "ci: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what it does not measure.
