@@ -25,5 +25,5 @@ the four carrier sets has its own adder fed from a lane, so every lane
 product fans out across the whole accumulator array before its add. A
 register on the lane sums at the accumulator array would take the wire off
 the add cycle without touching the operand loop, which the whitening row
-accumulators close. The timing repair of this run had not finished when
-the session ended, so no placed database of gpl-03 is recorded.
+accumulators close. The timing repair of this run was still running when
+this record was written, so no repaired database of gpl-03 is recorded.
