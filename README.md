@@ -32,7 +32,7 @@ whole sign-off run are still open. Every open check is listed in
 | Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
 | Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `--only mutants` |
-| Compute clock at SS with OCV | 1017.25 ps, no negative slack | -888.7 ps after electrical repair | gpl-02 |
+| Compute clock at SS with OCV | 1017.25 ps, no negative slack | -670.3 ps after electrical repair | gpl-03 |
 | APB clock | 200 MHz | constraints pass the early sign-off, not timed on a layout | gpl-02 |
 | Cells | about 50,000 | 148,289 at synthesis (135,840 without buffers) | synth-02 |
 | Outline | 1.25:1 at 48% starting utilization | 1.249:1 at 47.3% | gpl-02 |
@@ -82,9 +82,10 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-- Setup at SS after placement (-888.7 ps at gpl-02). The worst paths ran
-  through chains of synthesis buffers on the lane operand selects, which
-  the flow now removes at the floorplan.
+- Setup at SS after placement: -670.3 ps after electrical repair (gpl-03).
+  Removing ABC's buffer chains at the floorplan took it from -888.7 ps
+  (gpl-02), and the worst paths now fan lane sums out across the
+  covariance accumulator array.
 - Clock tree, routing, GDS, the whole sign-off run, and the project's scan
   shift and targets checks on the final netlist.
 - Coverage is measured from RTL freeze on.
