@@ -33,11 +33,11 @@ Lanes                           ``LANES`` = 4
 
 Lane work in one four-carrier CSI-IM symbol is 10,920 cycles for covariance
 (10 complex products a tone, four lanes), 10,920 cycles for whitening 1,092
-PRBs (40 products a PRB) and about 2,300 cycles of factor products, so the
-lanes are busy about 69% of the 35,072-cycle symbol. Whitening at one PRB in
-10 cycles while tones arrive would need six lanes, so the sequencer serves
-tones first once the tone FIFO passes its threshold, and otherwise whitens
-whole PRBs of 10 lane cycles.
+PRBs (40 products a PRB) and 2,520 cycles of factor products (35 steps for
+each of 72 subbands), so the lanes are busy about 69% of the 35,072-cycle
+symbol. Whitening at one PRB in 10 cycles while tones arrive would need six
+lanes, so the sequencer serves tones first once the tone FIFO passes its
+threshold, and otherwise whitens whole PRBs of 10 lane cycles.
 
 We keep ``LANES`` at 4 because lane p takes port column p during whitening.
 Three lanes cannot hold 10 cycles a PRB, and a fifth lane would idle in every
@@ -551,8 +551,8 @@ Steps  Kind      Terms (lane 0 | lanes 1 to 3)                 Narrowing
 
 Lane k + 1 always holds column k of L, which keeps the operand multiplexers
 of the factor registers small. A step's result is written back eight cycles
-after its issue decision, and a pivot's v_j fifteen cycles after it (seven
-of them in ``mi_rsqrt``). An isolated factorization takes 110 cycles from
+after its issue decision, and a pivot's v_j about fifteen cycles after it
+(six of them in ``mi_rsqrt``, whose ``LATENCY`` is 6). An isolated factorization takes 110 cycles from
 accepting the matrix to its bank write, and four slots let the steps of one
 subband fill the waits of another. The 72 subbands of a symbol take 2,520
 lane cycles.
