@@ -32,6 +32,7 @@ whole sign-off run are still open. Every open check is listed in
 | Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
 | Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `--only mutants` |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off `--only coverage` |
 | Compute clock at SS with OCV | 1017.25 ps, no negative slack | -670.3 ps after electrical repair | gpl-03 |
 | APB clock | 200 MHz | constraints pass the early sign-off, not timed on a layout | gpl-02 |
 | Cells | about 50,000 | 148,289 at synthesis (135,840 without buffers) | synth-02 |
@@ -88,6 +89,7 @@ command; only its SIGNOFF PASS counts as signed off.
   covariance accumulator array.
 - Clock tree, routing, GDS, the whole sign-off run, and the project's scan
   shift and targets checks on the final netlist.
-- Coverage is measured from RTL freeze on.
+- Coverage passes (sign-off `--only coverage`) but joins CI only at RTL
+  freeze, which has not been declared.
 - Three mutants survive that the verification plan argues no input can
   expose.
