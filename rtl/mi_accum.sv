@@ -45,9 +45,6 @@ module mi_accum (
 
   // R stage: read the entry, or zero for the first product after a release
   logic [63:0] operand [4];
-  logic [3:0]  valid_a;
-  logic [7:0]  carrier_a;
-  logic [15:0] entry_a;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_read
     logic [1:0]  carrier;
@@ -78,19 +75,6 @@ module mi_accum (
     assign operand[lane] = held;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_a <= '0;
-    end else begin
-      valid_a <= cov_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    carrier_a <= cov_carrier;
-    entry_a <= cov_entry;
-  end
-
   // A stage: one 32-bit add for I and one for Q in each lane
   logic [63:0] lane_sum [4];
 
@@ -99,23 +83,43 @@ module mi_accum (
     assign lane_sum[lane][63:32] = operand[lane][63:32] + lane_product[64*lane+32 +: 32];
   end
 
-  // Entry e takes lane e mod 4 or (e + 2) mod 4
+  // Entry e takes lane e mod 4 or (e + 2) mod 4. The hits are decoded in the
+  // R stage and registered, because each one selects 64 entry bits.
   logic [9:0] hit_first [4];
   logic [9:0] hit_second [4];
   logic [3:0] set_write;
+  logic [9:0] next_first [4];
+  logic [9:0] next_second [4];
+  logic [3:0] next_write;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      set_write[c] = 1'b0;
+      next_write[c] = 1'b0;
       for (int e = 0; e < 10; e++) begin
-        hit_first[c][e] = valid_a[e % 4] && carrier_a[2*(e % 4) +: 2] == 2'(c)
-                          && entry_a[4*(e % 4) +: 4] == 4'(e);
-        hit_second[c][e] = valid_a[(e + 2) % 4] && carrier_a[2*((e + 2) % 4) +: 2] == 2'(c)
-                           && entry_a[4*((e + 2) % 4) +: 4] == 4'(e);
+        next_first[c][e] = cov_valid[e % 4] && cov_carrier[2*(e % 4) +: 2] == 2'(c)
+                           && cov_entry[4*(e % 4) +: 4] == 4'(e);
+        next_second[c][e] = cov_valid[(e + 2) % 4] && cov_carrier[2*((e + 2) % 4) +: 2] == 2'(c)
+                            && cov_entry[4*((e + 2) % 4) +: 4] == 4'(e);
       end
       for (int lane = 0; lane < 4; lane++)
-        if (valid_a[lane] && carrier_a[2*lane +: 2] == 2'(c))
-          set_write[c] = 1'b1;
+        if (cov_valid[lane] && cov_carrier[2*lane +: 2] == 2'(c))
+          next_write[c] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_write <= '0;
+      for (int c = 0; c < 4; c++) begin
+        hit_first[c] <= '0;
+        hit_second[c] <= '0;
+      end
+    end else begin
+      set_write <= next_write;
+      for (int c = 0; c < 4; c++) begin
+        hit_first[c] <= next_first[c];
+        hit_second[c] <= next_second[c];
+      end
     end
   end
 
