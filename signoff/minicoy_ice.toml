@@ -34,3 +34,49 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# Clock-domain crossings
+
+# reset pins
+# In shift every flop takes its scan input, so the scanned netlist has no
+# reset crossing there and this entry is for func alone.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "Both reset pins are asynchronous, and each drives only the first stage of its own two-flop synchronizer (u_cdc.u_sync_rst on clk, u_cdc.u_sync_preset on pclk)."
+
+# reset state of each domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.clk_running", "u_cdc.pclk_running"]
+reason = "Each domain's synchronized reset state is passed to the other through one more mi_sync, so that either reset holds both ends of every handshake idle."
+
+# handshake requests and acknowledges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_req", "u_cdc.cfg_ack", "u_cdc.mem_request", "u_cdc.mem_served", "u_cdc.count_req", "u_cdc.count_ack"]
+reason = "Request and acknowledge of the configuration, memory read and counter handshakes. These are four-phase levels, each through its own mi_sync."
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cfg_hold"]
+reason = "The configuration set waits in cfg_hold, which pclk loads only while the handshake is idle. The clk end loads it through the u_gate_cfg clock gate in the cycle in which cfg_req_sync first shows."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.mem_hold"]
+reason = "The bank and address of a memory read wait in mem_hold, which does not change while mem_request is up. The clk end copies them only on mem_issue, which follows from mem_request_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.mem_word"]
+reason = "The read word waits in mem_word until the handshake ends. The pclk end loads mem_data through the u_gate_mem_data clock gate only in the cycle in which mem_served_sync first shows."
+
+# Synthesis names 128 of the snapshot flops after the count_sent wires that
+# read them, so both names are listed.
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot", "u_cdc.g_changed[*].count_sent", "u_cdc.snapshot_changed"]
+reason = "The counter snapshot and its change flags wait in clk registers that change only when a new request is taken. The pclk end loads its copies through the u_gate_copies clock gate only in the cycle in which count_ack_sync first shows."
