@@ -149,7 +149,7 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what it does not measure.
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds handoff
 	@status=0; \
 	  $(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS) || status=1; \
 	  $(MAKE) checks || status=1; \
@@ -161,3 +161,4 @@ clean-flow:
 include model/model.mk
 include tb/bench.mk
 include scripts/checks.mk
+include flow/handoff.mk
