@@ -5,20 +5,27 @@ open_stage cts [list $setup_corner $hold_corner]
 read_constraints 1
 
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# The kit's technology LEF has no antenna rules, so there is nothing for
+# repair_antennas to act on.
+
+# A congested result still goes on to detailed routing, so that one run
+# shows every problem. The overflow is in the log and the congestion report.
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt \
+  -allow_congestion -verbose
 
 # Repairs move cells, so the router tracks them incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
 detailed_route -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 30 -verbose 1
 global_connect
 
 check_constraints route

@@ -11,13 +11,23 @@ foreach lib [concat $synth_libs $macro_libs] {
   read_liberty -lib -overwrite $lib
 }
 
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(DESIGN_FILES)
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$::env(DESIGN_FILES)
 hierarchy -check -top $top
 
-# Adders get Kogge-Stone carry logic and multipliers Booth encoding, because
-# the ripple and array forms miss the compute period at the slow corner.
-synth -top $top -flatten -booth -run :fine
-synth -top $top -flatten -noabc -run fine:check
+# The accumulators and the whitening output are mapped by ABC on their own.
+# Flat, the slowest path of the block set the required time of every path,
+# and area recovery turned the accumulator adders into ripple chains that
+# took 1.4 ns once placed. The rest stays flat, because units whose ports
+# are not registered got slower when mapped apart.
+foreach unit $synth_units {
+  setattr -mod -set keep_hierarchy 1 ${unit}\$*
+}
+flatten
+
+# Multipliers get Booth encoding, because the array form misses the
+# compute period at the slow corner.
+synth -top $top -booth -run :fine
+synth -top $top -noabc -run fine:check
 opt_clean -purge
 
 # Registers take the names of the nets they drive, so that equivalence and
@@ -47,6 +57,8 @@ puts $channel "set_load 3.9"
 close $channel
 abc -script flow/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $synth_delay_target_ps
 
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -38,11 +38,12 @@ set synth_libs [list \
   $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+set synth_units {mi_accum mi_whiten_out}
 set synth_flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-# ABC maps for a delay target below the period, to leave room for wires,
-# clock skew and the 5% derate that the placed design sees.
+# ABC's delays come from unloaded gates and read about two thirds of the
+# placed figure, so its target is well below the period.
 set synth_period_ps 1017.25
-set synth_delay_target_ps 800
+set synth_delay_target_ps 450
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
@@ -83,8 +84,12 @@ set place_density 0.62
 set place_pad 1
 
 # timing repair, ps
+# Setup repair works on the worst 5% of the violating endpoints, the worst
+# path always among them. All of them took over 45 minutes a pass at this
+# size.
 set setup_margin 0
 set hold_margin 10
+set repair_tns_percent 5
 
 # scan
 set scan_chains 8
