@@ -113,8 +113,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", type=Path, default=Path("build/minicoy_ice/final.odb"))
     parser.add_argument("--synth", type=Path, default=Path("build/minicoy_ice/synth.v"))
-    parser.add_argument("--spef", default="build/minicoy_ice/final_{corner}.spef",
-                        help="parasitics of each corner, {corner} in lower case")
+    parser.add_argument("--spef", default="build/minicoy_ice/final.spef",
+                        help="parasitics, with {corner} in lower case where each corner has its own")
     parser.add_argument("--config", type=Path, default=Path("signoff/minicoy_ice.toml"))
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")))

@@ -10,7 +10,7 @@ CHECKS_NETLIST ?= $(CHECKS_BLOCK_DIR)/final.v
 CHECKS_CHAINS ?= $(CHECKS_BLOCK_DIR)/scan_chains.txt
 CHECKS_ODB ?= $(CHECKS_BLOCK_DIR)/final.odb
 CHECKS_SYNTH ?= $(CHECKS_BLOCK_DIR)/synth.v
-CHECKS_SPEF ?= $(CHECKS_BLOCK_DIR)/final_{corner}.spef
+CHECKS_SPEF ?= $(CHECKS_BLOCK_DIR)/final.spef
 CHECKS_CONFIG ?= signoff/minicoy_ice.toml
 CHECKS_CASES := tests/cases/checks
 

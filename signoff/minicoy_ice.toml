@@ -35,6 +35,20 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Power and IR drop
+# Activity is counted over the second occasion of the workload alone, from
+# its first FFT bin (97,362 ns) to the last whitened column (135,022 ns),
+# taken a few cycles inside. Most of the rest of the run is APB read-back of
+# the banks with the lanes idle, which would average the sustained power
+# down. The bounds must be read again when the workload case or the bench's
+# APB timing changes. No power sources are listed, so each supply net is fed
+# over its M7 pins, as the specification feeds the block.
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = 97400
+to_ns = 135000
+
 # Clock-domain crossings
 
 # reset pins
