@@ -427,10 +427,11 @@ the sequencer.
 =====  ===================  =================================================
 Stage  Unit                 Work
 =====  ===================  =================================================
-X      ``mi_crossbar``      operands selected, negated or conjugated, and
-                            registered at the lane inputs
+X      ``mi_crossbar``      operands selected and registered at the lane
+                            inputs with their negate and conjugate flags
 M1     ``mi_lane``          16 x 8 partial products
-M2     ``mi_lane``          sums, 32-bit I and Q products
+M2     ``mi_lane``          sums with each product's sign, 32-bit I and Q
+                            products
 R      ``mi_reduce``        products and the pair sums of the factor dot
                             product registered, covariance entries read
 A      ``mi_accum``         covariance and dot-product adds (whitening rows

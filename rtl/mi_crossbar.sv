@@ -1,7 +1,8 @@
 // Operand crossbar. One register stage takes the two oldest tones, the
 // factor working registers, the broadcast whitening factor or the estimate
-// operand register to the a and b ports of each lane, with negate on a and
-// conjugate on b. The estimate words of the next PRB collect in est_next.
+// operand register to the a and b ports of each lane. Negate on a and
+// conjugate on b go to the lane as flags, which applies them to its partial
+// products. The estimate words of the next PRB collect in est_next.
 // The first cycle of a PRB takes word 3 straight from the read data and
 // moves all four words into est_current.
 
@@ -33,7 +34,9 @@ module mi_crossbar (
   input  logic [1:0]   est_word,
 
   output logic [127:0] operand_a,
-  output logic [127:0] operand_b
+  output logic [127:0] operand_b,
+  output logic [3:0]   operand_negate,
+  output logic [3:0]   operand_conjugate
 );
 
   localparam logic [1:0] ModeCovariance = 2'd1;
@@ -60,14 +63,6 @@ module mi_crossbar (
     logic [23:0] pair;
     pair = entry[24*antenna +: 24];
     return {{4{pair[23]}}, pair[23:12], {4{pair[11]}}, pair[11:0]};
-  endfunction
-
-  function automatic logic [31:0] negate(input logic [31:0] value);
-    return {16'(-value[31:16]), 16'(-value[15:0])};
-  endfunction
-
-  function automatic logic [31:0] conjugate(input logic [31:0] value);
-    return {16'(-value[31:16]), value[15:0]};
   endfunction
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -130,8 +125,10 @@ module mi_crossbar (
     end
 
     always_ff @(posedge clk) begin
-      operand_a[32*lane +: 32] <= do_negate ? negate(select_a) : select_a;
-      operand_b[32*lane +: 32] <= do_conjugate ? conjugate(select_b) : select_b;
+      operand_a[32*lane +: 32] <= select_a;
+      operand_b[32*lane +: 32] <= select_b;
+      operand_negate[lane] <= do_negate;
+      operand_conjugate[lane] <= do_conjugate;
     end
   end
 

@@ -1,9 +1,12 @@
-// Complex multiply lane: a * b in two register stages, 32-bit I and Q
+// Complex multiply lane: a * b in two register stages, 32-bit I and Q, with
+// a negated or b conjugated on request
 
 module mi_lane (
   input  logic        clk,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
+  input  logic        negate,
+  input  logic        conjugate,
   output logic [63:0] product
 );
 
@@ -50,13 +53,34 @@ module mi_lane (
     qi_high <= 24'(a_q * b_i_high);
   end
 
+  // Signs of the four products
+  // Negating a flips every product, and conjugating b flips those with b_q.
+  // Operands are within +-32767, so flipping a product equals negating its
+  // operand and both results fit in 32 bits.
+  logic flip_ii;
+  logic flip_qq;
+  logic flip_iq;
+  logic flip_qi;
+
+  always_ff @(posedge clk) begin
+    flip_ii <= negate;
+    flip_qq <= !(negate ^ conjugate);
+    flip_iq <= negate ^ conjugate;
+    flip_qi <= negate;
+  end
+
   // Sums
-  // Operands are within +-32767, so both results fit in 32 bits.
+  // A flipped product is added inverted, and its two ones come in the
+  // constant term.
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
 
-  assign sum_i = 32'(ii_low) + (32'(ii_high) <<< 8) - 32'(qq_low) - (32'(qq_high) <<< 8);
-  assign sum_q = 32'(iq_low) + (32'(iq_high) <<< 8) + 32'(qi_low) + (32'(qi_high) <<< 8);
+  assign sum_i = (32'(ii_low) ^ {32{flip_ii}}) + ((32'(ii_high) <<< 8) ^ {32{flip_ii}})
+               + (32'(qq_low) ^ {32{flip_qq}}) + ((32'(qq_high) <<< 8) ^ {32{flip_qq}})
+               + {29'd0, flip_ii & flip_qq, flip_ii ^ flip_qq, 1'b0};
+  assign sum_q = (32'(iq_low) ^ {32{flip_iq}}) + ((32'(iq_high) <<< 8) ^ {32{flip_iq}})
+               + (32'(qi_low) ^ {32{flip_qi}}) + ((32'(qi_high) <<< 8) ^ {32{flip_qi}})
+               + {29'd0, flip_iq & flip_qi, flip_iq ^ flip_qi, 1'b0};
 
   always_ff @(posedge clk)
     product <= {sum_q, sum_i};

@@ -364,6 +364,8 @@ module minicoy_ice #(
   logic [31:0]  whiten_w;
   logic [127:0] operand_a;
   logic [127:0] operand_b;
+  logic [3:0]   operand_negate;
+  logic [3:0]   operand_conjugate;
   logic [255:0] lane_output;
   logic [255:0] lane_product;
   logic [65:0]  pair_low;
@@ -392,7 +394,9 @@ module minicoy_ice #(
     .est_load             (est_load),
     .est_word             (est_word),
     .operand_a            (operand_a),
-    .operand_b            (operand_b)
+    .operand_b            (operand_b),
+    .operand_negate       (operand_negate),
+    .operand_conjugate    (operand_conjugate)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -400,6 +404,8 @@ module minicoy_ice #(
       .clk       (clk),
       .operand_a (operand_a[32*lane +: 32]),
       .operand_b (operand_b[32*lane +: 32]),
+      .negate    (operand_negate[lane]),
+      .conjugate (operand_conjugate[lane]),
       .product   (lane_output[64*lane +: 64])
     );
   end

@@ -20,10 +20,29 @@ worst endpoint                         lane        accumulator
 =====================================  ==========  ==========
 
 The buffer chains on the lane operand selects are gone, and the worst
-paths now end in the covariance accumulators: each of the 40 entries of
-the four carrier sets has its own adder fed from a lane, so every lane
-product fans out across the whole accumulator array before its add. A
-register on the lane sums at the accumulator array would take the wire off
-the add cycle without touching the operand loop, which the whitening row
-accumulators close. The timing repair of this run was still running when
-this record was written, so no repaired database of gpl-03 is recorded.
+paths now end in the covariance accumulator entries. The repair of timing
+in that run was stopped after 45 minutes without a result. The gpl-03
+database was then repaired electrically once more in a session of its own
+(four threads, 12.7 minutes, 1.3 GB) and its worst path read. It is not
+wire or fanout but the add itself, a ripple chain of 26 majority gates::
+
+   lane_product[224]$_DFF_P_/QN     130.1
+   _229485_/Y (MAJx2_ASAP7_75t_L)   255.6
+   ... 24 more MAJx2, AO21 and OAI21 of the carry chain ...
+   _229585_/Y (AO21x1_ASAP7_75t_L) 1378.7
+   _270075_/Y (AND3x1_ASAP7_75t_L) 1563.7   entry select, fanout 20
+   u_accum.g_set[1].g_entry[9].value[63]$_DFFE_PP_/D   1622.9   slack -670.3
+
+Yosys hands ABC a Brent-Kung carry tree, but ABC maps the whole flat
+block against the required time of its slowest path, 804 ps in its own
+unloaded-gate delays, and its area recovery is free to turn any shorter
+path into a ripple. Mapped alone, the accumulator's worst path is 469 ps in
+ABC's delays. The same session also showed the earlier decode of the entry
+hits in the A stage (four levels of fanout 64 to 116 ahead of the entry
+multiplexer) on the unrepaired placement. The first fix went into the RTL,
+which now registers the hits in the R stage, and the second into synthesis
+(synth-03).
+
+Of the 3,000 worst endpoints after electrical repair, 1,663 were
+accumulator entries, 400 in the sequencer, 346 in the close pipeline
+(mi_average), 224 in the ingest and 177 in the lanes.
