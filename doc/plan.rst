@@ -335,8 +335,9 @@ reach the FIFO. An RE on the ``fft_`` pins in cycle t can be at
 Cycle  The RE is held in
 =====  ======================================================================
 t + 1  the port registers
-t + 2  registers with PRB ``k / 12``, ``k mod 12`` and the configuration of its
-       carrier as an occasion starting here takes it
+t + 2  registers with the subband ``k / 192``, ``k mod 12``, whether k is
+       beyond each carrier's width, and the configuration of its carrier as
+       an occasion starting here takes it
 t + 3  the entry registers (marker, then tone), after the occasion decision
        that also updates the carrier's state
 t + 4  the FIFO
@@ -356,6 +357,15 @@ not fit, the occasion is cut, and its tone, if any, is dropped as well. The
 tones written since the carrier's last marker are counted (up to 127), and a
 close is full when that count is the expected one.
 
+Each carrier works the decision out from its own state as if the RE were its
+own, and the RE's carrier picks one of the four results at the end, so no
+state multiplexer comes before the decision. The width check is made one
+stage early, as k >= 12 * width for every carrier. Two REs of one carrier can
+arrive in consecutive cycles, and when the RE ahead starts an occasion of
+that carrier, the RE behind is checked against the width of that start. The
+room flags for a marker and a tone are registered with the count of allocated
+entries, each chosen from the counts that 0, 1 or 2 new entries would give.
+
 A cut leaves the tones of the open subband in the carrier's accumulator set.
 When the carrier's next occasion starts, ``mi_ingest`` therefore writes a
 clear marker (a marker with n = 0) before any of its tones, and the set is
@@ -370,8 +380,10 @@ entries. After a pop (0 or 1) and up to two new entries, the queue reads as
 the old entries after the popped one followed by the new ones. The head and
 next registers load positions 0 and 1 of that queue, and new entries further
 back are written into the ring. Each ring entry has its own clock gate and is
-clocked only when it takes a new entry. The 96-bit data of the second and
-third stages is clock-gated with the RE's valid bit as well.
+clocked only when it takes a new entry. The 96-bit data is clock-gated as
+well, in the second stage with the RE's valid bit and in the entry registers
+with the tone push. The entry registers hold the fields of the marker and the
+tone, and the two entries are put together behind them.
 
 Reference model
 ---------------

@@ -1,9 +1,10 @@
-// FFT ingest and tone FIFO. Each RE is registered at the pins, split into
-// PRB and subcarrier within the PRB, and checked against its carrier's
-// occasion: the kept tones, and a close marker whenever the RE passes the end
-// of the lowest open subband, are queued for the sequencer. The FIFO keeps its
-// two oldest entries in registers of their own, so that the crossbar takes
-// them straight from flops, and the rest in clock-gated ring entries.
+// FFT ingest and tone FIFO. Each RE is registered at the pins, split into its
+// subband and subcarrier within the PRB, and checked against its carrier's
+// occasion, and its kept tone and any close marker are queued for the
+// sequencer. Every carrier decides on the RE from its own state and the RE's
+// carrier picks one result late, so no state mux sits in front of the
+// decision. The FIFO keeps its two oldest entries in registers of their own
+// for the crossbar, and the rest in clock-gated ring entries.
 
 module mi_ingest #(
   parameter int FIFO_DEPTH = 16
@@ -74,8 +75,12 @@ module mi_ingest #(
   // only the low bits of q.
 
   logic [9:0]  quarter;
-  logic [8:0]  prb_of_port;
   logic [1:0]  third_rest;
+
+  // Only the subband (PRB / 16) and PRB mod 4 go on
+  // verilator lint_off UNUSEDSIGNAL
+  logic [8:0]  prb_of_port;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign quarter     = port_subcarrier[11:2];
   assign prb_of_port = 9'((20'(quarter) * 20'd683) >> 11);
@@ -83,16 +88,19 @@ module mi_ingest #(
 
   logic        split_valid;
   logic [1:0]  split_carrier;
+  logic [3:0]  split_select;
   logic        split_start_ok;
   logic        split_cfg_pattern;
   logic [3:0]  split_cfg_symbol;
   logic [3:0]  split_cfg_offset;
   logic [8:0]  split_cfg_width;
   logic [3:0]  split_symbol;
+  logic [3:0]  split_symbol_before;
   logic        split_first;
-  logic [8:0]  split_prb;
+  logic [4:0]  split_band;
   logic [3:0]  split_position;
   logic [95:0] split_data;
+  logic [3:0]  split_beyond;
   logic        split_gated_clk;
 
   always_ff @(posedge clk) begin
@@ -110,12 +118,14 @@ module mi_ingest #(
   );
 
   always_ff @(posedge split_gated_clk) begin
-    split_carrier  <= port_carrier;
-    split_symbol   <= port_symbol;
-    split_first    <= (port_subcarrier == 12'd0);
-    split_prb      <= prb_of_port;
-    split_position <= {third_rest, port_subcarrier[1:0]};
-    split_data     <= port_data;
+    split_carrier       <= port_carrier;
+    split_select        <= 4'b0001 << port_carrier;
+    split_symbol        <= port_symbol;
+    split_symbol_before <= port_symbol - 4'd1;
+    split_first         <= (port_subcarrier == 12'd0);
+    split_band          <= prb_of_port[8:4];
+    split_position      <= {third_rest, port_subcarrier[1:0]};
+    split_data          <= port_data;
   end
 
   // The carrier's configuration, as an occasion starting at this RE takes it
@@ -149,105 +159,183 @@ module mi_ingest #(
   logic [3:0] dirty;
 
   // Free entries are counted against the FIFO and the entries on their way
-  // into it, before this cycle's pops.
+  // into it, before this cycle's pops. The room flags are registered beside
+  // the count, from the count that each number of new entries would give.
   logic [5:0] allocated;
   logic       room_marker;
   logic       room_tone;
 
-  assign room_marker = allocated <= 6'(FIFO_DEPTH - 1);
-  assign room_tone   = allocated <= 6'(FIFO_DEPTH - 5);
+  logic re_valid;
 
-  // Decision for the RE
-  logic [1:0] carrier;
+  assign re_valid = split_valid && !apb_in_reset;
 
-  assign carrier = split_carrier;
+  function automatic logic position_in(input logic       pair,
+                                       input logic [3:0] first,
+                                       input logic [3:0] position);
+    if (pair)
+      return position == first || {1'b0, position} == {1'b0, first} + 5'd1;
+    else
+      return position >= first && {1'b0, position} <= {1'b0, first} + 5'd3;
+  endfunction
 
-  logic       re_valid;
-  logic       ignore;
-  logic       cut_symbol;
-  logic       start;
-  logic       start_second;
-  logic       active;
-  logic       use_second;
-  logic       use_pattern;
-  logic [3:0] use_symbol;
-  logic [3:0] use_offset;
-  logic [8:0] use_width;
-  logic [4:0] use_band;
-  logic [8:0] use_remaining;
-  logic [6:0] use_tones;
-  logic [4:0] split_band;
-  logic       closes;
-  logic       last_band;
-  logic [4:0] close_prbs;
-  logic [6:0] expected;
-  logic [4:0] open_band;
-  logic       position_match;
-  logic       keeps;
-  logic       push_marker;
-  logic       push_clear;
-  logic       marker_lost;
-  logic       push_tone;
+  function automatic logic [4:0] close_size(input logic [8:0] left);
+    return left <= 9'd16 ? 5'(left) : 5'd16;
+  endfunction
 
-  assign re_valid   = split_valid && !apb_in_reset;
-  assign split_band = split_prb[8:4];
+  function automatic logic [6:0] carrier_base(input logic [1:0] carrier);
+    return 7'd18 * 7'(carrier);
+  endfunction
+
+  function automatic logic [6:0] tones_expected(input logic pair, input logic [4:0] prbs);
+    return pair ? {1'b0, prbs, 1'b0} : {prbs, 2'b00};
+  endfunction
+
+  // An occasion starts only at subcarrier 0 with a width above 0, and a 2x2
+  // occasion takes its second symbol at subcarrier 0 too, so neither of those
+  // REs closes a subband. Each keeps its tone when k0 is 0.
+  logic keeps_on_start;
+
+  assign keeps_on_start = position_in(split_cfg_pattern, split_cfg_offset, 4'd0);
+
+  // Decision of each carrier
+  logic [3:0] ignore;
+  logic [3:0] cut_symbol;
+  logic [3:0] start;
+  logic [3:0] start_second;
+  logic [3:0] carry_on;
+  logic [3:0] active;
+  logic [3:0] closes;
+  logic [3:0] keeps;
+  logic [3:0] push_clear_of;
+  logic [3:0] push_marker_of;
+  logic [3:0] marker_lost_of;
+  logic [3:0] push_tone_of;
+  logic [1:0] phase_after     [4];
+  logic [4:0] band_after      [4];
+  logic [8:0] remaining_after [4];
+  logic [6:0] tones_after     [4];
+  logic [7:0] marker_low_of   [4];
+  logic [6:0] marker_band_of  [4];
 
   always_comb begin
-    ignore       = 1'b0;
-    cut_symbol   = 1'b0;
-    start_second = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      logic       same_symbol;
+      logic       next_symbol;
+      logic       in_position;
+      logic [4:0] band_next;
+      logic [6:0] tones_next;
+      logic [4:0] prbs;
+      logic       full;
 
-    // A 2x2 occasion between its symbols passes over the rest of symbol l0
-    if (phase[carrier] == WAIT) begin
-      if (split_symbol == symbol[carrier])
-        ignore = 1'b1;
-      else if (split_symbol == symbol[carrier] + 4'd1 && split_first)
-        start_second = 1'b1;
+      // Symbol of the RE against the occasion
+      same_symbol = split_symbol == symbol[c];
+      next_symbol = split_symbol_before == symbol[c];
+
+      ignore[c]       = phase[c] == WAIT && same_symbol;
+      start_second[c] = phase[c] == WAIT && !same_symbol && next_symbol && split_first;
+      cut_symbol[c]   = (phase[c] == WAIT && !same_symbol && !(next_symbol && split_first))
+                     || (phase[c] == SYMBOL && !(second[c] ? next_symbol : same_symbol));
+
+      // The RE that cuts an occasion may start the next one. When the
+      // carrier's set still holds tones of a cut occasion, the start needs
+      // room for a clear marker (n = 0), which has the set released before
+      // the new tones.
+      start[c]    = (phase[c] == IDLE || cut_symbol[c]) && split_start_ok
+                 && (!dirty[c] || room_marker);
+      carry_on[c] = phase[c] == SYMBOL && !cut_symbol[c];
+      active[c]   = carry_on[c] || start[c] || start_second[c];
+
+      // Close of the lowest open subband, then the tone against the next one
+      band_next   = band[c] + 5'd1;
+      in_position = position_in(pattern[c], offset[c], split_position);
+
+      closes[c] = carry_on[c] && (split_band > band[c] || split_beyond[c]);
+      keeps[c]  = (start[c] && keeps_on_start) || (start_second[c] && in_position)
+               || (carry_on[c] && !split_beyond[c] && in_position
+                   && (split_band == band[c] || {1'b0, split_band} == {1'b0, band[c]} + 6'd1));
+
+      push_clear_of[c]  = start[c] && dirty[c];
+      push_marker_of[c] = closes[c] && room_marker;
+      marker_lost_of[c] = closes[c] && !room_marker;
+      push_tone_of[c]   = keeps[c] && room_tone && !marker_lost_of[c];
+
+      // Occasion after the RE
+      if (marker_lost_of[c] || (cut_symbol[c] && !start[c]))
+        phase_after[c] = IDLE;
+      else if (closes[c] && remaining[c] <= 9'd16)
+        phase_after[c] = (pattern[c] && !second[c]) ? WAIT : IDLE;
+      else if (active[c])
+        phase_after[c] = SYMBOL;
       else
-        cut_symbol = 1'b1;
+        phase_after[c] = phase[c];
+
+      if (start[c] || start_second[c])
+        band_after[c] = 5'd0;
+      else
+        band_after[c] = closes[c] ? band_next : band[c];
+
+      if (start[c])
+        remaining_after[c] = split_cfg_width;
+      else if (start_second[c])
+        remaining_after[c] = width[c];
+      else
+        remaining_after[c] = closes[c] ? remaining[c] - 9'd16 : remaining[c];
+
+      // A new occasion and every close restart the count at this RE's tone
+      tones_next = tones[c] == 7'd127 ? tones[c] : tones[c] + 7'd1;
+      if (start[c] || start_second[c] || closes[c])
+        tones_after[c] = 7'(push_tone_of[c]);
+      else
+        tones_after[c] = push_tone_of[c] ? tones_next : tones[c];
+
+      // Marker of the close, or the clear marker of a start
+      prbs = close_size(remaining[c]);
+      full = tones_expected(pattern[c], prbs) == tones[c];
+
+      if (start[c]) begin
+        marker_low_of[c]  = 8'd0;
+        marker_band_of[c] = carrier_base(2'(c));
+      end else begin
+        marker_low_of[c]  = {full, second[c], pattern[c], prbs};
+        marker_band_of[c] = carrier_base(2'(c)) + 7'(band[c]);
+      end
     end
-
-    if (phase[carrier] == SYMBOL && split_symbol != symbol[carrier] + 4'(second[carrier]))
-      cut_symbol = 1'b1;
-
-    // The RE that cuts an occasion may start the next one. When the carrier's
-    // set still holds tones of a cut occasion, the start needs room for a
-    // clear marker (n = 0), which has the set released before the new tones.
-    start = (phase[carrier] == IDLE || cut_symbol) && split_start_ok
-         && (!dirty[carrier] || room_marker);
-
-    active = (phase[carrier] == SYMBOL && !cut_symbol) || start || start_second;
-
-    use_second    = start_second || (!start && second[carrier]);
-    use_pattern   = start ? split_cfg_pattern : pattern[carrier];
-    use_symbol    = start ? split_cfg_symbol : symbol[carrier];
-    use_offset    = start ? split_cfg_offset : offset[carrier];
-    use_width     = start ? split_cfg_width : width[carrier];
-    use_band      = (start || start_second) ? 5'd0 : band[carrier];
-    use_remaining = start ? split_cfg_width : start_second ? width[carrier] : remaining[carrier];
-    use_tones     = (start || start_second) ? 7'd0 : tones[carrier];
-
-    // Close of the lowest open subband, then the tone against the next one
-    closes     = active && (split_band > use_band || split_prb >= use_width);
-    last_band  = use_remaining <= 9'd16;
-    close_prbs = last_band ? 5'(use_remaining) : 5'd16;
-    expected   = use_pattern ? {1'b0, close_prbs, 1'b0} : {close_prbs, 2'b00};
-    open_band  = closes ? use_band + 5'd1 : use_band;
-
-    if (use_pattern)
-      position_match = split_position == use_offset
-                    || {1'b0, split_position} == {1'b0, use_offset} + 5'd1;
-    else
-      position_match = split_position >= use_offset && {1'b0, split_position} <= {1'b0, use_offset} + 5'd3;
-
-    keeps = active && split_prb < use_width && position_match
-         && (closes ? split_band == use_band + 5'd1 : split_band == use_band);
-
-    push_clear  = re_valid && start && dirty[carrier];
-    push_marker = re_valid && closes && room_marker;
-    marker_lost = re_valid && closes && !room_marker;
-    push_tone   = re_valid && keeps && room_tone && !marker_lost;
   end
+
+  // Result for the RE's own carrier
+  logic [3:0] take;
+  logic       push_clear;
+  logic       push_marker;
+  logic       push_first;
+  logic       push_tone;
+  logic       tone_lost;
+  logic       cut;
+
+  always_comb begin
+    take        = re_valid ? split_select : 4'd0;
+    push_clear  = (take & push_clear_of) != 4'd0;
+    push_marker = (take & push_marker_of) != 4'd0;
+    push_first  = push_clear || push_marker;
+    push_tone   = (take & push_tone_of) != 4'd0;
+    tone_lost   = (take & keeps & ~push_tone_of) != 4'd0;
+    cut         = (take & ~ignore & (marker_lost_of | cut_symbol)) != 4'd0;
+  end
+
+  // Width check of the RE behind, one stage early. The RE is beyond the width
+  // when its subcarrier reaches 12 bins a PRB times the width. A start in this
+  // cycle gives its carrier the width of the starting RE.
+  logic [3:0] port_beyond;
+  logic       port_beyond_start;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      port_beyond[c] = {1'b0, port_subcarrier} >= 13'(width[c]) * 13'd12;
+    port_beyond_start = {1'b0, port_subcarrier} >= 13'(split_cfg_width) * 13'd12;
+  end
+
+  always_ff @(posedge split_gated_clk)
+    for (int c = 0; c < 4; c++)
+      split_beyond[c] <= (take[c] && start[c]) ? port_beyond_start : port_beyond[c];
 
   // While the APB domain is in reset, REs are passed over and the occasions
   // are cut one carrier a cycle, so that each cut is counted.
@@ -271,61 +359,43 @@ module mi_ingest #(
         phase[c] <= IDLE;
     end else if (reset_cut) begin
       phase[reset_cut_carrier] <= IDLE;
-    end else if (re_valid && !ignore) begin
-      if (marker_lost || (cut_symbol && !start))
-        phase[carrier] <= IDLE;
-      else if (active && closes && last_band)
-        phase[carrier] <= (use_pattern && !use_second) ? WAIT : IDLE;
-      else if (active)
-        phase[carrier] <= SYMBOL;
+    end else begin
+      for (int c = 0; c < 4; c++)
+        if (take[c] && !ignore[c])
+          phase[c] <= phase_after[c];
     end
   end
 
   // Tones in the carrier's set since its last marker
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       dirty <= '0;
-    else if (push_tone)
-      dirty[carrier] <= 1'b1;
-    else if (push_marker || push_clear)
-      dirty[carrier] <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (re_valid && active) begin
-      second[carrier]    <= use_second;
-      pattern[carrier]   <= use_pattern;
-      symbol[carrier]    <= use_symbol;
-      offset[carrier]    <= use_offset;
-      width[carrier]     <= use_width;
-      band[carrier]      <= open_band;
-      remaining[carrier] <= closes ? use_remaining - 9'd16 : use_remaining;
-      if (closes)
-        tones[carrier] <= 7'(push_tone);
-      else if (push_tone && use_tones != 7'd127)
-        tones[carrier] <= use_tones + 7'd1;
-      else
-        tones[carrier] <= use_tones;
+    end else begin
+      for (int c = 0; c < 4; c++)
+        if (take[c] && push_tone_of[c])
+          dirty[c] <= 1'b1;
+        else if (take[c] && (push_marker_of[c] || push_clear_of[c]))
+          dirty[c] <= 1'b0;
     end
   end
 
-  // Entries of the RE: the marker first, then the tone
-  logic [6:0]   carrier_base;
-  logic [105:0] marker_entry;
-  logic [105:0] clear_entry;
-  logic [105:0] tone_entry;
-
-  always_comb begin
-    case (carrier)
-      2'd0:    carrier_base = 7'd0;
-      2'd1:    carrier_base = 7'd18;
-      2'd2:    carrier_base = 7'd36;
-      default: carrier_base = 7'd54;
-    endcase
-    marker_entry = {1'b1, carrier, carrier_base + 7'(use_band), 88'd0,
-                    use_tones == expected, use_second, use_pattern, close_prbs};
-    clear_entry  = {1'b1, carrier, carrier_base, 96'd0};
-    tone_entry   = {1'b0, carrier, carrier_base + 7'(split_band), split_data};
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (take[c] && start[c]) begin
+        second[c]  <= 1'b0;
+        pattern[c] <= split_cfg_pattern;
+        symbol[c]  <= split_cfg_symbol;
+        offset[c]  <= split_cfg_offset;
+        width[c]   <= split_cfg_width;
+      end else if (take[c] && start_second[c]) begin
+        second[c] <= 1'b1;
+      end
+      if (take[c] && active[c]) begin
+        band[c]      <= band_after[c];
+        remaining[c] <= remaining_after[c];
+        tones[c]     <= tones_after[c];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -335,8 +405,8 @@ module mi_ingest #(
       occasion_cut <= 1'b0;
     end else begin
       tone_kept    <= push_tone;
-      tone_dropped <= re_valid && keeps && !push_tone;
-      occasion_cut <= reset_cut || (re_valid && !ignore && (marker_lost || cut_symbol));
+      tone_dropped <= tone_lost;
+      occasion_cut <= reset_cut || cut;
     end
   end
 
@@ -353,32 +423,83 @@ module mi_ingest #(
     if (rst_n && !rst)
       assert (fifo_pop[1] == 1'b0 && 6'(pop) <= fifo_count);
 
-  logic [1:0]   item_count;
-  logic [105:0] item_first;
-  logic [105:0] item_second;
-  logic         item_gated_clk;
+  // Count and room for each number of new entries
+  logic [5:0] allocated_for [3];
+  logic       room_marker_for [3];
+  logic       room_tone_for [3];
+  logic [1:0] added;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      allocated_for[k]   = allocated + 6'(k) - 6'(pop);
+      room_marker_for[k] = allocated_for[k] <= 6'(FIFO_DEPTH - 1);
+      room_tone_for[k]   = allocated_for[k] <= 6'(FIFO_DEPTH - 5);
+    end
+    added = 2'(push_first) + 2'(push_tone);
+  end
+
+  logic [1:0] item_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      item_count <= 2'd0;
-      allocated  <= 6'd0;
+      item_count  <= 2'd0;
+      allocated   <= 6'd0;
+      room_marker <= 1'b1;
+      room_tone   <= 1'b1;
     end else begin
-      item_count <= 2'(push_marker || push_clear) + 2'(push_tone);
-      allocated  <= allocated + 6'(push_marker || push_clear) + 6'(push_tone) - 6'(pop);
+      item_count  <= added;
+      allocated   <= allocated_for[added];
+      room_marker <= room_marker_for[added];
+      room_tone   <= room_tone_for[added];
     end
   end
 
-  mi_clock_gate u_item_gate (
+  // The entries are kept as fields and put together after the register, so
+  // that the late push decisions only pick the first entry's kind.
+  logic         item_marker_first;
+  logic [1:0]   item_carrier;
+  logic [6:0]   item_marker_band;
+  logic [7:0]   item_marker_low;
+  logic [6:0]   item_tone_band;
+  logic [95:0]  item_data;
+  logic         marker_gated_clk;
+  logic         tone_gated_clk;
+
+  always_ff @(posedge clk) begin
+    item_marker_first <= push_first;
+    item_carrier      <= split_carrier;
+  end
+
+  mi_clock_gate u_marker_gate (
     .clk       (clk),
-    .enable    (push_marker || push_clear || push_tone),
+    .enable    (push_first),
     .scan_en   (scan_en),
-    .gated_clk (item_gated_clk)
+    .gated_clk (marker_gated_clk)
   );
 
-  always_ff @(posedge item_gated_clk) begin
-    item_first  <= push_clear ? clear_entry : push_marker ? marker_entry : tone_entry;
-    item_second <= tone_entry;
+  always_ff @(posedge marker_gated_clk) begin
+    item_marker_band <= marker_band_of[split_carrier];
+    item_marker_low  <= marker_low_of[split_carrier];
   end
+
+  mi_clock_gate u_tone_gate (
+    .clk       (clk),
+    .enable    (push_tone),
+    .scan_en   (scan_en),
+    .gated_clk (tone_gated_clk)
+  );
+
+  always_ff @(posedge tone_gated_clk) begin
+    item_tone_band <= carrier_base(split_carrier) + 7'(split_band);
+    item_data      <= split_data;
+  end
+
+  logic [105:0] item_first;
+  logic [105:0] item_second;
+
+  assign item_second = {1'b0, item_carrier, item_tone_band, item_data};
+  assign item_first  = item_marker_first ? {1'b1, item_carrier, item_marker_band, 88'd0, item_marker_low}
+                                         : item_second;
 
   // ---------------------------------------------------------------------------
   // FIFO
