@@ -29,7 +29,7 @@ read_constraints 1
 report_clock_skew
 report_clock_latency -include_internal_latency
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

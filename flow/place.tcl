@@ -11,7 +11,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $repair_tns_percent -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+repair_timing -setup -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 detailed_placement
 check_placement -verbose
 global_connect

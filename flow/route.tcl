@@ -18,7 +18,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

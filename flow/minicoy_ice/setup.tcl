@@ -85,11 +85,12 @@ set place_pad 1
 
 # timing repair, ps
 # Setup repair works on the worst 5% of the violating endpoints, the worst
-# path always among them. All of them took over 45 minutes a pass at this
-# size.
+# path always among them, for at most 300 moves a stage. Unbounded, it had
+# not finished after 45 minutes at placement (gpl-03, gpl-04).
 set setup_margin 0
 set hold_margin 10
 set repair_tns_percent 5
+set repair_iterations 300
 
 # scan
 set scan_chains 8
