@@ -652,24 +652,35 @@ Cycle of the close      Work
 0, 3, 6                 bank 0 words 0, 1, 2 of the old average read, if it
                         is used
 0, 9, 13                bank 1 word 2 (exponent) and words 0, 1 read
-p + 2                   S x K as two partial products (K split into bits
-                        16:8 and 7:0), old mantissa widened to O = m x 2^e
-p + 3                   Y = N - O (4x1 with a valid average) or N, where the
-                        rounding of N = rnd(S x K, 4) and the subtraction of
-                        16 O form one sum; also rnd(O, w) and X = O or 0
-p + 4                   rnd(Y, w), with w = 0 where the update has no weight
-p + 5                   R = X - rnd(O, w) + rnd(Y, w) into the 16-entry
-                        average buffer, and the OR of R or ~R updated
-21                      block exponent from the OR
-21 + p                  component p read back from the buffer, and the
-                        rounding biases of rnd(R, e) for either sign
-                        decoded from e
-22 + p                  bias of the component's sign added
-23 + p                  shifted, saturated and placed in its word
-24                      bank 1 word 2 (exponent) written
-26, 29, 33              bank 0 words 0, 1, 2 written
-36, 39                  bank 1 words 0, 1 written
-38                      a close that yields a factor joins the offer queue
+p + 2                   S x K + c as a sum and a carry word (radix-4 Booth
+                        digits, no carry propagated), old mantissa widened
+                        to O = m x 2^e
+p + 3                   B bits 8:0, X = O or 0, and the terms of
+                        X - rnd(Z, w)
+p + 4                   B bits 24:9, X - rnd(Z, w) bits 13:0, and whether
+                        the low w bits of B are all ones
+p + 5                   B bits 40:25, X - rnd(Z, w) bits 27:14, and
+                        floor(B / 2^w) bits 13:0
+p + 6                   R bits 13:0 with the round-up of rnd(Y, w) as carry
+                        in, X - rnd(Z, w) bits 39:28, and floor(B / 2^w)
+                        bits 39:14
+p + 7                   R bits 27:14
+p + 8                   R bits 39:28
+p + 9                   R into the 16-entry average buffer, and the OR of R
+                        or ~R updated
+25                      highest set bit of the OR in each group of five
+                        bits (15 to 39)
+26                      block exponent e from the groups
+25 + p                  component p read back from the buffer
+27 + p                  shifted right by e, and the round-up bit of
+                        rnd(R, e) found
+28 + p                  round-up added
+29 + p                  saturated to 16 bits
+30 + p                  placed in its word
+31                      bank 1 word 2 (exponent) written
+33, 36, 40              bank 0 words 0, 1, 2 written
+43, 46                  bank 1 words 0, 1 written
+45                      a close that yields a factor joins the offer queue
 ======================  =====================================================
 
 The table covers all five updates of the averaging section with one
@@ -678,12 +689,31 @@ takes X = O, Y = N - O and Z = 0, the first 2x2 step X = Z = O and Y = N, the
 second step X = O and Y = N (with w = 0 when the first step did not
 average), and an update without a valid average X = Z = 0, Y = N and w = 0.
 
+No carry runs through more than 17 bits between two registers, because
+synthesis may trade any adder's speed for area down to a ripple chain. Wide
+sums therefore stay as a sum and a carry word and are resolved in parts from
+the bottom up, and each part takes the carry of the one below a cycle later.
+
+The roundings are folded into that sum. The constant c is 8 for S >= 0 and
+7 for S < 0, which makes N = rnd(S x K, 4) a plain shift by 4, plus
+16 (2^(w-1) - 1) for w > 0. The parts of cycles p + 3 to p + 5 therefore give
+B = Y + 2^(w-1) - 1 directly, with -16 O added in the first of them where
+Y = N - O. For w > 0,
+rnd(Y, w) is floor(B / 2^w), plus one when the low w bits of B are all ones
+and B >= 0. For example, with w = 2, Y = 6 gives B = 7 and rnd = 1 + 1 = 2,
+while Y = -6 gives B = -5 and rnd = -2. The sign of B is known only after
+its top part, so the round-up enters R as the carry into its bottom part.
+Normalization needs no wide adder either. The block exponent takes two
+cycles, and rnd(R, e) is the value shifted right by e plus its round-up bit.
+
 Modulo 16 the fixed bank cycles never meet: bank 0 reads in cycles 0, 3 and 6
-and writes in 10, 13 and 1, bank 1 reads in 0, 9 and 13 and writes in 8, 4
-and 7. Three closes 16 cycles apart therefore share the two banks, and the
+and writes in 1, 4 and 8, bank 1 reads in 0, 9 and 13 and writes in 15, 11
+and 14. Three closes 16 cycles apart therefore share the two banks, and the
 next close writes component p into the average buffer in the cycle in which
 this close reads it out. While any slot is taken, a close starts only at a
-slot boundary. When all three are empty it starts at once.
+slot boundary. When all three are empty it starts at once. Either way a
+close is taken no earlier than its second cycle in the request register,
+since the state of its subband is looked up and registered in the first.
 
 A close that goes to averaging waits for the slot boundary, and also while
 either of the following holds:
@@ -702,20 +732,23 @@ A factor close is offered from its words in the banks. When the output
 register is free, the offer takes the oldest entry of the four-entry queue
 (subband and rho), reads the six words into the output register in cycles
 that the fixed accesses leave free, and shrinks the six off-diagonal entries
-in place, one entry a cycle through two 16 x 9 multipliers. ``fac_valid`` then
-rises. Debug reads take the bank cycles left over after the offer, so a read
-of a covariance word returns it before or after a close, never half written.
+in place, one entry a cycle through two 16 x 9 multipliers, each with a
+product stage and two add stages. ``fac_valid`` then rises. Debug reads take
+the bank cycles left over after the offer, so a read of a covariance word
+returns it before or after a close, never half written.
 
-Measured in the unit testbench, with ``fac_ready`` held high:
+Measured in a unit simulation of ``mi_average`` with ``fac_ready`` held high.
+That simulation is not kept in the repository, and the bench checks the
+schedule's results.
 
 =============================================  ========
 Figure                                         Cycles
 =============================================  ========
-close handshake to ``acc_release``             11
+close handshake to ``acc_release``             12
 spacing of closes that average, back to back   16
-close handshake to ``fac_valid``, 4x1          55
+close handshake to ``fac_valid``, 4x1          64
 ``fac_valid`` spacing at one close in 16       16
-discarded close, handshake to ``acc_release``  2
+discarded close, handshake to ``acc_release``  3
 =============================================  ========
 
 Workload
