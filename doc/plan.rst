@@ -378,12 +378,33 @@ The FIFO keeps its oldest entry in ``fifo_head`` and the second in
 ``fifo_next``, both registers, and the others in a ring of ``FIFO_DEPTH`` - 2
 entries. After a pop (0 or 1) and up to two new entries, the queue reads as
 the old entries after the popped one followed by the new ones. The head and
-next registers load positions 0 and 1 of that queue, and new entries further
-back are written into the ring. Each ring entry has its own clock gate and is
-clocked only when it takes a new entry. The 96-bit data is clock-gated as
-well, in the second stage with the RE's valid bit and in the entry registers
-with the tone push. The entry registers hold the fields of the marker and the
-tone, and the two entries are put together behind them.
+next registers load positions 0 and 1 of that queue.
+
+The ring is laid out by queue position before the pop. Position i, for i of
+2 or more, is kept in slot r + i - 2 (modulo the ring size), where r is the
+read pointer, and a new entry is written to the slot of the position it
+takes before the pop. The write pointer therefore moves by the number of new
+entries alone. The pop comes from the sequencer, and it only moves the read
+pointer and loads head and next, so that it steers no ring entry. For
+example, with three entries held and a marker and a tone arriving, the
+marker is written at slot r + 1 and the tone at r + 2. With a pop in the same
+cycle, next takes the old third entry from slot r and the read pointer moves
+to r + 1, where the marker is now position 2. Positions 0 and 1 have slots
+as well, which are never read. The FIFO and the entry registers together
+never hold more than ``FIFO_DEPTH`` entries, so the live slots never wrap
+onto each other.
+
+Both pointers are one-hot. Head, next and ring are steered by registered
+flags for one, two and three entries held rather than by ``fifo_count``, to
+keep synthesis from sharing a decode with the sequencer. Each ring entry has
+its own clock gate and is clocked only when it takes a new entry at position
+2 or beyond, counted before the pop. When a pop moves such an entry into
+next instead, its slot is written and then passed over.
+
+The 96-bit data is clock-gated as well, in the second stage with the RE's
+valid bit and in the entry registers with the tone push. The entry registers
+hold the fields of the marker and the tone, and the two entries are put
+together behind them.
 
 Reference model
 ---------------

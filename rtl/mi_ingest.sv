@@ -37,8 +37,7 @@ module mi_ingest #(
   output logic          occasion_cut
 );
 
-  localparam int RING       = FIFO_DEPTH - 2;
-  localparam int RING_WIDTH = $clog2(RING);
+  localparam int RING = FIFO_DEPTH - 2;
 
   localparam logic [1:0] IDLE   = 2'd0;
   localparam logic [1:0] SYMBOL = 2'd1;
@@ -494,90 +493,106 @@ module mi_ingest #(
     item_data      <= split_data;
   end
 
+  logic [105:0] item_marker;
   logic [105:0] item_first;
   logic [105:0] item_second;
 
+  assign item_marker = {1'b1, item_carrier, item_marker_band, 88'd0, item_marker_low};
   assign item_second = {1'b0, item_carrier, item_tone_band, item_data};
-  assign item_first  = item_marker_first ? {1'b1, item_carrier, item_marker_band, 88'd0, item_marker_low}
-                                         : item_second;
+  assign item_first  = item_marker_first ? item_marker : item_second;
 
   // ---------------------------------------------------------------------------
   // FIFO
   //
   // After p pops and k new entries the FIFO reads as old[p:] followed by the
-  // new entries. The head and next registers take positions p and p + 1 of
-  // that sequence, and new entries beyond them go to the ring.
+  // new entries, and the head and next registers take positions p and p + 1
+  // of that sequence. Queue position i from 2 on lives in ring slot
+  // read_slot + i - 2. A new entry is written to the slot of its position
+  // before the pop, so the write pointer moves by the new entries alone and
+  // no ring select or enable waits for the pop. The slots of positions 0 and
+  // 1 are never read, and the FIFO and the entry registers together hold at
+  // most FIFO_DEPTH entries, so FIFO_DEPTH - 2 slots never wrap onto a live
+  // one.
 
-  logic [105:0]          ring [RING];
-  logic [RING_WIDTH-1:0] ring_read;
-  logic [RING_WIDTH-1:0] ring_write;
-  logic [RING_WIDTH-1:0] ring_write_second;
+  logic [RING-1:0] read_slot;
+  logic [RING-1:0] write_slot;
+  logic [RING-1:0] write_slot_second;
+  logic [RING-1:0] write_slot_third;
 
-  function automatic logic [RING_WIDTH-1:0] ring_step(input logic [RING_WIDTH-1:0] index,
-                                                      input logic [1:0] count);
-    logic [RING_WIDTH:0] sum;
-    sum = {1'b0, index} + (RING_WIDTH+1)'(count);
-    if (sum >= (RING_WIDTH+1)'(RING))
-      sum = sum - (RING_WIDTH+1)'(RING);
-    return sum[RING_WIDTH-1:0];
-  endfunction
+  assign write_slot_second = {write_slot[RING-2:0], write_slot[RING-1]};
+  assign write_slot_third  = {write_slot[RING-3:0], write_slot[RING-1:RING-2]};
 
-  assign ring_write_second = ring_step(ring_write, 2'd1);
-
-  logic [5:0]   count_after;
-  logic [105:0] head_next;
-  logic [105:0] next_next;
-  logic         head_load;
-  logic         next_load;
-  logic         ring_taken;
-  logic [1:0]   ring_added;
-  logic [105:0] ring_first_item;
-
-
-  always_comb begin
-    count_after = fifo_count - 6'(pop) + 6'(item_count);
-
-    // Head: position p
-    if (6'(pop) < fifo_count)
-      head_next = pop ? fifo_next : fifo_head;
-    else
-      head_next = item_first;
-
-    // Next: position p + 1
-    if (6'(pop) + 6'd1 < fifo_count)
-      next_next = pop ? ring[ring_read] : fifo_next;
-    else if (6'(pop) + 6'd1 == fifo_count)
-      next_next = item_first;
-    else
-      next_next = item_second;
-
-    head_load = pop || (fifo_count == 6'd0 && item_count != 2'd0);
-    next_load = pop || (fifo_count <= 6'd1 && count_after >= 6'd2);
-
-    // A ring entry moves up on a pop, and new entries beyond p + 1 stay in
-    // the ring.
-    ring_taken = pop && fifo_count > 6'd2;
-
-    ring_added      = 2'd0;
-    ring_first_item = item_second;
-    if (item_count != 2'd0 && fifo_count >= 6'(pop) + 6'd2) begin
-      ring_added      = item_count;
-      ring_first_item = item_first;
-    end else if (item_count == 2'd2 && fifo_count + 6'd1 >= 6'(pop) + 6'd2) begin
-      ring_added = 2'd1;
+  // One-hot pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_slot  <= RING'(1) << 2;
+      write_slot <= RING'(1);
+    end else begin
+      if (pop)
+        read_slot <= {read_slot[RING-2:0], read_slot[RING-1]};
+      if (item_count == 2'd1)
+        write_slot <= write_slot_second;
+      else if (item_count == 2'd2)
+        write_slot <= write_slot_third;
     end
   end
 
+  // Head, next and ring steer on flags of their own rather than on
+  // fifo_count. Synthesis otherwise shares the count decode with the
+  // sequencer, whose paths then carry the 106-bit selects.
+  logic [5:0] count_in;
+  logic       holds_one;
+  logic       holds_two;
+  logic       holds_three;
+
+  assign count_in = fifo_count + 6'(item_count);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_count <= 6'd0;
-      ring_read  <= '0;
-      ring_write <= '0;
+      fifo_count  <= 6'd0;
+      holds_one   <= 1'b0;
+      holds_two   <= 1'b0;
+      holds_three <= 1'b0;
     end else begin
-      fifo_count <= count_after;
-      ring_read  <= ring_step(ring_read, {1'b0, ring_taken});
-      ring_write <= ring_step(ring_write, ring_added);
+      fifo_count  <= count_in - 6'(pop);
+      holds_one   <= pop ? count_in >= 6'd2 : count_in >= 6'd1;
+      holds_two   <= pop ? count_in >= 6'd3 : count_in >= 6'd2;
+      holds_three <= pop ? count_in >= 6'd4 : count_in >= 6'd3;
     end
+  end
+
+  // Ring read, position 2
+  logic [105:0] ring [RING];
+  logic [105:0] ring_out;
+
+  always_comb begin
+    ring_out = '0;
+    for (int e = 0; e < RING; e++)
+      ring_out = ring_out | ({106{read_slot[e]}} & ring[e]);
+  end
+
+  // Head and next
+  logic         head_load;
+  logic         next_load;
+  logic         next_takes_first;
+  logic [105:0] head_next;
+  logic [105:0] next_next;
+
+  always_comb begin
+    head_load = pop || (!holds_one && item_count != 2'd0);
+    next_load = pop || (!holds_two && count_in >= 6'd2);
+
+    head_next = holds_two ? fifo_next : item_first;
+
+    // With one entry and a pop, next takes the second new entry, as the
+    // sequence above gives, even when there is none.
+    next_takes_first = (holds_two && !holds_three) || (holds_one && !holds_two && !pop);
+    if (holds_three)
+      next_next = ring_out;
+    else if (next_takes_first)
+      next_next = item_first;
+    else
+      next_next = item_second;
   end
 
   logic head_gated_clk;
@@ -603,16 +618,27 @@ module mi_ingest #(
   always_ff @(posedge next_gated_clk)
     fifo_next <= next_next;
 
-  // Ring entries are written only when they take a new entry, so each has a
-  // clock gate of its own.
+  // Ring entries
+  //
+  // A new entry is written to its slot unless it goes to head or next
+  // whatever the pop. When a pop moves it into next instead, the write is
+  // wasted on a slot that the read pointer then passes.
+  logic first_to_ring;
+  logic second_to_ring;
+
+  assign first_to_ring  = item_count != 2'd0 && holds_two;
+  assign second_to_ring = item_count == 2'd2 && holds_one;
+
   for (genvar e = 0; e < RING; e++) begin : g_ring
     logic         write_first;
     logic         write_second;
+    logic         take_marker;
     logic         entry_gated_clk;
     logic [105:0] entry;
 
-    assign write_first  = ring_added != 2'd0 && ring_write == RING_WIDTH'(e);
-    assign write_second = ring_added == 2'd2 && ring_write_second == RING_WIDTH'(e);
+    assign write_first  = write_slot[e] && first_to_ring;
+    assign write_second = write_slot_second[e] && second_to_ring;
+    assign take_marker  = write_slot[e] && item_marker_first;
 
     mi_clock_gate u_gate (
       .clk       (clk),
@@ -622,7 +648,7 @@ module mi_ingest #(
     );
 
     always_ff @(posedge entry_gated_clk)
-      entry <= write_first ? ring_first_item : item_second;
+      entry <= take_marker ? item_marker : item_second;
 
     assign ring[e] = entry;
   end
