@@ -462,8 +462,9 @@ Stage  Unit                 Work
 =====  ===================  =================================================
 X      ``mi_crossbar``      operands selected and registered at the lane
                             inputs with their negate and conjugate flags
-M1     ``mi_lane``          16 x 8 partial products
-M2     ``mi_lane``          sums with each product's sign, 32-bit I and Q
+M1     ``mi_lane``          Booth partial products with each product's sign,
+                            reduced to four carry-save rows a result
+M2     ``mi_lane``          rows reduced to two and added, 32-bit I and Q
                             products
 R      ``mi_reduce``        products and the pair sums of the factor dot
                             product registered, covariance entries read

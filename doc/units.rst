@@ -170,9 +170,21 @@ read data is registered at the macro inside ``mi_average``.
 ``mi_rsqrt`` takes ``in_valid`` and a 16-bit ``in_value`` every cycle and
 returns ``out_valid`` and ``out_value`` a fixed number of cycles later, given
 by its parameter ``LATENCY``. ``LATENCY`` is 6 by default, and a larger value
-adds output registers. The first stage decodes ``in_value`` and looks up the
-seed, about half a cycle of logic, so ``in_value`` should come from a flop.
-``out_value`` is not defined for ``in_value`` below 16.
+adds output registers. The first stage works on ``in_value`` as it arrives,
+so ``in_value`` should come from a flop. ``out_value`` is not defined for
+``in_value`` below 16, so ``mi_factor_program`` sends a dead pivot as it is
+and replaces its answer with 0 when it returns.
+
+=====  ==============================================================
+Stage  Work in ``mi_rsqrt``
+=====  ==============================================================
+1      k found and q = p * 4^k formed, seed y0 and t1 looked up
+2      q * t1 reduced to two carry-save rows
+3      t3 formed, y0 scaled by 2^k
+4      y0 * 2^k * t3 and the rounding bias reduced to two rows
+5      the two rows added in their low 24 bits
+6      the high bits added with that carry, and the clamp
+=====  ==============================================================
 
 Estimate buffer
 ---------------

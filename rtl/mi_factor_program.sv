@@ -491,13 +491,17 @@ module mi_factor_program (
     if (intake[1])
       largest <= largest_pair[0] > largest_pair[1] ? largest_pair[0] : largest_pair[1];
 
-    // alignment shift s, whitening shift sh
+    // alignment shift s
     if (intake[2]) begin
       intake_zero <= largest <= 16'sd0;
       intake_align <= align_shift(largest, intake_exponent[0]);
-      intake_shift <= whitening_shift(align_shift(largest, intake_exponent[0]), intake_exponent, intake_gain);
     end
   end
+
+  // The whitening shift sh is formed from the registered s in the cycle in
+  // which the slot takes it, since the bit length and the sums of sh do not
+  // fit in one cycle together.
+  assign intake_shift = whitening_shift(intake_align, intake_exponent, intake_gain);
 
   // s0 = 14 - len, less one when 6 + e - s0 is odd
   function automatic logic signed [4:0] align_shift(input logic signed [15:0] value, input logic exponent_odd);
@@ -643,7 +647,10 @@ module mi_factor_program (
   assign write_value = tag_target[6];
   assign pivot_dead = $signed(pivot_read) < $signed({9'd0, floor_value[tag_slot[6]]});
   assign rsqrt_valid = tag_valid[6] && tag_pivot[6];
-  assign rsqrt_value = pivot_dead ? One : pivot_read;
+
+  // A dead pivot enters mi_rsqrt as it is and its answer is replaced by 0 on
+  // return, which keeps the floor compare off the rsqrt input.
+  assign rsqrt_value = pivot_read;
   assign dead_pivot = rsqrt_valid && pivot_dead;
 
   // Pivots in flight, at most one per slot
