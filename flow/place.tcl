@@ -4,10 +4,16 @@ source flow/lib.tcl
 open_stage gpl $setup_corner
 read_constraints
 
-# Every switching port gets its own buffer at the pin.
+# The scan controls are constant under the functional case analysis, so
+# buffer_ports and the electrical repair would leave their nets of 21,000
+# loads alone. The case is lifted while the buffers go in.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Every port gets its own buffer at the pin.
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 estimate_parasitics -placement
