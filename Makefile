@@ -105,12 +105,13 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 $(BUILD)/eco.gds: $(BUILD)/eco.odb $(BUILD)/eco_stream.stamp
 	$(call stage,eco_stream,$(STREAM) -rd def=$(BUILD)/eco.def -rd gds=$@)
 
-# layout pictures: make image STAGE=place
+# layout pictures: make image STAGE=place IMAGE_WIDTH=640
 STAGE ?= final
+IMAGE_WIDTH ?= 1200
 image: $(BUILD)/$(STAGE).odb flow/image.tcl
 	@mkdir -p $(LOGS)
-	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(LOGS)/image_$(STAGE).log 2>&1
-	@echo "image: $(BUILD)/$(STAGE).png"
+	STAGE=$(STAGE) IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(LOGS)/image_$(STAGE).log 2>&1
+	@echo "image: $(BUILD)/$(STAGE)_$(IMAGE_WIDTH).png"
 
 # checks of the placed design, on the global placement or the repaired one
 CHECK_STAGE ?= place
@@ -132,9 +133,10 @@ check-floorplan-case: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl te
 early: $(BUILD)/$(CHECK_STAGE).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/$(TOP).early
 
-# Sign-off of the sources on every landing: lock, design, bench and mutants.
+# Sign-off of the sources on every landing: lock, design, bench, mutants and
+# coverage.
 signoff-sources:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/$(TOP).sources
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/$(TOP).sources
 
 # The README's test command: the sources' sign-off, then the flow through
 # global placement with its checks and the early sign-off of the placed

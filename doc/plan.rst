@@ -800,14 +800,14 @@ operand_loop_cycles            LOOP_LATENCY after an isolated PRB    10
 Floorplan and clocking
 ----------------------
 
-The core is sized from the first synthesis. The netlist of synth-02 has
-18,345 um2 of standard cells (LEF area) and 5,618 um2 of macros, so a
-starting utilization of 48% needs 49,760 um2. At 1.25:1 and on the row and
-track grids that is a core of 250.992 x 200.880 um (50,419 um2), 2.16 um
-inside the die (255.312 x 205.200 um). By the Liberty areas of synth-02
-(23,849 um2 with the macros) the starting utilization is 47.3%, inside the
-floorplan check's tolerance of one point. Scan flops, the clock tree and timing repair then
-add cells on top of that start.
+The core is sized from the synthesized netlist at a starting utilization
+of 48%. For the frozen RTL (place-02) the floorplan counts 17,957 um2 of
+standard cells by their LEF sizes, with the synthesis buffers removed, and
+5,618 um2 of macros. At 1.25:1 and on the row and track grids that gives a
+core of 248.400 x 198.720 um (49,362 um2, 47.8%), 2.16 um inside a die of
+252.720 x 203.040 um. The Liberty area of that synthesis is 23,460 um2
+with the macros. Scan flops, the clock tree and timing repair then add
+cells on top of that start.
 
 ========================  ==============  ===============================
 Macro                     Place           Orientation and pins

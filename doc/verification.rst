@@ -219,10 +219,10 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/minicoy_ice.toml --only
 mutants``) must catch 26 of the 30 mutants drawn over all modules and 14 of
-the 20 drawn in control logic. The table lists the mutants that survived an
-earlier version of the bench, with the check that now catches each or the
-reason why no input can expose it. The numbers are those of the draw on the
-current RTL.
+the 20 drawn in control logic. On the frozen RTL (commit 789cabe) it
+caught 27 of 30 and 19 of 20. The table lists the survivors of that draw,
+by the check's own numbers, with the reason why no input can expose each
+one or the test that is missing.
 
 .. list-table::
    :header-rows: 1
@@ -231,47 +231,36 @@ current RTL.
    * - Mutant
      - Change
      - Outcome
-   * - 4
-     - ``u_whiten.tokens[10]`` stuck at 0, so the issue time of the second
-       estimate read of a PRB loses bit 2
-     - Caught by ``workload`` and ``pivots``, which now hold the largest
-       ``LOOP_LATENCY`` since reset to 10. The loop of that word reads 13
-       whenever bit 2 of its issue time is set, and both runs saw 13.
-   * - 28
-     - ``rounded_old3[9]`` stuck at 0 in the first 2x2 step
-     - Caught by ``twobytwo`` with case ``average_low``. At the level of
-       ``average_2x2`` the exponent of the stored average is 17 or 18, so
-       rnd(O, w) with w = 2 never has bit 9 set. The new case keeps the
-       exponent at 6.
-   * - 29
-     - Bit 3 of the rounding bias in rnd(O, w) inverted
-     - Caught by ``twobytwo`` with case ``average_low``. There w = 4, so the
-       bias of 8 becomes 0, and with an exponent of 6 the change reaches the
-       mantissas. In ``average_2x2`` (w = 2) the bias grows from 2 to 10 and
-       moves R by 2, which the normalization with an exponent of 17 rounds
-       away.
-   * - 97
-     - ``apb_pslverr`` no longer cleared by the APB reset
-     - Caught by ``registers``, which reads and writes outside the map while
-       the APB domain is in reset and expects no error.
-   * - 0
+   * - 2
+     - ``hit_first`` of ``mi_accum`` no longer cleared by the compute reset
+     - Not observable. ``cov_valid`` is cleared at the first edge of a
+       reset, so the hits are 0 from the second edge on. The one stray
+       write that the mutant allows lands in a set whose fresh bits the
+       reset holds at 1, so the next product of that entry replaces it.
+   * - 22
      - Bit 47 (Q) of accumulator entry 9 of carrier 2 stuck at 0
      - Not observable. Entry 9 is the diagonal (3,3), whose Q half is never
        read by ``mi_average`` and only feeds its own adder. Its products are
        also zero, since x.Q x.I - x.I x.Q = 0.
-   * - 13
-     - Bit 10 of the seed square of table index 30 in ``mi_rsqrt`` stuck at 1
-     - Not observable. That bit of rnd(T[30]^2, 14) = 34,378 is already 1.
+   * - 28
+     - The marker of carrier c takes the pattern bit of carrier c xor 2
+     - Not caught, and observable: a close of carrier c while carrier
+       c xor 2 runs the other pattern would carry the wrong pattern bit. No
+       bench run mixes 4x1 and 2x2 occasions across carriers 0 and 2 or 1
+       and 3, so a case with that mix is the missing test.
    * - 91
      - ``phase == PhaseNew`` dropped from ``marker_skip`` in ``mi_sequencer``
      - Not observable. The phase leaves ``PhaseNew`` only for a tone at the
        head, and while it is elsewhere the only pop moves the head to the next
        tone. The head is therefore never a marker outside ``PhaseNew``.
 
-The draw taken before the output rounding was retimed also left two mutants
-of the tags in ``mi_whiten_out`` (``row_valid`` stuck at 1 for the last flag,
-and ``row_index == 2'd0`` inverted for the epoch). That RTL no longer exists,
-and the current draw holds no mutant of those tags.
+Earlier draws left survivors that better tests now catch. The largest
+``LOOP_LATENCY`` since reset is held to 10 by ``workload`` and ``pivots``
+(a mutant of the whitening issue tokens made one loop read 13), case
+``average_low`` keeps the stored exponent at 6 so that the rounding of
+rnd(O, w) in a 2x2 close reaches the mantissas, and ``registers`` reads
+and writes outside the map while the APB domain is in reset and expects no
+error.
 
 Open points
 -----------

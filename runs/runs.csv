@@ -4,3 +4,8 @@ gpl-01,2026-12-24,global placement (floorplan check failed: 207 cells in halos),
 synth-02,2026-12-24,floorplan (ideal clocks no wires),0.0,0.0,-8.5,,,18345
 gpl-02,2026-12-24,global placement legalized (before repair),-1093.5,-1102212.7,-7.7,,,25690
 gpl-03,2026-12-24,placement after electrical repair (synthesis buffers removed),-670.3,-209481.3,,,,
+synth-03,2026-12-24,synthesis (2 fF a net; ideal clocks),-235,,,,,24252
+gpl-04,2026-12-24,placement (setup repair stopped after 26 min),-625.3,-929918.5,,,,
+place-01,2026-12-24,placement after setup repair (commit f45e842),-176.4,-146727.5,0.0,,,26577
+cts-01,2026-12-24,clock tree with setup and hold repair,-116.3,-66516.4,-47.1,,,28523
+place-02,2026-12-24,placement after setup repair (frozen RTL 789cabe),-43.8,-4240.4,0.0,,,26122

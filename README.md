@@ -11,15 +11,26 @@ accumulate lanes and six SRAM macros.
 
 ![Placement of minicoy_ice](doc/images/place.png)
 
-The picture is the legal global placement of run gpl-02: estimate banks in
-the north corners, covariance and factor pairs on the south edge, FFT pins
-on the west, estimate pins on the north, whitened outputs on the east.
+The picture is the placement of run place-02 (the frozen RTL): estimate
+banks in the north corners, covariance and factor pairs on the south edge,
+FFT pins on the west, estimate pins on the north, whitened outputs on the
+east.
 
-**The block is not signed off.** The RTL passes its bench bit-exact and has
-been synthesized and placed at full size on its floorplan. It misses the
-compute clock after placement, and the clock tree, routing, GDS and the
-whole sign-off run are still open. Every open check is listed in
+**The block is not signed off.** The RTL passes its bench bit-exact and is
+frozen. Placed on its floorplan it misses the compute clock by 43.8 ps at
+SS (place-02). The first full pass, on the RTL before the last timing
+changes, has its clock tree and global route, and its detailed routing,
+GDS and whole sign-off run are still open. Every open check is listed in
 `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 789cabe. After freeze an RTL change needs a
+reason from a report, a review or a failing test. At freeze the synthesis
+gives 143,484 cells (131,410 without buffers and ties), 22,123 flops and
+23,460 um2 with the six macros (17,842 um2 of standard cells). At 48%
+starting utilization and 1.25:1 the core is 248.400 x 198.720 um and the
+die 252.720 x 203.040 um (place-02). Coverage is part of CI from freeze on.
 
 ## Targets and results
 
@@ -28,19 +39,21 @@ whole sign-off run are still open. Every open check is listed in
 | Function | bit-exact against the reference model | 12 of 12 bench runs pass | sign-off `--only bench`, CI |
 | Tones dropped, four-carrier workload | 0 | 0 | bench `+test=workload` |
 | Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | bench `+test=workload` |
-| Whitening while tones arrive | reported | 20.72 cycles a PRB | bench `+test=workload` |
+| Whitening while tones arrive | reported | 20.52 cycles a PRB | bench `+test=workload` |
 | Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
 | Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `--only mutants` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off `--only coverage` |
-| Compute clock at SS with OCV | 1017.25 ps, no negative slack | -670.3 ps after electrical repair | gpl-03 |
-| APB clock | 200 MHz | constraints pass the early sign-off, not timed on a layout | gpl-02 |
-| Cells | about 50,000 | 148,289 at synthesis (135,840 without buffers) | synth-02 |
-| Outline | 1.25:1 at 48% starting utilization | 1.249:1 at 47.3% | gpl-02 |
-| Scan | full scan, 8 chains | 7 chains of 2,948 or 2,949 on `clk`, 728 on `pclk` | gpl-02 |
-| SLVT share | at most 35% of cells | 0% before repair | gpl-02 |
-| Signal layers | M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7 | gpl-02 |
-| Hold at FF, clock tree, routing, IR drop, DRC, LVS | sign-off | not run | |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `--only mutants`, CI |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off `--only coverage`, CI |
+| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -43.8 ps, 211 endpoints | place-02 |
+| Compute clock at SS with OCV, clock tree built | no negative slack | -116.3 ps | cts-01 (commit f45e842) |
+| Hold at FF | no negative slack | -47.8 ps at the north-west estimate bank | cts-01 |
+| APB clock | 200 MHz | no `pclk` path fails in the placement and clock-tree reports | cts-01 |
+| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 131,410 without buffers and ties at synthesis | place-02 |
+| Outline | 1.25:1 at 48% starting utilization | 1.25:1 at 47.8% | place-02 |
+| Scan | full scan, 8 chains | 7 chains of 3,056 or 3,057 flops on `clk`, 728 on `pclk` | place-02 |
+| SLVT share | at most 35% of cells | 0.8% after placement, 2.8% after the clock tree | place-02, cts-01 |
+| Signal layers | M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7, no global-route overflow | route-01 |
+| Routing, IR drop, power, DRC, LVS | sign-off | not run yet | |
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -72,24 +85,33 @@ command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants), then the flow through global placement with the floorplan check and the early sign-off |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), then the flow through global placement with the floorplan check and the early sign-off |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | builds and runs the twelve bench runs in Verilator |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `route`, `final` | one flow stage each, database under `build/minicoy_ice/` |
-| `make signoff` | every stage to GDS, then `signoff run` and the project's own checks |
-| `make image STAGE=place` | layout picture of a stage |
+| `make handoff` | the views for the modem top level: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
+| `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks |
+| `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
 
 `NUM_THREADS` (default 8) sets the threads of every OpenROAD stage.
 
 ## Open items
 
-- Setup at SS after placement: -670.3 ps after electrical repair (gpl-03).
-  Removing ABC's buffer chains at the floorplan took it from -888.7 ps
-  (gpl-02), and the worst paths now fan lane sums out across the
-  covariance accumulator array.
-- Clock tree, routing, GDS, the whole sign-off run, and the project's scan
-  shift and targets checks on the final netlist.
-- Coverage passes (sign-off `--only coverage`) but joins CI only at RTL
-  freeze, which has not been declared.
-- Three mutants survive that the verification plan argues no input can
-  expose.
+- Setup at placement is 43.8 ps short of the period (place-02), in the
+  reciprocal square root's input stage and the factor program's accept
+  into the factor registers. A reworked sequencer cleared every path in
+  the unloaded-wire model but took synthesis over the sign-off cell bar,
+  so it was not taken (place-02).
+- The full pass runs commit f45e842, the RTL before the close pipeline,
+  FIFO, lane and reciprocal square root changes. Its clock tree leaves
+  245 ps of skew between gated and free branches and clocks the
+  north-west estimate bank late, which costs 14,988 hold buffers and
+  leaves -47.8 ps of hold (cts-01). Detailed routing, GDS, the whole
+  sign-off run, power, IR drop and the project's scan shift and targets
+  checks on the final netlist are still open.
+- The hand-off views have been built only from a copy of a placed
+  database with estimated parasitics.
+- Mutant 28 (the marker of carrier c taking the pattern of carrier c xor
+  2) survives because no bench run mixes 4x1 and 2x2 occasions on those
+  carriers. Three more survivors are argued unobservable in the
+  verification plan.
