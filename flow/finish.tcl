@@ -4,7 +4,13 @@ source flow/lib.tcl
 open_stage route [list $setup_corner $hold_corner]
 read_constraints 1
 
-filler_placement $fill_cells
+# A row next to SLVT cells needs SLVT fillers (DPL-0050 in route-01), so
+# both flavors are offered.
+set fillers {}
+foreach cell $fill_cells {
+  lappend fillers $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

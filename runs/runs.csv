@@ -9,3 +9,4 @@ gpl-04,2026-12-24,placement (setup repair stopped after 26 min),-625.3,-929918.5
 place-01,2026-12-24,placement after setup repair (commit f45e842),-176.4,-146727.5,0.0,,,26577
 cts-01,2026-12-24,clock tree with setup and hold repair,-116.3,-66516.4,-47.1,,,28523
 place-02,2026-12-24,placement after setup repair (frozen RTL 789cabe),-43.8,-4240.4,0.0,,,26122
+route-01,2026-12-24,detailed route (router's estimate before extraction),-111.6,-83562.0,0.0,0,8,28664

@@ -19,7 +19,7 @@ east.
 **The block is not signed off.** The RTL passes its bench bit-exact and is
 frozen. Placed on its floorplan it misses the compute clock by 43.8 ps at
 SS (place-02). The first full pass, on the RTL before the last timing
-changes, has its clock tree and global route, and its detailed routing,
+changes, is routed with 8 violations left (route-01), and its extraction,
 GDS and whole sign-off run are still open. Every open check is listed in
 `signoff/pending`.
 
@@ -53,7 +53,8 @@ die 252.720 x 203.040 um (place-02). Coverage is part of CI from freeze on.
 | Scan | full scan, 8 chains | 7 chains of 3,056 or 3,057 flops on `clk`, 728 on `pclk` | place-02 |
 | SLVT share | at most 35% of cells | 0.8% after placement, 2.8% after the clock tree | place-02, cts-01 |
 | Signal layers | M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7, no global-route overflow | route-01 |
-| Routing, IR drop, power, DRC, LVS | sign-off | not run yet | |
+| Routing | no violation | 8 left by the router (2 pin spacing, 6 rect-only on the clock trunk) | route-01 |
+| IR drop, power, DRC, LVS | sign-off | not run yet | |
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -106,9 +107,10 @@ command; only its SIGNOFF PASS counts as signed off.
   FIFO, lane and reciprocal square root changes. Its clock tree leaves
   245 ps of skew between gated and free branches and clocks the
   north-west estimate bank late, which costs 14,988 hold buffers and
-  leaves -47.8 ps of hold (cts-01). Detailed routing, GDS, the whole
-  sign-off run, power, IR drop and the project's scan shift and targets
-  checks on the final netlist are still open.
+  leaves -47.8 ps of hold (cts-01). Routing took 2.6 hours and left 8
+  violations (route-01). Extraction, GDS, the whole sign-off run, power,
+  IR drop and the project's scan shift and targets checks on the final
+  netlist are still open.
 - The hand-off views have been built only from a copy of a placed
   database with estimated parasitics.
 - Mutant 28 (the marker of carrier c taking the pattern of carrier c xor
