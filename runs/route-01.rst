@@ -33,3 +33,13 @@ keeps the wide rule off M4.
 
 The slack above is from the router's own estimate before extraction; the
 finishing stage extracts the routed wires.
+
+The finishing stage (fill in both Vt flavors, extraction of 165,472 nets)
+took 264 s, and the extracted database reads::
+
+   final: setup WNS -142.9 ps, TNS -75177.8 ps, hold WNS -1.5 ps, SLVT 4.1%
+
+The GDS was streamed in 13 s. After the flow's RTL had moved on, the
+finishing, streaming and synthesized netlist of this pass were made by
+running their stages one by one on the commit f45e842 netlist, since make
+would have rebuilt every stage from the frozen RTL.

@@ -10,3 +10,4 @@ place-01,2026-12-24,placement after setup repair (commit f45e842),-176.4,-146727
 cts-01,2026-12-24,clock tree with setup and hold repair,-116.3,-66516.4,-47.1,,,28523
 place-02,2026-12-24,placement after setup repair (frozen RTL 789cabe),-43.8,-4240.4,0.0,,,26122
 route-01,2026-12-24,detailed route (router's estimate before extraction),-111.6,-83562.0,0.0,0,8,28664
+final-01,2026-12-24,fill and extraction of the full pass,-142.9,-75177.8,-1.5,0,8,28664

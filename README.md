@@ -19,8 +19,8 @@ east.
 **The block is not signed off.** The RTL passes its bench bit-exact and is
 frozen. Placed on its floorplan it misses the compute clock by 43.8 ps at
 SS (place-02). The first full pass, on the RTL before the last timing
-changes, is routed with 8 violations left (route-01), and its extraction,
-GDS and whole sign-off run are still open. Every open check is listed in
+changes, is routed with 8 violations left and streamed to GDS (route-01); its
+whole sign-off run is still open. Every open check is listed in
 `signoff/pending`.
 
 ## RTL freeze
@@ -45,8 +45,8 @@ die 252.720 x 203.040 um (place-02). Coverage is part of CI from freeze on.
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `--only mutants`, CI |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off `--only coverage`, CI |
 | Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -43.8 ps, 211 endpoints | place-02 |
-| Compute clock at SS with OCV, clock tree built | no negative slack | -116.3 ps | cts-01 (commit f45e842) |
-| Hold at FF | no negative slack | -47.8 ps at the north-west estimate bank | cts-01 |
+| Compute clock at SS with OCV, routed and extracted | no negative slack | -142.9 ps in the flow's report | route-01 (commit f45e842) |
+| Hold at FF | no negative slack | -1.5 ps in the flow's report after extraction | route-01 |
 | APB clock | 200 MHz | no `pclk` path fails in the placement and clock-tree reports | cts-01 |
 | Cells | about 50,000 (sign-off bar 150,000 without buffers) | 131,410 without buffers and ties at synthesis | place-02 |
 | Outline | 1.25:1 at 48% starting utilization | 1.25:1 at 47.8% | place-02 |
@@ -108,7 +108,7 @@ command; only its SIGNOFF PASS counts as signed off.
   245 ps of skew between gated and free branches and clocks the
   north-west estimate bank late, which costs 14,988 hold buffers and
   leaves -47.8 ps of hold (cts-01). Routing took 2.6 hours and left 8
-  violations (route-01). Extraction, GDS, the whole sign-off run, power,
+  violations (route-01), and extraction reads -142.9 ps. The whole sign-off run, power,
   IR drop and the project's scan shift and targets checks on the final
   netlist are still open.
 - The hand-off views have been built only from a copy of a placed
