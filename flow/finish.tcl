@@ -14,6 +14,15 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Extraction re-encodes the routed wires of the database in memory, and a
+# database or DEF written after it fails the routing rules and the DRC deck
+# (35,810 markers in a 25 x 20 um window of route-01's final database, 5 in
+# the same window of its routed database). The layout is therefore written
+# first.
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics.
 define_process_corner -ext_model_index 0 X
@@ -25,6 +34,3 @@ foreach corner [list $setup_corner $hold_corner] {
 
 check_constraints final
 report_stage final
-save_stage final
-write_def $build/final.def
-write_verilog $build/final.v

@@ -233,10 +233,16 @@ proc connect_scan_out {chain net} {
     $port connect $net
   }
   if {$tie_net ne "" && $tie_net ne "NULL"} {
-    remove_idle_tie $tie_net
+    # Synthesis may share the port's constant net with other loads, so the
+    # tie can stay. The net keeps the port's name then, and the written
+    # netlist would give the port two drivers (the chain and the tie).
+    if {[remove_idle_tie $tie_net] && [$tie_net getName] eq [$port getName]} {
+      $tie_net rename "[$port getName]_tie"
+    }
   }
 }
 
+# Returns 1 if the net stays (it still has loads), 0 if it was removed.
 proc remove_idle_tie {net} {
   set loads 0
   set tie ""
@@ -251,5 +257,7 @@ proc remove_idle_tie {net} {
   if {$loads == 0 && $tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
+    return 0
   }
+  return 1
 }

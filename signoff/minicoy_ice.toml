@@ -35,6 +35,21 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# Structure
+# The register file answers in the access cycle, as the APB interface of the
+# architecture plans, so PREADY is tied high.
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "zero-wait APB slave: every transfer completes in its access phase"
+
+# The widest register field ends at bit 19 (output_gain, carrier_offset), so
+# PWDATA's upper twelve bits have no reader.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 19 of the APB write data"
+
 # Power and IR drop
 # Activity is counted over the second occasion of the workload alone, from
 # its first FFT bin (97,362 ns) to the last whitened column (135,022 ns),

@@ -86,9 +86,11 @@ set place_pad 1
 # timing repair, ps
 # Setup repair works on the worst 5% of the violating endpoints, the worst
 # path always among them, for at most 300 moves a stage. Unbounded, it had
-# not finished after 45 minutes at placement (gpl-03, gpl-04).
+# not finished after 45 minutes at placement (gpl-03, gpl-04). Hold repair
+# aims 15 ps high: with 10, route-01 missed hold at FF by 1.5 ps once
+# extracted.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 15
 set repair_tns_percent 5
 set repair_iterations 300
 
