@@ -45,7 +45,11 @@ puts "eco: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-filler_placement $fill_cells
+set fillers {}
+foreach cell $fill_cells {
+  lappend fillers $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
