@@ -99,11 +99,14 @@ Runs
    * - ``twobytwo``
      - Case ``average_2x2``. Then the first symbols of its first occasion, a
        compute reset, the second symbols, and the first occasion again from its
-       seeds. After one more compute reset, case ``average_low``.
-     - Words, columns and counters of both cases. No tone kept and no close
-       after the reset. The replayed occasion gives the case's first averages,
-       as after power-up.
-     - DR-3, R2-3
+       seeds. After one more compute reset, case ``average_low``, and after a
+       third, case ``mixed``.
+     - Words, columns and counters of the three cases. No tone kept and no
+       close after the reset. The replayed occasion gives the case's first
+       averages, as after power-up. In ``mixed`` carriers 0 and 2, and 1
+       and 3, run different patterns in the same symbols, and every close
+       must follow the pattern of its own carrier.
+     - DR-3, R2-3, patterns mixed across carriers
    * - ``narrow``
      - Case ``narrow``: widths of 106, 300, 100 and 51 PRBs, with last subbands
        of 10, 1, 4 and 3 PRBs.
@@ -220,9 +223,11 @@ Mutants
 The sign-off mutant check (``signoff run signoff/minicoy_ice.toml --only
 mutants``) must catch 26 of the 30 mutants drawn over all modules and 14 of
 the 20 drawn in control logic. On the frozen RTL (commit 789cabe) it
-caught 27 of 30 and 19 of 20. The table lists the survivors of that draw,
-by the check's own numbers, with the reason why no input can expose each
-one or the test that is missing.
+caught 27 of 30 and 19 of 20. Once case ``mixed`` was added to the
+``twobytwo`` run, the same draw (``signoff run signoff/minicoy_ice.toml
+--only bench,mutants``) caught 28 of 30 and 19 of 20. The table lists the
+survivors of the first run, by the check's own numbers, with the reason
+why no input can expose each one or the test that caught it later.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +248,14 @@ one or the test that is missing.
        read by ``mi_average`` and only feeds its own adder. Its products are
        also zero, since x.Q x.I - x.I x.Q = 0.
    * - 28
-     - The marker of carrier c takes the pattern bit of carrier c xor 2
-     - Not caught, and observable: a close of carrier c while carrier
-       c xor 2 runs the other pattern would carry the wrong pattern bit. No
-       bench run mixes 4x1 and 2x2 occasions across carriers 0 and 2 or 1
-       and 3, so a case with that mix is the missing test.
+     - The marker of carrier 2 takes the pattern bit of carrier 0 (bit 1 of
+       the index of ``pattern[c]`` inverted in ``mi_ingest``)
+     - Caught by ``twobytwo`` since case ``mixed`` was added. In its first
+       occasion carrier 2 runs 2x2 while carrier 0 runs 4x1, so the mutant
+       closes the first step of carrier 2 as a 4x1 occasion. In the check's
+       run ``FACTORS`` read 10 where 8 were expected, and the words of
+       subbands 36 and 37 differed. With the change made by hand in a copy
+       of the RTL, the other eleven runs still pass.
    * - 91
      - ``phase == PhaseNew`` dropped from ``marker_skip`` in ``mi_sequencer``
      - Not observable. The phase leaves ``PhaseNew`` only for a tone at the

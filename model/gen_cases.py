@@ -290,7 +290,58 @@ def short():
     return case
 
 
-CASES = [workload, average_2x2, average_low, pivots, narrow, short]
+# 4x1 and 2x2 occasions side by side. Carriers c and c xor 2 run different
+# patterns in symbols 5 and 6. One pair has its 4x1 carrier on symbol 5 and
+# the other on symbol 6, so 4x1 closes meet both steps of a 2x2 occasion.
+# The patterns swap for the third occasion.
+
+def mixed_occasion(case, width):
+    case.fft_start(5, ALL_CARRIERS, 0, 12 * width, 2)
+    case.fft_start(6, ALL_CARRIERS, 0, 12 * width, 2)
+    case.settle()
+
+
+def mixed():
+    case = Case("mixed")
+    width = 32
+    first = {
+        0: (width, False, 5, 1),
+        1: (width, True, 5, 4),
+        2: (width, True, 5, 7),
+        3: (width, False, 6, 8),
+    }
+    swapped = {
+        0: (width, True, 5, 3),
+        1: (width, False, 5, 0),
+        2: (width, False, 6, 6),
+        3: (width, True, 5, 10),
+    }
+    case.configure(ALL_CARRIERS, shift=2, rho=32, gain=12, carriers=first)
+    for carrier in range(4):
+        index = case.add_matrix(random_matrix(0x6A00 + carrier, 640))
+        case.gen_fft(carrier, index, 8, 0x66000000 + carrier)
+        case.gen_est(carrier, index, 8, 0x66E50000 + carrier)
+    subbands = [subband for carrier in range(4) for subband in subbands_of(carrier, width)]
+
+    for _ in range(2):
+        mixed_occasion(case, width)
+        case.mem_check(subbands)
+
+    case.configure(ALL_CARRIERS, shift=2, rho=32, gain=12, carriers=swapped)
+    mixed_occasion(case, width)
+    case.mem_check(subbands)
+
+    case.est(0, [3, 2, 0, 0])
+    case.est(4, [0, 0, 2, 3])
+    case.est(9, [3, 2, 0, 0])
+    case.est(13, [0, 0, 2, 3])
+    case.wht_wait()
+    case.check_counters()
+    case.end()
+    return case
+
+
+CASES = [workload, average_2x2, average_low, pivots, narrow, short, mixed]
 
 
 def main():

@@ -42,7 +42,7 @@ die 252.720 x 203.040 um (place-02). Coverage is part of CI from freeze on.
 | Whitening while tones arrive | reported | 20.52 cycles a PRB | bench `+test=workload` |
 | Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
 | Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `--only mutants`, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `--only bench,mutants` with case `mixed`, CI |
 | Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off `--only coverage`, CI |
 | Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -43.8 ps, 211 endpoints | place-02 |
 | Compute clock at SS with OCV, routed and extracted | no negative slack | -142.9 ps in the flow's report | route-01 (commit f45e842) |
@@ -113,7 +113,6 @@ command; only its SIGNOFF PASS counts as signed off.
   netlist are still open.
 - The hand-off views have been built only from a copy of a placed
   database with estimated parasitics.
-- Mutant 28 (the marker of carrier c taking the pattern of carrier c xor
-  2) survives because no bench run mixes 4x1 and 2x2 occasions on those
-  carriers. Three more survivors are argued unobservable in the
-  verification plan.
+- Three mutants survive (2, 22 and 91), each argued unobservable in the
+  verification plan. Mutant 28 is caught since case `mixed` runs 4x1 and
+  2x2 occasions side by side on carriers 0 and 2 and on 1 and 3.
