@@ -13,8 +13,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -balance_levels -apply_ndr none
 attach_macro_clocks $detached
 
+# M4 keeps its default width, since the router joins double-width M4 wires
+# at corners with rect-only violations (6 on the trunk in route-01).
 create_ndr -name clock_trunk \
-  -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width {M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach port {clk pclk} {
   assign_trunk_rule $port $trunk_depth
