@@ -19,10 +19,21 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# Hold repair in incremental mode reroutes after every buffer, and with
+# 4,507 failing endpoints it had not ended after 85 minutes. The buffers go
+# in on placement parasitics, and the design is routed globally again.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 check_placement -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 30 -verbose 1
