@@ -9,10 +9,17 @@ read_constraints
 # loads alone. The case is lifted while the buffers go in.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# Synthesis shares one tie cell among all of a constant's loads, and
+# repair_design leaves constant nets alone: the TIEHI behind apb_pready
+# drove 34 gates at 511 ps of slew in the second full pass. Each load gets
+# its own tie.
+repair_tie_fanout -separation 1 [join $tie_high /]
+repair_tie_fanout -separation 1 [join $tie_low /]
+
 # Every port gets its own buffer at the pin.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 

@@ -17,7 +17,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 # Repairs move cells, so the router tracks them incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
 detailed_placement
 global_route -end_incremental

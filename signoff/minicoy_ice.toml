@@ -50,6 +50,13 @@ what = "unread_input"
 names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field lies above bit 19 of the APB write data"
 
+# The clock gates take their test enable from scan_en. test_mode only marks
+# shift mode, where the SDC holds it at 1, and no logic reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test port with no reader: the clock gates' test enable is scan_en"
+
 # Power and IR drop
 # Activity is counted over the second occasion of the workload alone, from
 # its first FFT bin (97,362 ns) to the last whitened column (135,022 ns),

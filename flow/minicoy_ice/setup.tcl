@@ -94,6 +94,12 @@ set hold_margin 15
 set repair_tns_percent 5
 set repair_iterations 300
 
+# Electrical repair aims 20% under the Liberty limits. Without a margin,
+# about 750 pins of the second full pass ended between 320 and 400 ps of
+# slew at SS once extracted, against the 320 ps limit.
+set slew_margin 20
+set cap_margin 20
+
 # scan
 set scan_chains 8
 set scan_clk_chains 7
