@@ -3,9 +3,12 @@ cts-02: clock trees of the frozen RTL
 
 This is the clock stage of the second full pass, the one run by ``make
 signoff NUM_THREADS=12`` on a clean clone of commit e29c5b2 (frozen RTL).
-Synthesis gave the freeze's 143,484 cells again, and placement
-reproduced place-02 exactly (-43.8 ps, TNS -4,240.4 ps, SLVT 0.8%, 1,465 s).
-The clock stage took 556 s at twelve threads and 2.7 GB.
+Synthesis gave the freeze's 143,484 cells again, and placement reproduced
+place-02 exactly (-43.8 ps, TNS -4,240.4 ps, SLVT 0.8%, 1,465 s). The
+clock stage took 556 s at twelve threads and 2.7 GB. It ran once more, in
+601 s, when the pass was restarted at commit df98a8a (the trunk rule
+without double width on M4, and hold repair moved out of incremental
+routing), and gave the same figures.
 
 The register tree of ``clk`` has 1,804 leaf buffers and a depth of 7 to 8.
 Each gated branch of the ingest ring gets its own two or three levels. The

@@ -11,3 +11,6 @@ cts-01,2026-12-24,clock tree with setup and hold repair,-116.3,-66516.4,-47.1,,,
 place-02,2026-12-24,placement after setup repair (frozen RTL 789cabe),-43.8,-4240.4,0.0,,,26122
 route-01,2026-12-24,detailed route (router's estimate before extraction),-111.6,-83562.0,0.0,0,8,28664
 final-01,2026-12-24,fill and extraction of the full pass,-142.9,-75177.8,-1.5,0,8,28664
+cts-02,2026-12-24,clock tree with setup and hold repair (second full pass),-8.6,-73.1,-37.1,,,27959
+route-02,2026-12-24,detailed route (flow's report before extraction; second full pass),-26.2,-404.0,0.0,0,2,28706
+final-02,2026-12-24,fill and extraction of the second full pass,-56.8,-1198.2,0.0,0,2,28706

@@ -9,19 +9,23 @@ CQI search. It is one flat ASAP7 block, `minicoy_ice`, with a compute
 clock of 983.04 MHz, an APB clock of 200 MHz, four complex multiply-
 accumulate lanes and six SRAM macros.
 
-![Placement of minicoy_ice](doc/images/place.png)
+![Routed minicoy_ice](doc/images/final.png)
 
-The picture is the placement of run place-02 (the frozen RTL): estimate
-banks in the north corners, covariance and factor pairs on the south edge,
-FFT pins on the west, estimate pins on the north, whitened outputs on the
-east.
+The picture is the finished layout of the second full pass (route-02, the
+frozen RTL): estimate banks in the north corners, covariance and factor
+pairs on the south edge, FFT pins on the west, estimate pins on the north,
+whitened outputs on the east.
 
-**The block is not signed off.** The RTL passes its bench bit-exact and is
-frozen. Placed on its floorplan it misses the compute clock by 43.8 ps at
-SS (place-02). The first full pass, on the RTL before the last timing
-changes, is routed with 8 violations left and streamed to GDS (route-01); its
-whole sign-off run is still open. Every open check is listed in
-`signoff/pending`.
+**The block is not signed off.** The frozen RTL has been taken from a
+clean checkout to GDS by `make signoff`, and its sign-off run
+(signoff-01) passes 18 checks, DRC, LVS, power, IR drop, hold and the
+clock checks among them. Setup at SS misses by 56.8 ps on 94 endpoints,
+788 pins break the slew limit at SS, the routing rules fail at the clock
+pins (8 markers), the RTL check cannot match 4,931 registers, and no
+record row is written yet. Every open check is listed in
+`signoff/pending`. The figures of cts-02, route-02 and signoff-01 come
+from commit df98a8a; the flow changes of commit 959ccdf (tie fanout,
+repair margins) have not been through a pass yet.
 
 ## RTL freeze
 
@@ -36,25 +40,28 @@ die 252.720 x 203.040 um (place-02). Coverage is part of CI from freeze on.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass | sign-off `--only bench`, CI |
+| Function | bit-exact against the reference model | 12 of 12 bench runs pass | signoff-01, CI |
 | Tones dropped, four-carrier workload | 0 | 0 | bench `+test=workload` |
 | Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | bench `+test=workload` |
 | Whitening while tones arrive | reported | 20.52 cycles a PRB | bench `+test=workload` |
 | Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
 | Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off `--only bench,mutants` with case `mixed`, CI |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | sign-off `--only coverage`, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-01, CI |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff-01, CI |
 | Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -43.8 ps, 211 endpoints | place-02 |
-| Compute clock at SS with OCV, routed and extracted | no negative slack | -142.9 ps in the flow's report | route-01 (commit f45e842) |
-| Hold at FF | no negative slack | -1.5 ps in the flow's report after extraction | route-01 |
-| APB clock | 200 MHz | no `pclk` path fails in the placement and clock-tree reports | cts-01 |
+| Compute clock at SS with OCV, routed and extracted | no negative slack | -56.8 ps, 94 endpoints | signoff-01 |
+| Hold at FF | no negative slack | +2.35 ps | signoff-01 |
+| APB clock | 200 MHz | no `pclk` path fails | signoff-01 |
 | Cells | about 50,000 (sign-off bar 150,000 without buffers) | 131,410 without buffers and ties at synthesis | place-02 |
-| Outline | 1.25:1 at 48% starting utilization | 1.25:1 at 47.8% | place-02 |
+| Outline | 1.25:1 at 48% starting utilization | 1.2447:1 at 47.76% | `make checks`, signoff-01 |
 | Scan | full scan, 8 chains | 7 chains of 3,056 or 3,057 flops on `clk`, 728 on `pclk` | place-02 |
-| SLVT share | at most 35% of cells | 0.8% after placement, 2.8% after the clock tree | place-02, cts-01 |
-| Signal layers | M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7, no global-route overflow | route-01 |
-| Routing | no violation | 8 left by the router (2 pin spacing, 6 rect-only on the clock trunk) | route-01 |
-| IR drop, power, DRC, LVS | sign-off | not run yet | |
+| SLVT share | at most 35% of cells | 1.6% after extraction | route-02 |
+| Signal layers | M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7, no global-route overflow | route-02 |
+| Routing | no violation | 2 M5 spacing and 6 M5 rect-only markers at the clock pins | signoff-01 |
+| Power on the workload at SS | reported | 71.7 mW | signoff-01 |
+| Static IR drop | at most 3% a rail | 0.56% | signoff-01 |
+| DRC, LVS | clean | pass | signoff-01 |
+| Project checks: scan shift, four-state reset, targets | pass | all pass, 8 of 8 chains shift | `make checks`, signoff-01 |
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -98,21 +105,21 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-- Setup at placement is 43.8 ps short of the period (place-02), in the
-  reciprocal square root's input stage and the factor program's accept
-  into the factor registers. A reworked sequencer cleared every path in
-  the unloaded-wire model but took synthesis over the sign-off cell bar,
-  so it was not taken (place-02).
-- The full pass runs commit f45e842, the RTL before the close pipeline,
-  FIFO, lane and reciprocal square root changes. Its clock tree leaves
-  245 ps of skew between gated and free branches and clocks the
-  north-west estimate bank late, which costs 14,988 hold buffers and
-  leaves -47.8 ps of hold (cts-01). Routing took 2.6 hours and left 8
-  violations (route-01), and extraction reads -142.9 ps. The whole sign-off run, power,
-  IR drop and the project's scan shift and targets checks on the final
-  netlist are still open.
-- The hand-off views have been built only from a copy of a placed
-  database with estimated parasitics.
+- Setup at SS misses by 56.8 ps on 94 endpoints. The worst path fans a
+  register out through a ten-buffer repair tree into the lane operands
+  (signoff-01).
+- Slew at SS breaks the 320 ps limit on 788 pins, most by less than
+  80 ps, the worst on a tie cell shared by 34 gates (signoff-01). The flow
+  now splits tie fanout and repairs with 20% margins (commit 959ccdf),
+  which no pass has run yet.
+- The clock and reset pins sit on neighbouring M5 tracks at the south
+  edge, which leaves 8 routing markers (signoff-01).
+- The RTL check proves the next states of 17,330 of 22,261 registers
+  against the RTL. The final netlist is equivalent to the synthesized
+  one, and the cause in synthesis has not been read (signoff-01).
+- The clock tree clocks gated registers up to 260 ps after free ones, and
+  hold repair needs 13,391 buffers at the tree and 9,553 more at global
+  routing (cts-02, route-02).
+- `runs/signoff.csv` is not written, so the record check fails.
 - Three mutants survive (2, 22 and 91), each argued unobservable in the
-  verification plan. Mutant 28 is caught since case `mixed` runs 4x1 and
-  2x2 occasions side by side on carriers 0 and 2 and on 1 and 3.
+  verification plan.
