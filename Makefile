@@ -150,10 +150,12 @@ ci:
 	  test $$failed -eq 0
 
 # Every level from a clean checkout to GDS, the sign-off command, and the
-# project's own checks of what it does not measure.
+# project's own checks of what it does not measure. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds handoff
 	@status=0; \
-	  $(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) checks || status=1; \
 	  exit $$status
 

@@ -24,18 +24,27 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The width follows the height at 1.25:1 rather than the area, so that
-# rounding both to their grids moves the utilization and not the outline.
-# The core height is a multiple of both the row height (0.27 um) and the M4
-# pitch (0.048 um), and the width of both the site (0.054 um) and the M5
-# pitch, so that macros flush with any core edge keep their pins on tracks.
+# The die, not the core, is the 1.25:1 rectangle. Its height comes from the
+# core area at the starting utilization and the ring, and the core height is
+# cut down to whole rows. The core width is rounded to both the site (0.054
+# um) and the M5 pitch (0.048 um), which moves the ratio by at most 0.001.
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 2.16) * 2.16}]
-set core_width [expr {round($aspect_ratio * $core_height / 0.432) * 0.432}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set ring [expr {2 * $core_margin}]
+set sum [expr {$ring * ($aspect_ratio + 1)}]
+set die_height [expr {($sum + sqrt($sum * $sum - 4 * $aspect_ratio * ($ring * $ring - $core_area))) / (2 * $aspect_ratio)}]
+set core_height [expr {floor(($die_height - $ring) / 0.27) * 0.27}]
+set die_height [expr {$core_height + $ring}]
+set core_width [expr {round(($aspect_ratio * $die_height - $ring) / 0.432) * 0.432}]
+set die_width [expr {$core_width + $ring}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_ratio [expr {$die_width / $die_height}]
+if {abs($die_ratio - $aspect_ratio) > $aspect_tolerance || $die_width * $die_height > $die_area_max} {
+  error [format "floorplan: die %.3f x %.3f um (%.4f:1, %.0f um2) is outside the outline goals" \
+    $die_width $die_height $die_ratio [expr {$die_width * $die_height}]]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

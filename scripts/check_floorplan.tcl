@@ -62,9 +62,14 @@ if {$synth_area eq ""} {
 }
 
 # outline
-set ratio [expr {$core_width / $core_height}]
-item outline [expr {abs($ratio - $aspect_ratio) <= 0.01}] \
-  [format "core %.3f x %.3f um, %.3f:1, target %.2f:1" $core_width $core_height $ratio $aspect_ratio]
+# The die is the 1.25:1 rectangle of the outline goals.
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set ratio [expr {$die_width / $die_height}]
+set die_area [expr {$die_width * $die_height}]
+item outline [expr {abs($ratio - $aspect_ratio) <= $aspect_tolerance && $die_area <= $die_area_max}] \
+  [format "die %.3f x %.3f um, %.4f:1 (%.4f to %.4f), %.0f um2 (at most %.0f)" $die_width $die_height $ratio \
+    [expr {$aspect_ratio - $aspect_tolerance}] [expr {$aspect_ratio + $aspect_tolerance}] $die_area $die_area_max]
 
 # macros
 set macros {}
@@ -113,10 +118,13 @@ foreach inst $macros {
 
   switch $corner {
     north_west - north_east {
-      set flush [expr {[near $my1 $y1] && ([near $mx0 $x0] || [near $mx1 $x1])}]
+      # The core top is on the row grid and the bank on the M4 track grid,
+      # so the bank may sit up to one track pitch below the edge.
+      set gap [expr {$y1 - $my1}]
+      set flush [expr {$gap > -0.0005 && $gap < 0.048}]
       set west [expr {$corner eq "north_west"}]
       set corner_ok [expr {$west ? [near $mx0 $x0] : [near $mx1 $x1]}]
-      item macro_flush [expr {$flush && $corner_ok}] "$name in the $corner corner"
+      item macro_flush [expr {$flush && $corner_ok}] [format "%s in the %s corner, %.3f um below the core top" $name $corner $gap]
       item pin_edge [expr {abs($pin_x - $middle) < abs($far_x - $middle)}] \
         [format "%s pins at x %.3f face the middle at %.3f" $name $pin_x $middle]
     }

@@ -12,8 +12,9 @@ from pathlib import Path
 
 START_UTILIZATION_PCT = 48.0
 UTILIZATION_TOLERANCE_PCT = 1.0
-ASPECT_RATIO = 1.25
-ASPECT_TOLERANCE = 0.01
+DIE_ASPECT_MIN = 1.2475
+DIE_ASPECT_MAX = 1.2525
+DIE_AREA_MAX_UM2 = 51100.0
 SLVT_SHARE_PCT = 35.0
 CORNERS = ["SS", "FF"]
 GROUPS = ["fft", "est", "wht", "apb"]
@@ -164,10 +165,12 @@ def main():
         utilization = 100.0 * (cell_area + macro_area) / core_area
         item("start_utilization", f"{utilization:.2f}% = ({cell_area:.1f} + {macro_area:.1f} um2) / {core_area:.1f} um2",
              "pass" if abs(utilization - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT else "FAIL")
-        for name, (width, height) in (("outline_aspect", die), ("core_aspect", core)):
-            ratio = width / height
-            item(name, f"{ratio:.4f} = {width:.3f} / {height:.3f} um",
-                 "pass" if abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE else "FAIL")
+        width, height = die
+        ratio = width / height
+        item("outline_aspect", f"{ratio:.4f} = {width:.3f} / {height:.3f} um",
+             "pass" if DIE_ASPECT_MIN <= ratio <= DIE_ASPECT_MAX else "FAIL")
+        item("die_area", f"{width * height:.0f} um2, at most {DIE_AREA_MAX_UM2:.0f}",
+             "pass" if width * height <= DIE_AREA_MAX_UM2 else "FAIL")
         total = sum(flavors.values())
         share = 100.0 * flavors.get("SL", 0) / total
         item("slvt_share", f"{share:.2f}% = {flavors.get('SL', 0)} of {total} cells",

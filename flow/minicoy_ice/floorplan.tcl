@@ -31,9 +31,10 @@ proc find_macro {wrapper master} {
 }
 
 # Macro rows stay on the M4 track pitch of 0.048 um, so that the macro pins
-# sit on tracks.
+# sit on tracks. The core top is on the row grid, so the north banks go down
+# to the track below it.
 proc snap {value {grid 0.048}} {
-  return [expr {round($value / $grid) * $grid}]
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
 proc place_block_macros {} {
@@ -94,18 +95,19 @@ proc port_names {patterns} {
 # east below the other bank, and APB, interrupt, scan, clocks and resets in
 # the south gap between the bank pairs.
 proc place_block_pins {} {
-  global pin_keepout south_gap pin_layers_h pin_layers_v
+  global pin_keepout south_gap pin_layers_h pin_layers_v clock_pin_plan clock_pin_clearance
   lassign [core_box] x0 y0 x1 y1
   set est_bank [[find_macro u_est_ram0 fakeram_256x128] getBBox]
   set bank_width [ord::dbu_to_microns [$est_bank getDX]]
   set bank_bottom [ord::dbu_to_microns [$est_bank yMin]]
   set middle [expr {($x0 + $x1) / 2}]
 
+  place_clock_pins $middle
+
   set west [port_names {fft_*}]
   set north [port_names {est_*}]
   set east [port_names {wht_*}]
   set south [port_names {apb_* irq scan_* test_mode}]
-  set clocks [port_names {clk rst_n pclk presetn}]
 
   set low [expr {$y0 + $pin_keepout}]
   set high [expr {$bank_bottom - $pin_keepout}]
@@ -113,6 +115,36 @@ proc place_block_pins {} {
   set_io_pin_constraint -pin_names $east -region right:$low-$high
   set_io_pin_constraint -pin_names $north -region top:[expr {$x0 + $bank_width + $pin_keepout}]-[expr {$x1 - $bank_width - $pin_keepout}]
   set_io_pin_constraint -pin_names $south -region bottom:[expr {$middle - $south_gap / 2 + 1}]-[expr {$middle + $south_gap / 2 - 1}]
-  set_io_pin_constraint -pin_names $clocks -region bottom:[expr {$middle - 1.5}]-[expr {$middle + 1.5}]
-  place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 2 -min_distance_in_tracks
+  set offsets [lmap {port offset widths} $clock_pin_plan {set offset}]
+  set clock_low [expr {$middle + [tcl::mathfunc::min {*}$offsets] - $clock_pin_clearance}]
+  set clock_high [expr {$middle + [tcl::mathfunc::max {*}$offsets] + $clock_pin_clearance}]
+  place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 2 -min_distance_in_tracks \
+    -exclude bottom:$clock_low-$clock_high
+}
+
+# Clocks and resets sit on M5 tracks of their own in the middle of the south
+# edge, a few microns apart. On neighbouring tracks the router joined the
+# clock trunk and the reset at the pins with spacing violations, and a
+# double-width trunk wire on a single-width pin left rect-only markers, so
+# the clock pins take the trunk's width.
+proc place_clock_pins {middle} {
+  global pin_layers_v clock_pin_plan
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $pin_layers_v]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set wire [ord::dbu_to_microns [$layer getWidth]]
+  set length [expr {4 * $wire - 0.012}]
+  foreach {port offset widths} $clock_pin_plan {
+    set target [ord::microns_to_dbu [expr {$middle + $offset}]]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $target) < abs($best - $target)} {
+        set best $track
+      }
+    }
+    set x [ord::dbu_to_microns $best]
+    place_pin -pin_name $port -layer $pin_layers_v -location [list $x [expr {$length / 2}]] \
+      -pin_size [list [expr {$widths * $wire}] $length]
+    puts [format "floorplan: %s on %s at x = %.3f um" $port $pin_layers_v $x]
+  }
 }

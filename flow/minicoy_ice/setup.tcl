@@ -61,6 +61,8 @@ set corner_name(ff) FF
 # floorplan
 set start_utilization 0.48
 set aspect_ratio 1.25
+set aspect_tolerance 0.0025
+set die_area_max 51100
 set site asap7sc7p5t
 set core_margin 2.16
 set macro_halo 2.0
@@ -68,6 +70,10 @@ set macro_channel 20.0
 set south_gap 30.0
 set min_row_width 14.0
 set pin_keepout 5.0
+# clock and reset pins: offset from the middle of the south edge in um, and
+# width in M5 wire widths (the clock trunk rule doubles the width on M5)
+set clock_pin_plan {rst_n -3.0 1 clk -1.0 2 pclk 1.0 2 presetn 3.0 1}
+set clock_pin_clearance 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 

@@ -1,9 +1,8 @@
 # Faults for scripts/check_floorplan.tcl, applied in memory to the placed design and the settings
 
-# outline: core squared off
-set core [$block getCoreArea]
-set side [$core dy]
-$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMin] + $side}] [$core yMax]]
+# outline: die squared off
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + [$die dy]}] [$die yMax]]
 
 # orientation: an estimate bank turned upside down
 set bank [$block findInst u_est_ram1.u_macro]
