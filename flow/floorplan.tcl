@@ -25,13 +25,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 # The die, not the core, is the 1.25:1 rectangle. Its height comes from the
-# core area at the starting utilization and the ring, and the core height is
-# cut down to whole rows. The core width is rounded to both the site (0.054
-# um) and the M5 pitch (0.048 um), which moves the ratio by at most 0.001.
+# core area at the starting utilization and the ring, but no higher than the
+# outline goal's area allows, and the core height is cut down to whole rows.
+# The core width is rounded to both the site (0.054 um) and the M5 pitch
+# (0.048 um), which moves the ratio by at most 0.001.
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set ring [expr {2 * $core_margin}]
 set sum [expr {$ring * ($aspect_ratio + 1)}]
 set die_height [expr {($sum + sqrt($sum * $sum - 4 * $aspect_ratio * ($ring * $ring - $core_area))) / (2 * $aspect_ratio)}]
+set die_height [expr {min($die_height, sqrt($die_area_max / $aspect_ratio))}]
 set core_height [expr {floor(($die_height - $ring) / 0.27) * 0.27}]
 set die_height [expr {$core_height + $ring}]
 set core_width [expr {round(($aspect_ratio * $die_height - $ring) / 0.432) * 0.432}]

@@ -24,10 +24,44 @@ foreach unit $synth_units {
 }
 flatten
 
-# Multipliers get Booth encoding, because the array form misses the
-# compute period at the slow corner.
-synth -top $top -booth -run :fine
-synth -top $top -noabc -run fine:check
+# Register arrays are mapped to flops before the memory passes can touch
+# them. Widened arrays took the name of their first element, and an address
+# register drawn into a read port came back as an unnamed copy.
+yosys proc
+memory_collect
+memory_map
+
+# The generic steps of synth, with -keepdc on every optimization, so that
+# equal flops are not merged and flops with a constant input are not
+# replaced by the constant. The RTL equivalence check can pair neither.
+# State machines keep their encoding, since a one-hot register took the
+# name of the binary one. Read ports keep no registers (-nordff), so that a
+# ROM cannot absorb the flops behind it. Multipliers get Booth encoding,
+# because the array form misses the compute period at the slow corner.
+hierarchy -check -top $top
+yosys proc
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm -norecode
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+check
 opt_clean -purge
 
 # Registers take the names of the nets they drive, so that equivalence and
