@@ -25,7 +25,7 @@ module mi_factor_program (
   input  logic         issue,
 
   // issue registers, read in the crossbar cycle
-  output logic [1:0]   read_slot,
+  output logic [55:0]  read_slot_copies,
   output logic [3:0]   select_a0,
   output logic [1:0]   select_b0,
   output logic [1:0]   select_a1,
@@ -566,6 +566,7 @@ module mi_factor_program (
   issue_t     issued;
   logic       issued_valid;
   logic [5:0] issued_step;
+  logic [1:0] read_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -585,6 +586,20 @@ module mi_factor_program (
       read_slot <= pick;
       immediate <= !code_align[pick] ? One : align_one[pick];
     end
+
+  // Kept copies of read_slot, one for each 16 bits of operand, cut the
+  // select's fanout, which set the worst setup paths at SS in the routed
+  // block. Without keep, synthesis merges them back into one register.
+  for (genvar copy = 0; copy < 28; copy++) begin : g_read_copy
+    logic [1:0] slot;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (issue)
+        slot <= pick;
+
+    assign read_slot_copies[2*copy +: 2] = slot;
+  end
 
   assign select_a0 = issued.l0_a;
   assign select_b0 = issued.l0_b;

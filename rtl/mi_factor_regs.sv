@@ -9,7 +9,7 @@ module mi_factor_regs (
   input  logic         clk,
 
   // crossbar operands
-  input  logic [1:0]   read_slot,
+  input  logic [55:0]  read_slot_copies,
   input  logic [3:0]   select_a0,
   input  logic [1:0]   select_b0,
   input  logic [1:0]   select_a1,
@@ -164,17 +164,41 @@ module mi_factor_regs (
   end
 
   // Crossbar operands of the selected slot
+  //
+  // Every 16 bits of operand take the slot from a copy of read_slot of their
+  // own, which cuts the select's fanout for setup at SS in the routed block.
+  // Copies 0 to 3 serve D0..D3, 4 to 15 the I and Q halves of L10..L32 and
+  // 16 to 27 those of W10..W32. The slots are compared rather than used as
+  // indices, so that synthesis builds no memory read port, whose address
+  // register would replace the copies.
+  logic [1:0]  slot_of [28];
   logic [15:0] read_diagonal [4];
   logic [31:0] read_lower [6];
   logic [31:0] read_inverse [6];
   logic [31:0] value_a0;
 
   always_comb begin
-    for (int j = 0; j < 4; j++)
-      read_diagonal[j] = diagonal[read_slot][j];
+    for (int copy = 0; copy < 28; copy++)
+      slot_of[copy] = read_slot_copies[2*copy +: 2];
+    for (int j = 0; j < 4; j++) begin
+      read_diagonal[j] = '0;
+      for (int slot = 0; slot < 4; slot++)
+        if (slot_of[j] == 2'(slot))
+          read_diagonal[j] = diagonal[slot][j];
+    end
     for (int n = 0; n < 6; n++) begin
-      read_lower[n] = lower[read_slot][n];
-      read_inverse[n] = inverse[read_slot][n];
+      read_lower[n] = '0;
+      read_inverse[n] = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (slot_of[4 + 2*n] == 2'(slot))
+          read_lower[n][15:0] = lower[slot][n][15:0];
+        if (slot_of[5 + 2*n] == 2'(slot))
+          read_lower[n][31:16] = lower[slot][n][31:16];
+        if (slot_of[16 + 2*n] == 2'(slot))
+          read_inverse[n][15:0] = inverse[slot][n][15:0];
+        if (slot_of[17 + 2*n] == 2'(slot))
+          read_inverse[n][31:16] = inverse[slot][n][31:16];
+      end
     end
 
     if (select_a0 < 4'd4)

@@ -59,7 +59,7 @@ module mi_sequencer #(
   output logic [1:0]   est_word,
 
   // mi_factor_regs
-  output logic [1:0]   read_slot,
+  output logic [55:0]  read_slot_copies,
   output logic [3:0]   select_a0,
   output logic [1:0]   select_b0,
   output logic [1:0]   select_a1,
@@ -428,8 +428,8 @@ module mi_sequencer #(
 
   // Covariance tags: X, M1, M2, R
   logic [3:0]  cov_valid_pipe [0:3];
-  logic [7:0]  cov_carrier_pipe [0:3];
-  logic [15:0] cov_entry_pipe [0:3];
+  logic [2:0][7:0]  cov_carrier_pipe;
+  logic [2:0][15:0] cov_entry_pipe;
   logic [7:0]  lane_carrier;
   logic [15:0] lane_entries;
 
@@ -454,15 +454,37 @@ module mi_sequencer #(
   always_ff @(posedge clk) begin
     cov_carrier_pipe[0] <= lane_carrier;
     cov_entry_pipe[0] <= lane_entries;
-    for (int n = 1; n < 4; n++) begin
+    for (int n = 1; n < 3; n++) begin
       cov_carrier_pipe[n] <= cov_carrier_pipe[n-1];
       cov_entry_pipe[n] <= cov_entry_pipe[n-1];
     end
   end
 
   assign cov_valid = cov_valid_pipe[3];
-  assign cov_carrier = cov_carrier_pipe[3];
-  assign cov_entry = cov_entry_pipe[3];
+
+  // R-stage tags, kept apart for each lane. Lanes 0 and 1, and lanes 2 and
+  // 3, carry equal carriers and entry pairs, and the merged registers fed
+  // both lanes' entry selects, which cut the setup slack at SS in the routed
+  // block. Without keep, synthesis merges them again. The pipe is packed
+  // because synthesis makes an unpacked one a memory and takes the kept
+  // stage into its read port.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_cov_tag
+    logic [1:0] carrier;
+    logic [2:0] pair;
+    logic       odd;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      carrier <= cov_carrier_pipe[2][2*lane +: 2];
+      pair <= cov_entry_pipe[2][4*lane+1 +: 3];
+    end
+
+    always_ff @(posedge clk)
+      odd <= cov_entry_pipe[2][4*lane];
+
+    assign cov_carrier[2*lane +: 2] = carrier;
+    assign cov_entry[4*lane +: 4] = {pair, odd};
+  end
 
   // Whitening tags: M1, M2, A, N. Whitening products skip the reduction
   // register and go straight from the lanes to the row accumulators,
@@ -643,7 +665,7 @@ module mi_sequencer #(
     .step_ready      (step_ready),
     .urgent          (factor_urgent),
     .issue           (grant_factor),
-    .read_slot       (read_slot),
+    .read_slot_copies (read_slot_copies),
     .select_a0       (select_a0),
     .select_b0       (select_b0),
     .select_a1       (select_a1),

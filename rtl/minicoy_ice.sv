@@ -468,7 +468,9 @@ module minicoy_ice #(
   );
 
   // Factor registers and banks
-  logic [1:0]  read_slot;
+  // The read slot comes as 28 kept copies, which cut its fanout for setup at
+  // SS in the routed block.
+  logic [55:0] read_slot_copies;
   logic [3:0]  select_a0;
   logic [1:0]  select_b0;
   logic [1:0]  select_a1;
@@ -510,7 +512,7 @@ module minicoy_ice #(
 
   mi_factor_regs u_factor_regs (
     .clk              (clk),
-    .read_slot        (read_slot),
+    .read_slot_copies (read_slot_copies),
     .select_a0        (select_a0),
     .select_b0        (select_b0),
     .select_a1        (select_a1),
@@ -641,7 +643,7 @@ module minicoy_ice #(
     .whiten_first         (whiten_first),
     .est_load             (est_load),
     .est_word             (est_word),
-    .read_slot            (read_slot),
+    .read_slot_copies     (read_slot_copies),
     .select_a0            (select_a0),
     .select_b0            (select_b0),
     .select_a1            (select_a1),
