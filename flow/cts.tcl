@@ -1,17 +1,27 @@
 # Clock tree: built at the slow corner, then hold repair at the fast corner
 
 source flow/lib.tcl
+source flow/scan.tcl
+source flow/scan_order.tcl
 source flow/minicoy_ice/clock.tcl
+source flow/minicoy_ice/closing.tcl
 open_stage place [list $setup_corner $hold_corner]
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 read_constraints
 
-# The builder gives the clock gates a short tree of their own. Balancing
-# levels across them keeps the gated registers from running well ahead of
-# the free ones.
+# clock trees
 set detached [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -balance_levels -apply_ndr none
+  -sink_clustering_enable -apply_ndr none
+
+# macro clocks by arrival
+estimate_parasitics -placement
+read_constraints 1
 attach_macro_clocks $detached
+estimate_parasitics -placement
+
+order_scan_chains_by_leaf $build/scan_chains.txt
+estimate_parasitics -placement
 
 # M4 keeps its default width, since the router joins double-width M4 wires
 # at corners with rect-only violations (6 on the trunk in route-01).
@@ -31,7 +41,7 @@ read_constraints 1
 report_clock_skew
 report_clock_latency -include_internal_latency
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -6,8 +6,7 @@ set trunk_depth 2
 
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers that capture their read data. The SRAM clock pins are taken
-# off before the tree is built and hung on the nearest leaf of the register
-# tree afterwards.
+# off before the tree is built and hung on the register tree afterwards.
 proc detach_macro_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -24,70 +23,119 @@ proc detach_macro_clocks {} {
   return $detached
 }
 
-proc leaf_nets {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    # dummy loads that balance the tree drive nothing
-    if {$net eq "NULL"} {
-      continue
-    }
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match CKINV* $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[string match SDFH* $master]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc net_driver_location {net} {
+# Height of each net of a register tree above the registers: 0 for a net
+# that drives register clock pins, one more for each buffer level up. Nets
+# that reach registers only through a clock gate are left out.
+proc register_tree_walk {net heights_name} {
+  upvar $heights_name heights
+  set height -1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getAvgXY]
+      continue
     }
-  }
-  return {}
-}
-
-proc attach_macro_clocks {detached} {
-  set block [ord::get_db_block]
-  foreach entry $detached {
-    lassign $entry iterm root_name
-    set root [$block findNet $root_name]
-    lassign [$iterm getAvgXY] found px py
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_nets $root] {
-      lassign [net_driver_location $leaf] found lx ly
-      if {!$found} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CKINV* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      # dummy loads that balance the tree drive nothing
+      if {$output eq "NULL"} {
         continue
       }
-      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+      set below [register_tree_walk $output heights]
+      if {$below >= 0 && $below + 1 > $height} {
+        set height [expr {$below + 1}]
+      }
+    } elseif {[string match SDFH* $master] && $height < 0} {
+      set height 0
+    }
+  }
+  if {$height >= 0} {
+    dict set heights $net $height
+  }
+  return $height
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc rise_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# The fakeram asks for 50 ps of hold at every input, and on the nearest leaf
+# the write data of the estimate banks missed it by 37 ps after 13,391 hold
+# buffers (cts-02). Each macro therefore gets a clock buffer of its own,
+# fed from the register tree net whose arrival lies macro_clock_lead ahead
+# of the mean leaf, within macro_clock_reach of the pin. The buffer sits
+# halfway along the wire. Needs propagated clocks and parasitics.
+set macro_clock_lead 110
+set macro_clock_reach 120
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+
+proc attach_macro_clocks {detached} {
+  global macro_clock_lead macro_clock_reach macro_clock_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $macro_clock_buffer]
+  foreach entry $detached {
+    lassign $entry iterm root_name
+    set heights [dict create]
+    register_tree_walk [$block findNet $root_name] heights
+
+    # mean arrival at the leaf buffers
+    set sum 0
+    set count 0
+    dict for {net height} $heights {
+      set driver [net_driver $net]
+      if {$height == 0 && $driver ne ""} {
+        set sum [expr {$sum + [rise_arrival [$driver getName]/Y]}]
+        incr count
+      }
+    }
+    set target [expr {$sum / $count - $macro_clock_lead}]
+
+    set macro [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found px py
+    set best ""
+    set best_cost 0
+    dict for {net height} $heights {
+      set driver [net_driver $net]
+      if {$height < 1 || $driver eq ""} {
+        continue
+      }
+      lassign [[$driver findITerm Y] getAvgXY] found x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
+      if {$distance > $macro_clock_reach} {
+        continue
+      }
+      set arrival [rise_arrival [$driver getName]/Y]
+      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $net $x $y $arrival $distance]
+        set best_cost $cost
       }
     }
     if {$best eq ""} {
-      set best $root
+      error "clock: no register tree net within $macro_clock_reach um of $macro/clk"
     }
-    $iterm connect $best
-    puts [format "clock: %s/clk on %s, %.1f um from its driver" \
-      [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    lassign $best source x y arrival distance
+
+    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "clock: %s/clk on its own buffer from %s (%.0f ps, aim %.0f ps), %.1f um away" \
+      $macro [$source getName] $arrival $target $distance]
   }
 }
 
