@@ -34,7 +34,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn gpl place cts route final gds eco image check-floorplan check-floorplan-case early signoff-sources ci signoff clean-flow FORCE
+.PHONY: synth floorplan pdn gpl place cts route extract eco final gds image check-floorplan check-floorplan-case early signoff-sources ci signoff clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -43,6 +43,8 @@ gpl: $(BUILD)/gpl.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+extract: $(BUILD)/route.spef
+eco: $(BUILD)/eco.odb
 final gds: $(BUILD)/final.gds
 
 # A stage reruns when the content of its inputs changes, not their dates:
@@ -64,8 +66,8 @@ $(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/cts.tcl flow/scan.tcl fl
 $(eval $(call content_stamp,route,$(BUILD)/cts.odb flow/route.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
 $(eval $(call content_stamp,finish,$(BUILD)/route.odb flow/finish.tcl $(LIBRARY)))
 $(eval $(call content_stamp,stream,$(BUILD)/final.odb flow/stream.py flow/kit.py))
-$(eval $(call content_stamp,eco,$(BUILD)/final.odb flow/eco.tcl flow/minicoy_ice/eco.tcl $(LIBRARY)))
-$(eval $(call content_stamp,eco_stream,$(BUILD)/eco.odb flow/stream.py flow/kit.py))
+$(eval $(call content_stamp,extract,$(BUILD)/route.odb flow/extract.tcl $(LIBRARY)))
+$(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl flow/minicoy_ice/eco.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@test -n "$(DESIGN_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
@@ -97,13 +99,15 @@ STREAM = $(KLAYOUT) -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR)
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stream.stamp
 	$(call stage,stream,$(STREAM) -rd def=$(BUILD)/final.def -rd gds=$@)
 
-eco: $(BUILD)/eco.gds
+# Repairs on the extracted parasitics of the routed database. The stage is
+# not yet in the chain to final.odb: its detailed route rerouted the whole
+# block and has not finished on this design. The SPEF is left out of the
+# ECO's stamp because write_spef dates it.
+$(BUILD)/route.spef: $(BUILD)/route.odb $(BUILD)/extract.stamp
+	$(call stage,extract,$(OPENROAD_RUN) flow/extract.tcl)
 
-$(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
+$(BUILD)/eco.odb: $(BUILD)/route.spef $(BUILD)/eco.stamp
 	$(call stage,eco,$(OPENROAD_RUN) flow/eco.tcl)
-
-$(BUILD)/eco.gds: $(BUILD)/eco.odb $(BUILD)/eco_stream.stamp
-	$(call stage,eco_stream,$(STREAM) -rd def=$(BUILD)/eco.def -rd gds=$@)
 
 # layout pictures: make image STAGE=place IMAGE_WIDTH=640
 STAGE ?= final

@@ -800,14 +800,18 @@ operand_loop_cycles            LOOP_LATENCY after an isolated PRB    10
 Floorplan and clocking
 ----------------------
 
-The core is sized from the synthesized netlist at a starting utilization
-of 48%. For the frozen RTL (place-02) the floorplan counts 17,957 um2 of
-standard cells by their LEF sizes, with the synthesis buffers removed, and
-5,618 um2 of macros. At 1.25:1 and on the row and track grids that gives a
-core of 248.400 x 198.720 um (49,362 um2, 47.8%), 2.16 um inside a die of
-252.720 x 203.040 um. The Liberty area of that synthesis is 23,460 um2
-with the macros. Scan flops, the clock tree and timing repair then add
-cells on top of that start.
+The die is the 1.25:1 rectangle of the outline goals, at most 51,100 um2,
+with the core 2.16 um inside it. Its height is set by the core area that
+holds the synthesized netlist at a starting utilization of 48%, capped by
+the goal's area, and the core height is then cut down to whole rows (0.27
+um). The core width is rounded to 0.432 um, so that it stays on the site
+and M5 track grids. For the frozen netlist that gives a die of 252.288 x
+201.960 um (50,952 um2, 1.2492:1) and a core of 247.968 x 197.640 um.
+Synthesis keeps every register under its RTL name, which costs some merging
+of equal flops, so the floorplan counts 18,237 um2 of standard cells by
+their LEF sizes and 5,618 um2 of macros, and the starting utilization is
+48.5% by the synthesis report's area (pass 3). Scan flops, the clock tree
+and timing repair then add cells on top of that start.
 
 ========================  ==============  ===============================
 Macro                     Place           Orientation and pins
@@ -820,10 +824,13 @@ factor banks 0 and 1      south, right    MY and R0, facing across 20 um
 
 Every macro stands upright and flush with the core edge, so no row beside
 it is shorter than 14 um, and a 2 um halo around it is a placement
-blockage. The FFT pins are on the west edge, the estimate pins on the
-north, the whitened outputs on the east, and the APB, interrupt, scan,
-clock and reset pins on the south, with ``clk`` and ``pclk`` in the middle
-between the two pairs of banks.
+blockage. The north banks sit on the M4 track just below the core top
+(0.024 um under it), because the core top is on the row grid. The FFT pins
+are on the west edge, the estimate pins on the north, the whitened outputs
+on the east, and the APB, interrupt, scan, clock and reset pins on the
+south. In the middle of the south edge ``rst_n``, ``clk``, ``pclk`` and
+``presetn`` sit 2 um apart on M5 tracks of their own, the clocks at the
+trunk rule's double width, and no other pin comes within 1 um of them.
 
 The supply grid has M1 and M2 rails on the 0.54 um row pitch, M5 straps
 every 5.4 um, M6 straps every 5.4 um and M7 straps every 10.8 um. The M7
@@ -832,10 +839,13 @@ modem's grid. The macros get their own M5 straps over their M4 supply
 pins. Signals route on M2 to M7.
 
 Both clocks enter at the south middle. The tree is built from clock
-buffers on the register sinks only; the SRAM clock pins are taken off
-before the tree is built and hung on the register tree afterwards, so
-that the macros are clocked with their read registers and not ahead of
-them. The trunk gets a non-default rule of double width and spacing, the
+buffers on the register sinks only. The SRAM clock pins are taken off
+before the tree is built, and each then gets a clock buffer of its own,
+fed from the register tree net whose arrival is about 110 ps ahead of the
+mean leaf. After the tree, each scan chain is reordered so that flops on
+one clock net follow each other, which keeps most shift hops on one leaf
+and saves most of the hold buffers that hops across leaves, and between
+gated and free registers, would need. The trunk gets a non-default rule of double width and spacing, the
 tree's wire estimate uses M5's resistance, and the SDC is read again
 after the tree so that the port budgets count from the mean clock arrival
 at the registers. Setup is repaired at SS and hold at FF.
