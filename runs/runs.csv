@@ -14,3 +14,8 @@ final-01,2026-12-24,fill and extraction of the full pass,-142.9,-75177.8,-1.5,0,
 cts-02,2026-12-24,clock tree with setup and hold repair (second full pass),-8.6,-73.1,-37.1,,,27959
 route-02,2026-12-24,detailed route (flow's report before extraction; second full pass),-26.2,-404.0,0.0,0,2,28706
 final-02,2026-12-24,fill and extraction of the second full pass,-56.8,-1198.2,0.0,0,2,28706
+synth-04,2026-12-24,synthesis keeping register names (pass 3; RTL with read slot copies),,,,,,23740
+place-03,2026-12-24,placement repair (pass 3; 1.25:1 die of 50952 um2; 6 threads),-19.0,-665.1,0.0,,,26710
+cts-03,2026-12-24,clock tree with chains by leaf and setup margin 45 (pass 3; 8 threads),0.0,0.0,0.0,,,28172
+route-03,2026-12-25,detailed route (flow's report before extraction; pass 3; 12 threads),0.0,0.0,-2.4,0,12,28215
+final-03,2026-12-25,fill and extraction of pass 3 (flow's report),0.0,0.0,0.0,0,12,28215
