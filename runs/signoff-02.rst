@@ -14,7 +14,12 @@ failed only on its pending row, which the clone still held::
 
    fail pending/*: nothing fails under the pending row minicoy_ice:slack: remove the row
 
-The row has been removed since. The RTL check, which left 4,931 registers
+The row has been removed since, and ``signoff run --only
+slack,electrical`` on the same database with the new pending list gave
+slack PASS (36 of 36 items) and electrical OPEN. ``make checks`` passed
+all three scripts (CHECKS PASS): 8 of 8 scan chains shift, no control
+output is unknown after reset, and the targets hold (starting utilization
+48.67%, die 1.2492:1 and 50,952 um2, SLVT 2.03%). The RTL check, which left 4,931 registers
 unproved in signoff-01, passed, and so did the goals of the new outline.
 
 ========================================  =====================  =====================
@@ -28,7 +33,7 @@ routing rule markers                      8 (clock pins)         12 (M5 clock tr
 registers not proved against the RTL      4,931                  0
 die                                       252.720 x 203.040 um   252.288 x 201.960 um
 die area, aspect                          51,312 um2, 1.2447     50,952 um2, 1.2492
-starting utilization (targets check)      47.76%                 48.5% (floorplan check)
+starting utilization (targets check)      47.76%                 48.67%
 placed cells, utilization                 168,102, 58.2%         157,488, 57.6%
 power on the workload at SS               71.7 mW                72.1 mW
 static IR drop                            0.56%                  0.60%
