@@ -64,7 +64,7 @@ $(eval $(call content_stamp,gpl,$(BUILD)/pdn.odb flow/gpl.tcl flow/scan.tcl flow
 $(eval $(call content_stamp,place,$(BUILD)/gpl.odb flow/place.tcl $(LIBRARY)))
 $(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/minicoy_ice/clock.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
 $(eval $(call content_stamp,route,$(BUILD)/cts.odb flow/route.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
-$(eval $(call content_stamp,finish,$(BUILD)/route.odb flow/finish.tcl $(LIBRARY)))
+$(eval $(call content_stamp,finish,$(BUILD)/eco.odb flow/finish.tcl $(LIBRARY)))
 $(eval $(call content_stamp,stream,$(BUILD)/final.odb flow/stream.py flow/kit.py))
 $(eval $(call content_stamp,extract,$(BUILD)/route.odb flow/extract.tcl $(LIBRARY)))
 $(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl flow/minicoy_ice/eco.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
@@ -91,7 +91,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.stamp
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
 	$(call stage,route,$(OPENROAD_RUN) flow/route.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(BUILD)/finish.stamp
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/finish.stamp
 	$(call stage,finish,$(OPENROAD_RUN) flow/finish.tcl)
 
 STREAM = $(KLAYOUT) -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR)
@@ -99,10 +99,9 @@ STREAM = $(KLAYOUT) -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR)
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stream.stamp
 	$(call stage,stream,$(STREAM) -rd def=$(BUILD)/final.def -rd gds=$@)
 
-# Repairs on the extracted parasitics of the routed database. The stage is
-# not yet in the chain to final.odb: its detailed route rerouted the whole
-# block and has not finished on this design. The SPEF is left out of the
-# ECO's stamp because write_spef dates it.
+# Repairs on the extracted parasitics of the routed database, then a new
+# detailed route; finishing starts from its database. The SPEF is left out
+# of the ECO's stamp because write_spef dates it.
 $(BUILD)/route.spef: $(BUILD)/route.odb $(BUILD)/extract.stamp
 	$(call stage,extract,$(OPENROAD_RUN) flow/extract.tcl)
 

@@ -23,10 +23,12 @@ estimate_parasitics -placement
 order_scan_chains_by_leaf $build/scan_chains.txt
 estimate_parasitics -placement
 
-# M4 keeps its default width, since the router joins double-width M4 wires
-# at corners with rect-only violations (6 on the trunk in route-01).
+# M4 and M5 keep their default width, since the router joins double-width
+# wires on them with vias and at corners into shapes that break the layers'
+# rect-only rule: 6 markers on M4 of the trunk in route-01, 12 on M5 at its
+# vias in route-03. Double spacing stays on both.
 create_ndr -name clock_trunk \
-  -width {M5 0.048 M6 0.064 M7 0.064} \
+  -width {M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach port {clk pclk} {
   assign_trunk_rule $port $trunk_depth

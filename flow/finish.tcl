@@ -1,7 +1,8 @@
-# Finishing: fill, extraction, final timing and the views for streaming
+# Finishing of the ECO's database: fill, extraction, final timing and the
+# views for streaming
 
 source flow/lib.tcl
-open_stage route [list $setup_corner $hold_corner]
+open_stage eco [list $setup_corner $hold_corner]
 read_constraints 1
 
 # A row next to SLVT cells needs SLVT fillers (DPL-0050 in route-01), so
