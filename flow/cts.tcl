@@ -23,12 +23,12 @@ estimate_parasitics -placement
 order_scan_chains_by_leaf $build/scan_chains.txt
 estimate_parasitics -placement
 
-# M4 and M5 keep their default width, since the router joins double-width
-# wires on them with vias and at corners into shapes that break the layers'
-# rect-only rule: 6 markers on M4 of the trunk in route-01, 12 on M5 at its
-# vias in route-03. Double spacing stays on both.
+# The trunk rule doubles the spacing only. Where a double-width wire meets
+# a via or turns a corner, the router merges them into a shape that breaks
+# the layer's rect-only rule: 6 markers on M4 in route-01, 12 on M5 in
+# route-03, and 3 on M6 beside the clk pin after the ECO's reroute of
+# pass 4.
 create_ndr -name clock_trunk \
-  -width {M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach port {clk pclk} {
   assign_trunk_rule $port $trunk_depth
