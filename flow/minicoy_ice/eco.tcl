@@ -1,17 +1,24 @@
 # Minicoy-ICE ECO repairs, applied to the routed and extracted database by flow/eco.tcl
 
-# Hold margin on extracted parasitics, ps, as for setup in closing.tcl. Nets
-# that the repairs create have no extracted parasitics until the final
-# extraction, and a few ps of margin covers them.
+# Nets that the repairs create or change have no parasitics in this session
+# (EST-0027), so every edit is timed as if it had no wire until finishing
+# extracts it. In pass 4 the 20% margins of the earlier stages made
+# repair_design buffer 41 nets, against 3 real slew violators, and one of
+# them sat on the worst setup path: +20.8 ps before the ECO, -15.2 ps once
+# extracted after it. Here the repairs therefore aim only 5% under the
+# limits, so that they touch the violators and little else.
+set eco_slew_margin 5
+set eco_cap_margin 5
+
+# Hold margin on extracted parasitics, ps, as for setup in closing.tcl
 set eco_hold_margin 5
 set eco_iterations 1000
 
-# Electrical repair keeps the 20% margins of the earlier stages. Setup
-# repair works on every violating endpoint here, since only about a hundred
-# are left after routing.
+# Setup repair works on every violating endpoint here, since only a few are
+# left after routing.
 proc eco_edits {} {
-  global slew_margin cap_margin eco_setup_margin eco_hold_margin eco_iterations
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin eco_iterations
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_iterations -verbose
   repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
 }
