@@ -19,3 +19,8 @@ place-03,2026-12-24,placement repair (pass 3; 1.25:1 die of 50952 um2; 6 threads
 cts-03,2026-12-24,clock tree with chains by leaf and setup margin 45 (pass 3; 8 threads),0.0,0.0,0.0,,,28172
 route-03,2026-12-25,detailed route (flow's report before extraction; pass 3; 12 threads),0.0,0.0,-2.4,0,12,28215
 final-03,2026-12-25,fill and extraction of pass 3 (flow's report),0.0,0.0,0.0,0,12,28215
+cts-04,2026-12-25,clock tree of pass 4 (same inputs and figures as cts-03; 12 threads),0.0,0.0,0.0,,,28172
+route-04,2026-12-25,detailed route with the trunk rule's M5 at default width (flow's report before extraction; pass 4; 12 threads),0.0,0.0,-2.4,0,0,28215
+eco-01,2026-12-25,ECO on route-04's extraction with 20% electrical margins and full reroute (ECO's own view; pass 4),0.0,0.0,0.0,,3,28223
+final-04,2026-12-25,fill and extraction of pass 4 after the ECO (flow's report),-15.2,-22.7,0.0,0,3,28223
+signoff-03,2026-12-25,sign-off of pass 4 stopped after the timing group (setup fails; electrical clean),-15.2,-22.7,,,,

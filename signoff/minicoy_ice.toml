@@ -7,6 +7,19 @@ synth = "build/minicoy_ice/synth.v"
 odb = "build/minicoy_ice/final.odb"
 gds = "build/minicoy_ice/final.gds"
 
+# Hand-off views committed in views/ by make views
+[[rebuilt]]
+committed = "views/minicoy_ice.lef"
+built = "build/minicoy_ice/handoff/minicoy_ice.lef"
+
+[[rebuilt]]
+committed = "views/minicoy_ice_ss.lib"
+built = "build/minicoy_ice/handoff/minicoy_ice_ss.lib"
+
+[[rebuilt]]
+committed = "views/minicoy_ice_ff.lib"
+built = "build/minicoy_ice/handoff/minicoy_ice_ff.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/minicoy_ice_func.sdc"]
