@@ -24,3 +24,7 @@ route-04,2026-12-25,detailed route with the trunk rule's M5 at default width (fl
 eco-01,2026-12-25,ECO on route-04's extraction with 20% electrical margins and full reroute (ECO's own view; pass 4),0.0,0.0,0.0,,3,28223
 final-04,2026-12-25,fill and extraction of pass 4 after the ECO (flow's report),-15.2,-22.7,0.0,0,3,28223
 signoff-03,2026-12-25,sign-off of pass 4 stopped after the timing group (setup fails; electrical clean),-15.2,-22.7,,,,
+cts-05,2026-12-25,clock tree of pass 5 (same figures as cts-03; 12 threads),0.0,0.0,0.0,,,28172
+route-05,2026-12-25,detailed route with the trunk rule at default widths (flow's report before extraction; pass 5; 12 threads),0.0,0.0,0.0,0,0,28216
+eco-02,2026-12-25,ECO on route-05's extraction with 5% electrical margins and full reroute (ECO's own view; pass 5),0.0,0.0,0.0,,0,28217
+final-05,2026-12-25,fill and extraction of pass 5 after the ECO (flow's report),0.0,0.0,0.0,0,0,28217
