@@ -829,8 +829,9 @@ blockage. The north banks sit on the M4 track just below the core top
 are on the west edge, the estimate pins on the north, the whitened outputs
 on the east, and the APB, interrupt, scan, clock and reset pins on the
 south. In the middle of the south edge ``rst_n``, ``clk``, ``pclk`` and
-``presetn`` sit 2 um apart on M5 tracks of their own, the clocks at the
-trunk rule's double width, and no other pin comes within 1 um of them.
+``presetn`` sit 2 um apart on M5 tracks of their own, the clocks at
+twice the width of a signal pin, and no other pin comes within 1 um of
+them.
 
 The supply grid has M1 and M2 rails on the 0.54 um row pitch, M5 straps
 every 5.4 um, M6 straps every 5.4 um and M7 straps every 10.8 um. The M7
@@ -845,8 +846,9 @@ fed from the register tree net whose arrival is about 110 ps ahead of the
 mean leaf. After the tree, each scan chain is reordered so that flops on
 one clock net follow each other, which keeps most shift hops on one leaf
 and saves most of the hold buffers that hops across leaves, and between
-gated and free registers, would need. The trunk gets a non-default rule of double width and spacing, the
-tree's wire estimate uses M5's resistance, and the SDC is read again
+gated and free registers, would need. The trunk gets a non-default rule of double spacing at the
+default widths, since double-width wires broke the rect-only rule where
+they met vias, the tree's wire estimate uses M5's resistance, and the SDC is read again
 after the tree so that the port budgets count from the mean clock arrival
 at the registers. Setup is repaired at SS and hold at FF.
 

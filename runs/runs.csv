@@ -28,3 +28,5 @@ cts-05,2026-12-25,clock tree of pass 5 (same figures as cts-03; 12 threads),0.0,
 route-05,2026-12-25,detailed route with the trunk rule at default widths (flow's report before extraction; pass 5; 12 threads),0.0,0.0,0.0,0,0,28216
 eco-02,2026-12-25,ECO on route-05's extraction with 5% electrical margins and full reroute (ECO's own view; pass 5),0.0,0.0,0.0,,0,28217
 final-05,2026-12-25,fill and extraction of pass 5 after the ECO (flow's report),0.0,0.0,0.0,0,0,28217
+signoff-04,2026-12-25,make signoff --record in a clean clone of e88cb41 on pass 5 (SIGNOFF PASS; 12 threads),14.6,0.0,4.65,0,0,28217
+signoff-05,2026-12-25,release run: make signoff --release in a clean clone of 6d95ffa on pass 5 (SIGNOFF PASS; 12 threads),14.6,0.0,4.65,0,0,28217

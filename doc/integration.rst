@@ -1,0 +1,588 @@
+Minicoy-ICE integration notes
+=============================
+
+The modem top level takes ``minicoy_ice`` as one hard macro of 252.288 x
+201.960 um. Inside it are the whole CSI-IM covariance engine, its six SRAM
+macros, the clock trees of ``clk`` and ``pclk`` and a supply grid that ends
+in M7 straps. The notes are written from the layout of pass 5 (database
+final-05, sign-off run signoff-04), and each figure names the run that gave
+it. This is release 1.0, which is signed off (release run signoff-05).
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Value
+     - Run
+   * - Die (LEF size, origin at the lower left)
+     - 252.288 x 201.960 um, 50,952 um2, 1.2492:1
+     - final-05
+   * - Core
+     - 247.968 x 197.640 um, 2.16 um inside the die on every side
+     - final-05
+   * - Layers used for signals
+     - M2 to M7, with 22.5% of the routed wire on M5 to M7
+     - signoff-04
+   * - Obstructions in the LEF
+     - M1 to M7 and the Vt layers, each over the whole macro
+     - final-05
+   * - Left to the modem
+     - M8 and M9, for the supply grid only
+     -
+
+We block every layer that the block uses over its whole area rather than
+describe its wiring in the abstract. The modem routes no signal across the
+macro, since M8 and M9 over it belong to the modem's supply grid. Signals
+of the top level therefore go around it.
+
+Pins
+----
+
+Each interface has its pins on the edge that faces its neighbour. The FFT
+abuts the west edge, which is what its short input budget assumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 8 8 34
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Extent (um, along the edge)
+   * - West
+     - ``fft_*``
+     - M4
+     - 115
+     - y = 52.956 to 110.748
+   * - North
+     - ``est_*``
+     - M5
+     - 112
+     - x = 23.964 to 228.348
+   * - East
+     - ``wht_*``
+     - M4
+     - 113
+     - y = 99.996 to 110.748
+   * - South
+     - ``apb_*``, ``irq``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - M5
+     - 100
+     - x = 112.188 to 140.124
+   * - South
+     - ``rst_n``, ``clk``, ``pclk``, ``presetn``
+     - M5
+     - 4
+     - x = 123.132, 125.148, 127.164 and 129.132
+
+A signal pin is 0.024 um wide and reaches 0.084 um into the macro. Pins sit
+on every second routing track, a pitch of 0.096 um on the 0.048 um tracks
+of M4 and M5. The ``clk`` and ``pclk`` pins are 0.048 um wide, twice a signal
+pin, and each has a free track on either side. The four clock and reset
+pins sit in the middle of the south edge, about 2 um apart, and no other
+pin comes within 4 um of them. The full list of pins and their directions
+is in Minicoy-ICE interface, section Ports.
+
+Supply
+------
+
+The block's grid has M1 and M2 rails on the 0.54 um row pitch, M5 and M6
+straps every 5.4 um, and M7 straps every 10.8 um. The M7 straps are the
+supply pins of the macro, ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - Position
+   * - ``VSS``
+     - 23
+     - 0.544 um
+     - 10.8 um
+     - x = 3.888 + 10.8 k um for k = 0 to 22 (left edge), y = 2.151 to
+       199.809 um
+   * - ``VDD``
+     - 23
+     - 0.544 um
+     - 10.8 um
+     - x = 4.976 + 10.8 k um for k = 0 to 22 (left edge), y = 2.151 to
+       199.809 um
+
+The straps run north to south over the full core height, so the modem's
+horizontal M8 straps cross all 46 of them. The modem drops V7 vias where
+its M8 crosses a strap of the same net and feeds M8 from its vertical M9.
+Our IR-drop analysis held every M7 strap at the ideal supply over its
+whole length, so the modem's M8 must reach every strap of both nets and
+at a pitch that keeps the drop along the straps inside its own share (see
+Power). Note that our own V6 arrays needed a cut pitch of 0.078 um,
+because the spacing that the grid generator chose broke the deck's
+0.045 um rule. V7 arrays onto the straps can meet the same rule.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 36 24
+
+   * - Clock
+     - Period
+     - Registers
+     - Pin capacitance, SS / FF
+   * - ``clk``
+     - 1017.25 ps (983.04 MHz), 10 ns in shift
+     - 21,805 flops and the six SRAM macros
+     - 15.0 / 15.4 fF
+   * - ``pclk``
+     - 5 ns (200 MHz), 10 ns in shift
+     - 744 flops (APB registers, interrupt, counter copies and the
+       ``pclk`` ends of the crossings)
+     - 5.4 / 5.9 fF
+
+The pin capacitances come from the hand-off Liberty of final-05. The two
+clocks are asynchronous. Every crossing between them is synchronized
+inside the block (Minicoy-ICE specification, Clock-domain crossings) and
+bounded at 1.0 ns by the block's own constraints, so the top level needs no
+phase relation between them and should time them as asynchronous.
+
+Both trees start at the pins in the middle of the south edge. The table
+gives the insertion delay from the clock pin to the registers that each
+interface's ports reach directly (the first register behind an input, the
+last one in front of an output), with extracted parasitics and one corner
+loaded at a time. An arrival is taken midway between its early and late
+value, as the sign-off takes it, so that the 5% derates cancel. The
+``apb`` group includes ``irq``, and the ``scan`` group holds ``scan_in`` and
+``scan_out`` only, since ``scan_en`` reaches every flop.
+``scripts/integration_figures.tcl`` measures them, and the figures are from
+final-05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 33 33
+
+   * - Ports
+     - Clock
+     - Registers
+     - SS, min / mean / max (ps)
+     - FF, min / mean / max (ps)
+   * - ``fft``
+     - ``clk``
+     - 115
+     - 355.3 / 364.4 / 368.6
+     - 211.5 / 218.7 / 221.9
+   * - ``est``
+     - ``clk``
+     - 113
+     - 355.8 / 360.6 / 368.7
+     - 212.2 / 215.6 / 222.0
+   * - ``wht``
+     - ``clk``
+     - 124
+     - 359.9 / 362.8 / 368.7
+     - 214.7 / 216.9 / 222.0
+   * - ``scan``
+     - ``clk``
+     - 14
+     - 330.4 / 365.0 / 387.3
+     - 196.8 / 219.3 / 235.4
+   * - ``apb``
+     - ``pclk``
+     - 155
+     - 191.6 / 195.7 / 200.9
+     - 114.5 / 117.7 / 121.9
+   * - ``scan``
+     - ``pclk``
+     - 2
+     - 195.4 / 195.7 / 196.0
+     - 118.0 / 118.2 / 118.5
+
+Each SRAM clock pin has a clock buffer of its own, fed from an early point
+of the register tree (Minicoy-ICE specification, Floorplan and clocking).
+At SS the SRAM clocks arrive 40 to 55 ps ahead of the mean register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SRAM
+     - SS (ps)
+     - FF (ps)
+   * - ``u_cov_ram0.u_macro``
+     - 310.1
+     - 184.8
+   * - ``u_cov_ram1.u_macro``
+     - 307.0
+     - 182.2
+   * - ``u_est_ram0.u_macro``
+     - 320.9
+     - 195.5
+   * - ``u_est_ram1.u_macro``
+     - 316.0
+     - 190.0
+   * - ``u_fac_ram0.u_macro``
+     - 322.2
+     - 191.8
+   * - ``u_fac_ram1.u_macro``
+     - 320.1
+     - 190.0
+
+Over all registers, sign-off measured a mean arrival of 359.7 ps on
+``clk`` and 186.2 ps on ``pclk`` at SS, and 214.8 ps and 110.4 ps at FF.
+The skew among the port registers was 29.3 ps on ``clk`` and 14.7 ps on
+``pclk`` at SS, and the worst clock slew at a register was 43.4 ps at TT
+(signoff-04).
+
+Port budgets
+~~~~~~~~~~~~
+
+The block was closed to the budgets below. Each input and output delay
+counts from the clock's arrival at the block register whose arrival is
+nearest the mean of all registers of that clock, so it is measured after
+the block's insertion delay and not at the clock pin. The minimum delay is
+0 at every port. The last column is what a port path has inside the block
+after the 31 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 14 40
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Inside the block
+   * - ``fft_*``
+     - ``clk``
+     - 458 ps
+     -
+     - 1017.25 - 458 - 31 = 528 ps
+   * - ``est_*`` (``est_ready`` out)
+     - ``clk``
+     - 509 ps
+     - 509 ps
+     - 477 ps
+   * - ``wht_*`` (``wht_ready`` in)
+     - ``clk``
+     - 407 ps
+     - 407 ps
+     - 579 ps
+   * - ``apb_*``, ``irq``
+     - ``pclk``
+     - 2.5 ns
+     - 2.5 ns
+     - 2,469 ps
+   * - ``scan_in``, ``scan_out``, functional mode
+     - own chain's
+     - half the period
+     - half the period
+     - no data in this mode
+   * - every port, shift mode
+     - ``clk`` or ``pclk``
+     - 4 ns
+     - 4 ns
+     - 5,969 ps
+   * - ``rst_n``, ``presetn``
+     - own
+     - 0
+     -
+     - 1.0 ns to the first synchronizer stage, no hold check
+
+For example, the FFT's output register must deliver ``fft_data`` at the
+pin within 458 ps of the moment the same ``clk`` edge reaches the block's
+registers, which is about 374 ps after the pin at SS. If the top's tree
+reaches that FFT register 50 ps earlier than the block's registers, the
+FFT gains 50 ps for setup. Its clock to output and wire must then take at
+least 50 ps at every corner, because the block's hold was closed for data
+that changes no earlier than the clock edge at its registers. The simplest
+plan is to balance the top's tree at the neighbouring registers to the
+insertion delays above. The hand-off Liberty carries the clock tree paths
+of ``clk`` and ``pclk`` for the top's clock tree tool.
+
+Every input was timed as driven by ``BUFx4_ASAP7_75t_L`` and every output
+as loaded with 5 fF. Data inputs present 0.69 to 2.75 fF at SS, and the
+unread inputs (``apb_pwdata[31:20]`` and ``test_mode``) present none. A
+stronger driver or a smaller load only helps, and a weaker one must be
+timed with the Liberty, which has no driver built in. On final-05, with
+one corner loaded at a time, the tightest port path was ``est_ready``,
+from ``u_cdc.clk_running``, with +29.2 ps of setup slack at SS. The
+tightest input hold was +16.0 ps at FF (``scan_in[1]``) and the tightest
+output hold +50.5 ps at FF (``scan_out[3]``).
+
+Resets
+------
+
+``rst_n`` resets the compute domain (``clk``) and ``presetn`` the APB domain
+(``pclk``). Both are active low and may be asserted and released at any
+time, because each enters a two-flop synchronizer of its own domain and the
+top needs no synchronizer of its own. Every register resets synchronously,
+so a domain is in reset from the second rising edge of its clock after its
+pin falls until the second rising edge after it rises (Minicoy-ICE
+specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While the domain is in reset
+     - When it ends
+   * - ``rst_n`` alone
+     - ``est_ready`` and ``wht_valid`` are low and FFT REs are ignored. The
+       valid state of every subband is cleared and the estimate banks are
+       emptied. The counters are cleared and read 0 over APB, ``STATUS``
+       bit 1 is set, and a pending memory read is cancelled. The APB
+       registers keep their values and can be read and written.
+     - The APB side sends the whole configuration again, arm bits
+       included. Whitening uses the identity until new factors are
+       written. SRAM contents are never reset.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values, and every occasion
+       in progress is cut and counted in ``OCCASIONS_CUT``. The engine
+       keeps its stored averages and factors.
+     - The reset configuration is sent to the engine. Its arm bits are 0,
+       so no occasion starts until software programs and arms the block
+       again.
+
+Each reset must be held low for at least 20 ns, alone or together with the
+other. The specification derives this from the synchronizers of both
+domains and the clearing of every handshake. A reset of ``rst_n`` alone
+needs W > 2 Tc + 3 Tp and one of ``presetn`` alone W > 3 Tc + 3 Tp, with
+Tc = 1.017 ns and Tp = 5 ns, so 20 ns leaves 1.9 ns over the tighter case.
+During a reset the top must hold the following.
+
+* Both clocks run at their functional periods, since the reset takes
+  effect on clock edges and the minimum assumes those periods. With slower
+  clocks the reset must be longer, by the same formula.
+* ``scan_en`` and ``test_mode`` stay at 0.
+* The APB master keeps away from the block while the APB domain is in
+  reset, because the interface gives no outcome for such an access.
+  Accesses during a compute reset alone are served as usual.
+
+The FFT, the estimator and the whitened-channel receiver need not change
+their behaviour, because the block's ready and valid outputs are low and
+its FFT input is ignored. The FFT occasion in progress during a compute
+reset is lost, since the reset clears the engine's state (Minicoy-ICE
+specification, Resets).
+
+Scan
+----
+
+Every one of the 22,549 flops is a kit scan flop (``SDFH``) on one of eight
+chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, so no chain crosses a clock and none has a lockup latch. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Data at ``scan_out``
+   * - 0 to 6
+     - ``clk``
+     - 3,115
+     - inverted, after 3,115 shift clocks
+   * - 7
+     - ``pclk``
+     - 744
+     - true, after 744 shift clocks
+
+The chains are from final-05. Each stage passes its inverted output
+(``QN``) to the next, so a chain with an odd number of flops returns its
+input inverted. In the shift mode both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` at 1. The clock gates take their test enable
+from ``scan_en``, so every register is clocked during shift. ``test_mode``
+has no reader and only marks the mode. The scan shift simulation of the
+final netlist (``make checks`` of signoff-04) shifted all eight chains bit for
+bit, with ``rst_n`` and ``presetn`` held high.
+
+The modem's test controller must do the following.
+
+* Hold ``scan_en`` and ``test_mode`` at 1 for the whole shift, and at 0 in
+  functional operation.
+* Run ``clk`` and ``pclk`` with a period of 10 ns or more. A full load
+  takes 3,115 ``clk`` cycles for chains 0 to 6 and 744 ``pclk`` cycles for
+  chain 7.
+* Apply ``scan_in`` and sample ``scan_out`` within the 4 ns budgets of the
+  shift mode, counted from the block's mean clock arrival.
+* Expect chains 0 to 6 to return their data inverted and chain 7 true.
+
+In signoff-04 the shift mode had +251.9 ps of setup slack at SS and
++4.65 ps of hold at FF. The project has run no capture cycle and no test
+pattern, only the shift.
+
+Power
+-----
+
+Power was computed at SS on the final netlist with extracted parasitics,
+with the activity of the bench's four-carrier workload (``+test=workload``)
+over its second occasion, 37,600 ns at the functional clocks. The activity
+comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Power (mW)
+     - Note
+   * - Clock tree
+     - 17.0
+     -
+   * - Registers
+     - 17.1
+     -
+   * - Combinational logic
+     - 10.4
+     -
+   * - SRAM macros
+     - 27.7
+     - estimate, see below
+   * - Total
+     - 72.1
+     - 2,712 nJ over the window, 114.5 mA at 0.63 V
+
+The figures are from signoff-04. The SRAM figure has two parts. The
+typical-only fakeram Liberty gives 16.7 mW for the six macros, and the
+sign-off adds the assumed 1.5 mW for each 256x64 macro and 2.5 mW for each
+256x128 macro at full access rate, 11.0 mW in all. Both parts are
+estimates, and together they may count the SRAM access power twice. Without
+the assumed 11.0 mW, the cells and the SRAM models give 46.6 mW of internal
+power, 11.2 mW of switching power and 3.3 mW of leakage.
+
+The static IR drop inside the block was computed at that power with every
+M7 strap held at the ideal supply. The limit is 3% a rail, shared between
+the levels of the hierarchy because their drops add, so the modem's grid
+may lose what the block leaves of it between its supply and the block's
+M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - Rail
+     - Drop in the block
+     - Worst place
+     - Left for the modem's grid
+   * - ``VDD``
+     - 3.45 mV, 0.55%
+     - ``clkbuf_8_37__f_clk_regs`` (67.4, 46.2 um)
+     - 15.45 mV, 2.45% of 0.63 V
+   * - ``VSS``
+     - 3.78 mV, 0.60%
+     - ``clkbuf_8_42__f_clk_regs`` (91.9, 35.6 um)
+     - 15.12 mV, 2.40% of 0.63 V
+
+The drops are from signoff-04 and rest on the SRAM power estimates above.
+
+Estimates
+---------
+
+The six SRAMs are the kit's ``fakeram_256x64`` and ``fakeram_256x128``,
+which exist only as abstracts. Each has a LEF and one Liberty at the
+typical corner (0.7 V, 25 C), and no layout. Three things rest on them and
+are estimates.
+
+* Every timing path through an SRAM. The block times the macros with the
+  typical view at every corner and a derate of 10% (0.90 early, 1.10 late)
+  instead of the 5% of the other cells. The hand-off SDC carries the same
+  derates.
+* The SRAM power, and with it the IR drop.
+* The layout. The GDS holds empty cells where the macros sit, and our DRC
+  and LVS took the macros as black boxes by their LEF pins. The chip's
+  layout needs the real SRAM layouts merged in.
+
+Real SRAM views will change timing, power and layout, and the block must
+then be closed again.
+
+Open items
+----------
+
+The block is signed off. The release run (signoff-05) and the run before
+it (signoff-04) both gave SIGNOFF PASS on the same database, and
+signoff/pending is empty. Setup passes by +14.6 ps at SS and hold by
++4.65 ps at FF, in both modes and at every corner.
+
+The top level should also know the following.
+
+* Hold at FF passes by 4.65 ps inside the block. Hold inside a block can
+  read a few ps worse in flat timing at the top than alone, so the top
+  should check hold flat at FF with the netlist and SPEF.
+* The DRC deck ran on 110 of the die's 546 windows, and the markers of
+  the 16 rules that stock blocks also break were not judged.
+* The kit has no antenna rules and no LVS deck, so antennas were not
+  checked and LVS traced metal to the cell pins without extracting
+  devices.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database into
+``build/minicoy_ice/handoff/``. They are built again when the database,
+``flow/handoff.tcl``, the flow's shared procedures and block settings, or
+either mode's constraints change. Each OpenROAD session loads exactly one
+corner, because a session with several gives the fast Liberty the slow corner's clock to output, which
+would hide hold misses at the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - Use
+     - Written by
+   * - ``minicoy_ice.lef``
+     - abstract for the modem's floorplan, grid and router
+     - session ``handoff_model_ss`` (``write_abstract_lef`` with every
+       used layer blocked)
+   * - ``minicoy_ice_ss.lib``
+     - timing model for setup at the top level
+     - session ``handoff_model_ss``
+   * - ``minicoy_ice_ff.lib``
+     - timing model for hold at the top level
+     - session ``handoff_model_ff``
+   * - ``minicoy_ice_func.sdc``
+     - the functional constraints, for flat timing with the netlist and
+       SPEF
+     - session ``handoff_sdc_func``
+   * - ``minicoy_ice_shift.sdc``
+     - the same for the shift mode
+     - session ``handoff_sdc_shift``
+   * - ``minicoy_ice.gds``
+     - layout for the chip's stream and its DRC and LVS
+     - copy of the GDS that the stream stage writes from the final DEF
+   * - ``minicoy_ice.v``
+     - netlist for flat timing, gate-level simulation and LVS
+     - copy of the finishing stage's netlist
+   * - ``minicoy_ice.spef``
+     - parasitics for flat timing, one extraction used at SS and FF
+     - copy of the finishing stage's extraction
+
+The two Liberty files are written by ``write_timing_model`` from a session
+with one corner, the extracted parasitics and the functional constraints,
+read without their input driving cells. Otherwise the model would carry
+our assumed ``BUFx4`` driver in every input arc, and the top would time
+its own driver on top of it. There is no Liberty of the shift mode, so
+shift timing at the top level is done flat.
+
+Each SDC comes from its own session, which reads the mode's full
+constraints with the driving cells and writes them back with
+``write_sdc``, derates included. The written file sources nothing and states
+every delay as a plain number, but its port delays refer to a register
+clock pin inside the block (``-reference_pin``), so it must be read with
+the block's netlist.
+
+The views of final-05 were written by ``flow/handoff.tcl`` from that
+database, and the LEF and the two Liberty files are committed in
+``views/``. No top-level run has been made with them yet.

@@ -11,22 +11,30 @@ accumulate lanes and six SRAM macros.
 
 ![Routed minicoy_ice](doc/images/final.png)
 
-The picture is the finished layout of pass 3 (route-03): estimate banks
-in the north corners, covariance and factor pairs on the south edge, FFT
-pins on the west, estimate pins on the north, whitened outputs on the
-east.
+The picture is the released layout (final-05): estimate banks in the
+north corners, covariance and factor pairs on the south edge, FFT pins on
+the west, estimate pins on the north, whitened outputs on the east.
 
-**The block is not signed off.** Pass 3 took the RTL from a clean
-checkout to GDS by `make signoff` at commit cbcf016, and its sign-off run
-(signoff-02) passes 25 checks. Setup (+24.9 ps at SS) and hold (+0.98 ps
-at FF) pass in both modes at every corner, and so do the RTL check, DRC,
-LVS, power, IR drop, the clock checks and the outline goals. Two checks
-are open, each in `signoff/pending`: 5 pins break the slew limit at SS,
-and the router left 12 rect-only markers on the M5 clock trunk. The run
-itself ended in SIGNOFF FAIL only because the slack row was still
-pending, and that row is gone. The project's own checks (scan shift,
-four-state reset, targets) all pass on the same database. The ECO stage on extracted parasitics
-exists as `make eco` but is not in the chain yet.
+## Release 1.0
+
+**Release 1.0 is signed off.** `make signoff` in a clean checkout of
+commit e88cb41, beside the locked limits, gave SIGNOFF PASS with 29
+checks passed and the lock judged (signoff-04, with `--record`), and the
+project's own checks passed on the same database (CHECKS PASS). The
+release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+commit 6d95ffa, which adds the recorded figures, applied the release bars,
+compared the figures with the record and gave SIGNOFF PASS with 30
+checks passed (signoff-05). The layout is pass 5 (route-05),
+with the ECO stage on extracted parasitics in the chain. Its synthesis
+to placement were reused from pass 3 by content stamp, since their inputs
+had not changed, and the two sign-off runs reused every stage of pass 5
+the same way. `signoff/pending` is empty, and the hand-off views build
+with `make handoff` (see Building).
+
+The modem's top level takes the block as a hard macro. Its integration
+notes are in `doc/integration.rst`, and the abstract LEF and the SS and FF
+Liberty are committed in `views/`, where every sign-off run compares them
+with its rebuild.
 
 ## RTL freeze
 
@@ -43,31 +51,35 @@ from freeze on.
 
 ## Targets and results
 
+Figures from signoff-04 (commit e88cb41), which the release run
+signoff-05 repeated to the digit, unless the run column says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass | signoff-02, CI |
+| Function | bit-exact against the reference model | 12 of 12 bench runs pass | signoff-04, CI |
 | Tones dropped, four-carrier workload | 0 | 0 | bench `+test=workload` |
 | Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | bench `+test=workload` |
 | Whitening while tones arrive | reported | 20.52 cycles a PRB | bench `+test=workload` |
 | Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
 | Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-02, CI |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff-02, CI |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-04, CI |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff-04, CI |
 | Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -19.0 ps (TNS -665 ps) | place-03 |
-| Compute clock at SS with OCV, routed and extracted | no negative slack | +24.9 ps | signoff-02 |
-| Hold at FF | no negative slack | +0.98 ps | signoff-02 |
-| APB clock | 200 MHz | no `pclk` path fails | signoff-02 |
-| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 133,375 without buffers and ties at synthesis | signoff-02 |
-| Outline | die 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization | 1.2492:1, 50,952 um2, 48.7% by LEF sizes | signoff-02 goals, `make checks` |
-| Scan | full scan, 8 chains | 7 chains of 3,115 flops on `clk`, 744 on `pclk`, all shift | `make checks` of pass 3 |
-| SLVT share | at most 35% of cells | 2.0% after extraction | final-03 |
-| Signal layers | M1 to M7, M8 and M9 free | M2 to M7 (22% on M5 to M7), supply pins on M7, no global-route overflow | route-03 |
-| Routing | no violation | 12 M5 rect-only markers on the clock trunk | signoff-02 |
-| Power on the workload at SS | reported | 72.1 mW | signoff-02 |
-| Static IR drop | at most 3% a rail | 0.60% | signoff-02 |
-| DRC, LVS | clean | pass | signoff-02 |
-| Slew at SS | at most 320 ps | 5 pins over, worst 360.5 ps | signoff-02 |
-| Project checks: scan shift, four-state reset, targets | pass | all pass (scan 8 of 8 chains, four-state, targets: starting utilization 48.67%, die 1.2492:1 and 50,952 um2, SLVT 2.03%) | `make checks` of pass 3 |
+| Compute clock at SS with OCV, routed and extracted | no negative slack | +14.6 ps (shift mode +251.9 ps) | signoff-04 |
+| Hold at FF | no negative slack | +4.65 ps | signoff-04 |
+| APB clock | 200 MHz | no `pclk` path fails | signoff-04 |
+| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 133,375 without buffers and ties at synthesis; 157,516 placed | signoff-04 |
+| Outline | die 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization | 1.2492:1, 50,952 um2, 48.7% by LEF sizes | signoff-04 goals, `make checks` |
+| Scan | full scan, 8 chains | 7 chains of 3,115 flops on `clk`, 744 on `pclk`, all shift | `make checks` of signoff-04 |
+| SLVT share | at most 35% of cells | 2.03% (3,197 of 157,516) | `make checks` of signoff-04 |
+| Signal layers | M1 to M7, M8 and M9 free | M2 to M7 (22.5% on M5 to M7), supply pins on M7, no global-route overflow | route-05 |
+| Routing | no violation | 0 markers, 0 opens, 0 shorts | signoff-04 |
+| Slew, capacitance, fanout | within the limits at every corner | 0 pins over; worst slew 318.2 ps at SS (limit 320 ps) | signoff-04 |
+| Power on the workload at SS | reported | 72.1 mW (clock tree 17.0, registers 17.1, logic 10.4, SRAM 27.7) | signoff-04 |
+| Static IR drop | at most 3% a rail | 0.60% on VSS, 0.55% on VDD | signoff-04 |
+| DRC, LVS | clean | pass (DRC on 110 of 546 windows) | signoff-04 |
+| Hand-off views | LEF and Liberty equal to the rebuild | 3 of 3 equal | signoff-04 |
+| Project checks: scan shift, four-state reset, targets | pass | all pass (scan 8 of 8 chains, four-state, targets: starting utilization 48.67%, die 1.2492:1 and 50,952 um2, SLVT 2.03%) | `make checks` of signoff-04 |
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -85,7 +97,8 @@ recorded in `runs/`.
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and ECO scripts, with the block's settings in `flow/minicoy_ice/` |
 | `scripts/` | the project's own checks of what the sign-off command does not measure |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, unit interfaces, verification plan, design review |
+| `doc/` | specification, interface, unit interfaces, verification plan, design review, integration notes |
+| `views/` | the committed hand-off LEF and Liberty, generated by `make handoff` |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -103,8 +116,9 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | builds and runs the twelve bench runs in Verilator |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `route`, `final` | one flow stage each, database under `build/minicoy_ice/` |
-| `make extract`, `make eco` | extraction of the routed database, and repairs on its parasitics with a new detailed route (not yet in the chain to `final.odb`) |
-| `make handoff` | the views for the modem top level: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes |
+| `make extract`, `make eco` | extraction of the routed database, and repairs on its parasitics with a new detailed route; finishing starts from `eco.odb` |
+| `make handoff` | the views for the modem top level in `build/minicoy_ice/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes (`views/README.rst`) |
+| `make views` | copies the built LEF and Liberty over the committed ones in `views/` |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
 
@@ -112,20 +126,23 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-- Slew at SS breaks the 320 ps limit on 5 pins, by at most 40.5 ps
-  (signoff-02). TT and FF pass. The ECO stage (`make extract eco`) repairs
-  them on extracted parasitics in its own view, but its detailed route
-  reroutes the whole block, has not finished on this design and is not in
-  the chain to `final.odb`.
-- The router leaves 12 rect-only markers on M5 of the `clk` trunk, where
-  the trunk rule's double-width M5 meets a via (route-03). The next step is
-  a trunk rule without the M5 width, as M4 already has.
-- Hold at FF passes by only 0.98 ps (signoff-02), and the flow still needs
-  7,595 hold buffers at the clock stage (cts-03), short of a few thousand.
-  Most of the rest sit on the 3,319 scan hops that still cross clock nets
-  and on the SRAM inputs.
-- `runs/signoff.csv` holds the figures of signoff-02, a run that was not
-  signed off. The next pass that changes the layout must be made with
-  `make signoff SIGNOFF_ARGS=--record`.
+Nothing fails sign-off. These weaknesses are known and listed:
+
+- The clock stage still inserts 7,595 hold buffers (cts-05), short of the
+  aim of a few thousand. 2,836 of them sit on the 1,428 scan hops that
+  cross clock nets, and most of the rest on functional paths, among them
+  those in front of the SRAM write data pins (route-05). The flow's 15 ps
+  hold margin at the clock stage dates from before the ECO stage and was
+  not lowered in this release.
+- Hold at FF passes by 4.65 ps and setup at SS by 14.6 ps, and the worst
+  slew at SS is 1.8 ps under its limit (signoff-04).
+- The ECO stage reroutes every signal net, which costs about 36 minutes
+  and 29 GB at twelve threads, and its own report after routing still
+  reads the parasitics from before it. Only finishing's extraction sees
+  what the reroute changed (eco-01).
+- The SRAMs are abstracts with a typical-only Liberty, so their timing,
+  power and layout are estimates (doc/integration.rst, Estimates).
 - Three mutants survive (2, 22 and 91), each argued unobservable in the
   verification plan.
+- `duplicates` lists nine lines of extraction that `flow/extract.tcl` and
+  `flow/finish.tcl` share, not merged.
