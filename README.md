@@ -74,7 +74,7 @@ signoff-05 repeated to the digit, unless the run column says otherwise.
 | SLVT share | at most 35% of cells | 2.03% (3,197 of 157,516) | `make checks` of signoff-04 |
 | Signal layers | M1 to M7, M8 and M9 free | M2 to M7 (22.5% on M5 to M7), supply pins on M7, no global-route overflow | route-05 |
 | Routing | no violation | 0 markers, 0 opens, 0 shorts | signoff-04 |
-| Slew, capacitance, fanout | within the limits at every corner | 0 pins over; worst slew 318.2 ps at SS (limit 320 ps) | signoff-04 |
+| Slew and capacitance | within the limits at every corner (no fanout limit is set) | 0 pins over; worst slew 318.2 ps at SS (limit 320 ps) | signoff-04 |
 | Power on the workload at SS | reported | 72.1 mW (clock tree 17.0, registers 17.1, logic 10.4, SRAM 27.7) | signoff-04 |
 | Static IR drop | at most 3% a rail | 0.60% on VSS, 0.55% on VDD | signoff-04 |
 | DRC, LVS | clean | pass (DRC on 110 of 546 windows) | signoff-04 |
