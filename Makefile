@@ -4,7 +4,9 @@ TOP := minicoy_ice
 DESIGN_JSON ?= design.json
 BUILD := build/$(TOP)
 LOGS := $(BUILD)/logs
-NUM_THREADS ?= 8
+# Every stage runs at this thread count, and the release is built at it, so
+# that a rebuild repeats the release exactly.
+NUM_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
@@ -34,7 +36,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn gpl place cts route extract eco final gds image check-floorplan check-floorplan-case early signoff-sources ci signoff clean-flow FORCE
+.PHONY: synth floorplan pdn gpl place cts route extract eco final gds image check-floorplan check-floorplan-case release-pins early signoff-sources ci signoff clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -58,9 +60,9 @@ $(BUILD)/$(1).stamp: FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(DESIGN_FILES) flow/synth.tcl flow/abc_delay.script flow/minicoy_ice/setup.tcl))
-$(eval $(call content_stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/minicoy_ice/floorplan.tcl $(LIBRARY)))
+$(eval $(call content_stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/minicoy_ice/floorplan.tcl flow/minicoy_ice/release_pins.txt $(LIBRARY)))
 $(eval $(call content_stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LIBRARY)))
-$(eval $(call content_stamp,gpl,$(BUILD)/pdn.odb flow/gpl.tcl flow/scan.tcl flow/minicoy_ice/floorplan.tcl $(LIBRARY)))
+$(eval $(call content_stamp,gpl,$(BUILD)/pdn.odb flow/gpl.tcl flow/scan.tcl $(LIBRARY)))
 $(eval $(call content_stamp,place,$(BUILD)/gpl.odb flow/place.tcl $(LIBRARY)))
 $(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/minicoy_ice/clock.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
 $(eval $(call content_stamp,route,$(BUILD)/cts.odb flow/route.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
@@ -129,9 +131,19 @@ check-floorplan-case: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl te
 	@CHECK_CASE=tests/cases/floorplan_faults.tcl $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_case.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) " $(LOGS)/check_floorplan_case.log; \
 	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a faulty design"; exit 1; fi; \
-	  for item in outline orientation pin_side chain_link routing_layers; do \
+	  for item in outline release_die release_pins orientation pin_side chain_link routing_layers; do \
 	    grep -q "^FAIL $$item" $(LOGS)/check_floorplan_case.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	  done; echo "check_floorplan: the faulty design fails as expected"
+
+# Die and pins of release 1.0, listed from its committed abstract. The
+# floorplan places every pin from the list and check-floorplan compares.
+RELEASE_LEF_COMMIT := e88cb41
+release-pins:
+	@mkdir -p $(BUILD)
+	git show $(RELEASE_LEF_COMMIT):views/$(TOP).lef > $(BUILD)/release.lef
+	$(PYTHON) scripts/release_pins.py $(BUILD)/release.lef \
+	  --source "the abstract of release 1.0 (views/$(TOP).lef at commit $(RELEASE_LEF_COMMIT))" \
+	  > flow/$(TOP)/release_pins.txt
 
 early: $(BUILD)/$(CHECK_STAGE).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/$(TOP).early

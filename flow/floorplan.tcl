@@ -24,22 +24,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The die, not the core, is the 1.25:1 rectangle. Its height comes from the
-# core area at the starting utilization and the ring, but no higher than the
-# outline goal's area allows, and the core height is cut down to whole rows.
-# The core width is rounded to both the site (0.054 um) and the M5 pitch
-# (0.048 um), which moves the ratio by at most 0.001.
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set ring [expr {2 * $core_margin}]
-set sum [expr {$ring * ($aspect_ratio + 1)}]
-set die_height [expr {($sum + sqrt($sum * $sum - 4 * $aspect_ratio * ($ring * $ring - $core_area))) / (2 * $aspect_ratio)}]
-set die_height [expr {min($die_height, sqrt($die_area_max / $aspect_ratio))}]
-set core_height [expr {floor(($die_height - $ring) / 0.27) * 0.27}]
-set die_height [expr {$core_height + $ring}]
-set core_width [expr {round(($aspect_ratio * $die_height - $ring) / 0.432) * 0.432}]
-set die_width [expr {$core_width + $ring}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+# The die and the pins are those of release 1.0, so that the block stays a
+# drop-in replacement at the top (the FFT abuts the west edge). The core is
+# the die less the ring. check-floorplan and the targets script judge the
+# starting utilization on the synthesized cells' Liberty area.
+lassign [read_release_pins $release_pins] die_width die_height
+set core_width [format %.3f [expr {$die_width - 2 * $core_margin}]]
+set core_height [format %.3f [expr {$die_height - 2 * $core_margin}]]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 set die_ratio [expr {$die_width / $die_height}]
 if {abs($die_ratio - $aspect_ratio) > $aspect_tolerance || $die_width * $die_height > $die_area_max} {
@@ -60,7 +55,7 @@ replace_scan_flops
 # builds trees on placed cells instead.
 remove_buffers
 place_block_macros
-place_block_pins
+place_release_pins
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,16 +1,10 @@
-# Global placement: cells, pins and scan chains
+# Global placement: cells and scan chains
 
 source flow/lib.tcl
 source flow/scan.tcl
-source flow/minicoy_ice/floorplan.tcl
 open_stage pdn $setup_corner
 read_constraints
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-
-# Pins move to their best place along their edge once the cells have a
-# first position.
-global_placement -skip_io -density $place_density -pad_left $place_pad -pad_right $place_pad
-place_block_pins
 
 global_placement -routability_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 stitch_scan_chains

@@ -6,8 +6,8 @@ reusing that clone's synthesis, floorplan, grid and placement from its
 first start at e29c5b2 (same inputs, cts-02 and route-02). After the GDS
 and the hand-off views it ran ``signoff run signoff/minicoy_ice.toml -j
 12``, which took 2,634 s, and then the project's own checks (``make
-checks``). The clone has no ``../shared``, so the lock check had nothing to
-compare there (N/A). The verdict line was::
+checks``). The locked limits were not beside the clone, so the lock check
+had nothing to compare there (N/A). The verdict line was::
 
    SIGNOFF FAIL minicoy_ice (not signed off): 18 passed; failed: equiv, drc, lvs, clocks;
    open: rtl, structure, routing, slack, electrical, record;

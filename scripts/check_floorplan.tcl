@@ -5,6 +5,7 @@
 # that alters the design or the settings after they are read.
 
 source flow/minicoy_ice/setup.tcl
+source flow/minicoy_ice/floorplan.tcl
 set build $::env(BUILD_DIR)
 set failures 0
 set outcome {}
@@ -56,8 +57,8 @@ if {$synth_area eq ""} {
   item start_utilization 0 "no chip area in $build/reports/synth_stat.txt"
 } else {
   set utilization [expr {$synth_area / ($core_width * $core_height)}]
-  item start_utilization [expr {abs($utilization - $start_utilization) <= 0.01}] \
-    [format "%.2f%% (%.1f um2 over %.1f um2), target %.0f%% within 1 point" \
+  item start_utilization [expr {$utilization <= $start_utilization}] \
+    [format "%.2f%% (%.1f um2 over %.1f um2), at most %.0f%%, no lower bound since the die keeps the release 1.0 outline" \
       [expr {100 * $utilization}] $synth_area [expr {$core_width * $core_height}] [expr {100 * $start_utilization}]]
 }
 
@@ -264,6 +265,42 @@ foreach name {clk rst_n pclk presetn} {
   }
 }
 item clock_pins [expr {$far == 0}] "$far clock or reset pins outside the middle $south_gap um of the south edge"
+
+# release outline
+# The block must stay a drop-in replacement for release 1.0: the same die,
+# and every pin shape on its released layer and position, supplies too.
+lassign [read_release_pins $release_pins] release_width release_height release_shapes
+item release_die [expr {[near $die_x0 0] && [near $die_y0 0] && [near $die_x1 $release_width] && [near $die_y1 $release_height]}] \
+  [format "die %.3f x %.3f um, released %.3f x %.3f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $release_width $release_height]
+
+set released [dict create]
+foreach entry $release_shapes {
+  lassign $entry name use layer sx0 sy0 sx1 sy1
+  dict lappend released $name [format "%s %.3f %.3f %.3f %.3f" $layer $sx0 $sy0 $sx1 $sy1]
+}
+set moved {}
+set compared 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set shapes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] {*}[box_um $box]]
+    }
+  }
+  set wanted [expr {[dict exists $released $name] ? [dict get $released $name] : {}}]
+  if {[lsort $shapes] ne [lsort $wanted]} {
+    lappend moved $name
+  }
+  dict unset released $name
+  incr compared
+}
+lappend moved {*}[dict keys $released]
+foreach name [lrange $moved 0 4] {
+  puts "  $name differs from the release pin list"
+}
+item release_pins [expr {[llength $moved] == 0}] \
+  "[llength $moved] of $compared ports moved, resized, missing or added against [file tail $release_pins]"
 
 # scan chains
 proc scan_successors {net} {

@@ -11,7 +11,6 @@ import tomllib
 from pathlib import Path
 
 START_UTILIZATION_PCT = 48.0
-UTILIZATION_TOLERANCE_PCT = 1.0
 DIE_ASPECT_MIN = 1.2475
 DIE_ASPECT_MAX = 1.2525
 DIE_AREA_MAX_UM2 = 51100.0
@@ -163,8 +162,11 @@ def main():
         cell_area, cell_count = synthesized_cell_area(args.synth, args.platform, macro_masters)
         core_area = core[0] * core[1]
         utilization = 100.0 * (cell_area + macro_area) / core_area
-        item("start_utilization", f"{utilization:.2f}% = ({cell_area:.1f} + {macro_area:.1f} um2) / {core_area:.1f} um2",
-             "pass" if abs(utilization - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT else "FAIL")
+        # The die keeps the release 1.0 outline, sized at 48%, so a smaller
+        # netlist starts lower and only the upper bound applies.
+        item("start_utilization", f"{utilization:.2f}% = ({cell_area:.1f} + {macro_area:.1f} um2) / {core_area:.1f} um2, "
+             f"at most {START_UTILIZATION_PCT:.0f}%, no lower bound since the die keeps the 1.0 outline",
+             "pass" if utilization <= START_UTILIZATION_PCT else "FAIL")
         width, height = die
         ratio = width / height
         item("outline_aspect", f"{ratio:.4f} = {width:.3f} / {height:.3f} um",

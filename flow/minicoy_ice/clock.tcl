@@ -7,6 +7,8 @@ set trunk_depth 2
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers that capture their read data. The SRAM clock pins are taken
 # off before the tree is built and hung on the register tree afterwards.
+# Each macro runs behind a clock gate of its own, and then it is the gate's
+# clock pin that is taken off and hung.
 proc detach_macro_clocks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -15,10 +17,16 @@ proc detach_macro_clocks {} {
     }
     set iterm [$inst findITerm clk]
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend detached [list $iterm [$net getName]]
-      $iterm disconnect
+    if {$net eq "NULL"} {
+      continue
     }
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set iterm [$driver findITerm CLK]
+      set net [$iterm getNet]
+    }
+    lappend detached [list $iterm [$net getName] [$inst getName]]
+    $iterm disconnect
   }
   return $detached
 }
@@ -83,7 +91,7 @@ proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $macro_clock_buffer]
   foreach entry $detached {
-    lassign $entry iterm root_name
+    lassign $entry iterm root_name macro
     set heights [dict create]
     register_tree_walk [$block findNet $root_name] heights
 
@@ -99,7 +107,6 @@ proc attach_macro_clocks {detached} {
     }
     set target [expr {$sum / $count - $macro_clock_lead}]
 
-    set macro [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found px py
     set best ""
     set best_cost 0
@@ -121,7 +128,7 @@ proc attach_macro_clocks {detached} {
       }
     }
     if {$best eq ""} {
-      error "clock: no register tree net within $macro_clock_reach um of $macro/clk"
+      error "clock: no register tree net within $macro_clock_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     lassign $best source x y arrival distance
 
@@ -134,8 +141,8 @@ proc attach_macro_clocks {detached} {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "clock: %s/clk on its own buffer from %s (%.0f ps, aim %.0f ps), %.1f um away" \
-      $macro [$source getName] $arrival $target $distance]
+    puts [format "clock: %s/%s for %s on its own buffer from %s (%.0f ps, aim %.0f ps), %.1f um away" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $macro [$source getName] $arrival $target $distance]
   }
 }
 

@@ -80,71 +80,64 @@ proc place_block_macros {} {
   }
 }
 
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+# Release pin list: "die WIDTH HEIGHT", then "pin NAME USE LAYER X0 Y0 X1 Y1"
+# for each pin shape of the released abstract.
+proc read_release_pins {path} {
+  set channel [open $path]
+  set die {}
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
     }
-  }
-  return $names
-}
-
-# Each interface's pins face the unit that registers them: FFT west below
-# the estimate bank, estimates north between the banks, whitened channels
-# east below the other bank, and APB, interrupt, scan, clocks and resets in
-# the south gap between the bank pairs.
-proc place_block_pins {} {
-  global pin_keepout south_gap pin_layers_h pin_layers_v clock_pin_plan clock_pin_clearance
-  lassign [core_box] x0 y0 x1 y1
-  set est_bank [[find_macro u_est_ram0 fakeram_256x128] getBBox]
-  set bank_width [ord::dbu_to_microns [$est_bank getDX]]
-  set bank_bottom [ord::dbu_to_microns [$est_bank yMin]]
-  set middle [expr {($x0 + $x1) / 2}]
-
-  place_clock_pins $middle
-
-  set west [port_names {fft_*}]
-  set north [port_names {est_*}]
-  set east [port_names {wht_*}]
-  set south [port_names {apb_* irq scan_* test_mode}]
-
-  set low [expr {$y0 + $pin_keepout}]
-  set high [expr {$bank_bottom - $pin_keepout}]
-  set_io_pin_constraint -pin_names $west -region left:$low-$high
-  set_io_pin_constraint -pin_names $east -region right:$low-$high
-  set_io_pin_constraint -pin_names $north -region top:[expr {$x0 + $bank_width + $pin_keepout}]-[expr {$x1 - $bank_width - $pin_keepout}]
-  set_io_pin_constraint -pin_names $south -region bottom:[expr {$middle - $south_gap / 2 + 1}]-[expr {$middle + $south_gap / 2 - 1}]
-  set offsets [lmap {port offset widths} $clock_pin_plan {set offset}]
-  set clock_low [expr {$middle + [tcl::mathfunc::min {*}$offsets] - $clock_pin_clearance}]
-  set clock_high [expr {$middle + [tcl::mathfunc::max {*}$offsets] + $clock_pin_clearance}]
-  place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance 2 -min_distance_in_tracks \
-    -exclude bottom:$clock_low-$clock_high
-}
-
-# Clocks and resets sit on M5 tracks of their own in the middle of the south
-# edge, a few microns apart. On neighbouring tracks the router joined the
-# clock trunk and the reset at the pins with spacing violations, and a
-# double-width trunk wire on a single-width pin left rect-only markers, so
-# the clock pins take the trunk's width.
-proc place_clock_pins {middle} {
-  global pin_layers_v clock_pin_plan
-  set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer $pin_layers_v]
-  set tracks [[$block findTrackGrid $layer] getGridX]
-  set wire [ord::dbu_to_microns [$layer getWidth]]
-  set length [expr {4 * $wire - 0.012}]
-  foreach {port offset widths} $clock_pin_plan {
-    set target [ord::microns_to_dbu [expr {$middle + $offset}]]
-    set best [lindex $tracks 0]
-    foreach track $tracks {
-      if {abs($track - $target) < abs($best - $target)} {
-        set best $track
+    switch -- [lindex $line 0] {
+      die {
+        set die [lrange $line 1 2]
+      }
+      pin {
+        if {[llength $line] != 8} {
+          error "floorplan: cannot read '$line' in $path"
+        }
+        lappend pins [lrange $line 1 end]
+      }
+      default {
+        error "floorplan: cannot read '$line' in $path"
       }
     }
-    set x [ord::dbu_to_microns $best]
-    place_pin -pin_name $port -layer $pin_layers_v -location [list $x [expr {$length / 2}]] \
-      -pin_size [list [expr {$widths * $wire}] $length]
-    puts [format "floorplan: %s on %s at x = %.3f um" $port $pin_layers_v $x]
   }
+  close $channel
+  if {[llength $die] != 2 || ![llength $pins]} {
+    error "floorplan: no die or no pins in $path"
+  }
+  return [list {*}$die $pins]
+}
+
+# Each signal pin goes back to its released layer, position and size. The
+# supply pins are the M7 straps, which the grid stage draws.
+proc place_release_pins {} {
+  global release_pins
+  set placed 0
+  foreach entry [lindex [read_release_pins $release_pins] 2] {
+    lassign $entry name use layer x0 y0 x1 y1
+    if {$use ne "signal"} {
+      continue
+    }
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "floorplan: released pin $name is not a port of the netlist"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$placed != $ports} {
+    error "floorplan: $placed released pins for $ports signal ports"
+  }
+  puts "floorplan: $placed signal pins placed as released"
 }

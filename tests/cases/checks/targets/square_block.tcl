@@ -8,7 +8,8 @@ foreach flavor {L SL} {
 }
 read_verilog tests/cases/checks/targets/square_block.v
 link_design minicoy_ice
-initialize_floorplan -site asap7sc7p5t -die_area {0 0 21.6 21.6} -core_area {2.16 2.16 19.44 19.44}
+# The core is too small for the cells, so that the utilization misses too.
+initialize_floorplan -site asap7sc7p5t -die_area {0 0 5.4 5.4} -core_area {2.16 2.16 3.24 3.24}
 write_db $out/square.odb
 
 set spef [open $out/square.spef w]
