@@ -16,3 +16,17 @@ set signal_wire_capacitance 1.65e-01
 set cts_setup_margin 45
 set route_setup_margin 30
 set eco_setup_margin 5
+
+# hold repair
+# Hold repair may use the kit's delay cells, which the other repairs leave
+# out. On pass 5's placement at 15 ps of margin, the clock stage inserted
+# 3,536 HB4xp67 cells with them, against 7,595 BUFx2 without (cts-06).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin args} {
+  global hold_cells
+  set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $cells
+}

@@ -20,5 +20,5 @@ proc eco_edits {} {
   global eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin eco_iterations
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_iterations -verbose
-  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+  repair_hold $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 }
