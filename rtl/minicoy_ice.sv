@@ -237,21 +237,23 @@ module minicoy_ice #(
   );
 
   mi_sram_256x128 u_est_ram0 (
-    .clk   (clk),
-    .ce    (est_ram_ce[0]),
-    .we    (est_ram_we[0]),
-    .addr  (est_ram_addr[0]),
-    .wdata (est_ram_wdata[0]),
-    .rdata (est_ram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (est_ram_ce[0]),
+    .we      (est_ram_we[0]),
+    .addr    (est_ram_addr[0]),
+    .wdata   (est_ram_wdata[0]),
+    .rdata   (est_ram_rdata[0])
   );
 
   mi_sram_256x128 u_est_ram1 (
-    .clk   (clk),
-    .ce    (est_ram_ce[1]),
-    .we    (est_ram_we[1]),
-    .addr  (est_ram_addr[1]),
-    .wdata (est_ram_wdata[1]),
-    .rdata (est_ram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (est_ram_ce[1]),
+    .we      (est_ram_we[1]),
+    .addr    (est_ram_addr[1]),
+    .wdata   (est_ram_wdata[1]),
+    .rdata   (est_ram_rdata[1])
   );
 
   // Average and covariance banks
@@ -327,21 +329,23 @@ module minicoy_ice #(
   );
 
   mi_sram_256x64 u_cov_ram0 (
-    .clk   (clk),
-    .ce    (cov_ram_ce[0]),
-    .we    (cov_ram_we[0]),
-    .addr  (cov_ram_addr[0]),
-    .wdata (cov_ram_wdata[0]),
-    .rdata (cov_ram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cov_ram_ce[0]),
+    .we      (cov_ram_we[0]),
+    .addr    (cov_ram_addr[0]),
+    .wdata   (cov_ram_wdata[0]),
+    .rdata   (cov_ram_rdata[0])
   );
 
   mi_sram_256x64 u_cov_ram1 (
-    .clk   (clk),
-    .ce    (cov_ram_ce[1]),
-    .we    (cov_ram_we[1]),
-    .addr  (cov_ram_addr[1]),
-    .wdata (cov_ram_wdata[1]),
-    .rdata (cov_ram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (cov_ram_ce[1]),
+    .we      (cov_ram_we[1]),
+    .addr    (cov_ram_addr[1]),
+    .wdata   (cov_ram_wdata[1]),
+    .rdata   (cov_ram_rdata[1])
   );
 
   // Lane datapath: crossbar, lanes, reduction, accumulators
@@ -561,21 +565,23 @@ module minicoy_ice #(
   );
 
   mi_sram_256x64 u_fac_ram0 (
-    .clk   (clk),
-    .ce    (fac_ram_ce[0]),
-    .we    (fac_ram_we),
-    .addr  (fac_ram_addr),
-    .wdata (fac_ram_wdata[0]),
-    .rdata (fac_ram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (fac_ram_ce[0]),
+    .we      (fac_ram_we),
+    .addr    (fac_ram_addr),
+    .wdata   (fac_ram_wdata[0]),
+    .rdata   (fac_ram_rdata[0])
   );
 
   mi_sram_256x64 u_fac_ram1 (
-    .clk   (clk),
-    .ce    (fac_ram_ce[1]),
-    .we    (fac_ram_we),
-    .addr  (fac_ram_addr),
-    .wdata (fac_ram_wdata[1]),
-    .rdata (fac_ram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (fac_ram_ce[1]),
+    .we      (fac_ram_we),
+    .addr    (fac_ram_addr),
+    .wdata   (fac_ram_wdata[1]),
+    .rdata   (fac_ram_rdata[1])
   );
 
   // Sequencer
