@@ -81,8 +81,10 @@ proc rise_arrival {pin} {
 # buffers (cts-02). Each macro therefore gets a clock buffer of its own,
 # fed from the register tree net whose arrival lies macro_clock_lead ahead
 # of the mean leaf, within macro_clock_reach of the pin. The buffer sits
-# halfway along the wire. Needs propagated clocks and parasitics.
-set macro_clock_lead 110
+# halfway along the wire. Needs propagated clocks and parasitics. The lead
+# is taken at the macro's clock gate, and includes the gate's delay of about
+# 30 ps at SS, so that the macro pin keeps the 110 ps of pass 5.
+set macro_clock_lead 140
 set macro_clock_reach 120
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
