@@ -732,6 +732,7 @@ module minicoy_ice #(
     .clk         (clk),
     .rst         (clk_rst),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .prb_start   (prb_start),
     .room        (room),
     .row_valid   (row_valid),
