@@ -516,6 +516,7 @@ module minicoy_ice #(
 
   mi_factor_regs u_factor_regs (
     .clk              (clk),
+    .scan_en          (scan_en),
     .read_slot_copies (read_slot_copies),
     .select_a0        (select_a0),
     .select_b0        (select_b0),
