@@ -10,6 +10,7 @@
 
 module mi_average (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   // Close requests
@@ -541,12 +542,30 @@ module mi_average (
 
   assign landing_entry = tick - 4'd1;
 
-  always_ff @(posedge clk) begin
-    if (a_valid && tick >= 4'd1 && tick <= 4'd10) begin
-      scale_buffer[place_i(landing_entry)] <= acc_data[31:0];
-      if (OFF_DIAGONAL[landing_entry])
-        scale_buffer[place_q(landing_entry)] <= acc_data[63:32];
-    end
+  logic landing;
+
+  assign landing = a_valid && tick >= 4'd1 && tick <= 4'd10;
+
+  for (genvar place = 0; place < 8; place++) begin : g_scale
+    logic        load_i;
+    logic        load_q;
+    logic        place_gated_clk;
+    logic [31:0] held;
+
+    assign load_i = landing && place_i(landing_entry) == 3'(place);
+    assign load_q = landing && OFF_DIAGONAL[landing_entry] && place_q(landing_entry) == 3'(place);
+
+    mi_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load_i || load_q),
+      .scan_en   (scan_en),
+      .gated_clk (place_gated_clk)
+    );
+
+    always_ff @(posedge place_gated_clk)
+      held <= load_q ? acc_data[63:32] : acc_data[31:0];
+
+    assign scale_buffer[place] = held;
   end
 
   // ---------------------------------------------------------------------------
@@ -858,9 +877,22 @@ module mi_average (
   logic [39:0] average_buffer [16];
   logic [39:0] magnitude_or;
 
-  always_ff @(posedge clk)
-    if (new_average_valid)
-      average_buffer[new_average_p] <= new_average;
+  for (genvar p = 0; p < 16; p++) begin : g_average
+    logic        component_gated_clk;
+    logic [39:0] held;
+
+    mi_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (new_average_valid && new_average_p == 4'(p)),
+      .scan_en   (scan_en),
+      .gated_clk (component_gated_clk)
+    );
+
+    always_ff @(posedge component_gated_clk)
+      held <= new_average;
+
+    assign average_buffer[p] = held;
+  end
 
   always_ff @(posedge clk)
     if (new_average_valid)
@@ -1195,12 +1227,28 @@ module mi_average (
   end
 
   // Read data is registered in the cycle it leaves the macro
-  always_ff @(posedge clk) begin
-    if (kind0_data == READ_OLD)
-      old_word0 <= cov0_rdata;
-    if (kind1_data == READ_OLD)
-      old_word1 <= cov1_rdata;
-  end
+  logic old0_gated_clk;
+  logic old1_gated_clk;
+
+  mi_clock_gate u_old0_gate (
+    .clk       (clk),
+    .enable    (kind0_data == READ_OLD),
+    .scan_en   (scan_en),
+    .gated_clk (old0_gated_clk)
+  );
+
+  mi_clock_gate u_old1_gate (
+    .clk       (clk),
+    .enable    (kind1_data == READ_OLD),
+    .scan_en   (scan_en),
+    .gated_clk (old1_gated_clk)
+  );
+
+  always_ff @(posedge old0_gated_clk)
+    old_word0 <= cov0_rdata;
+
+  always_ff @(posedge old1_gated_clk)
+    old_word1 <= cov1_rdata;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1209,12 +1257,17 @@ module mi_average (
       dbg_done <= (kind0_data == READ_DEBUG) || (kind1_data == READ_DEBUG);
   end
 
-  always_ff @(posedge clk) begin
-    if (kind0_data == READ_DEBUG)
-      dbg_rdata <= cov0_rdata;
-    else if (kind1_data == READ_DEBUG)
-      dbg_rdata <= cov1_rdata;
-  end
+  logic debug_gated_clk;
+
+  mi_clock_gate u_debug_gate (
+    .clk       (clk),
+    .enable    (kind0_data == READ_DEBUG || kind1_data == READ_DEBUG),
+    .scan_en   (scan_en),
+    .gated_clk (debug_gated_clk)
+  );
+
+  always_ff @(posedge debug_gated_clk)
+    dbg_rdata <= (kind0_data == READ_DEBUG) ? cov0_rdata : cov1_rdata;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1412,21 +1465,50 @@ module mi_average (
   // The word and entry selects are compared against constants, because
   // Yosys dropped the upper words of a part-select written at a variable
   // offset here.
-  always_ff @(posedge clk) begin
-    for (int word = 0; word < 3; word++) begin
-      if (kind0_data == READ_OFFER && offer_word0_data == 2'(word))
-        fac_matrix[64*word +: 64] <= cov0_rdata;
+  //
+  // Every entry has its own clock gate. A shrunk entry wins over a raw word
+  // that lands in the same cycle.
+  logic [31:0] matrix_entry [10];
+
+  for (genvar entry = 0; entry < 10; entry++) begin : g_matrix
+    localparam int Word = (entry < 6) ? entry / 2 : (entry - 6) / 2;
+
+    logic        raw_here;
+    logic        shrunk_here;
+    logic        entry_gated_clk;
+    logic [63:0] raw_word;
+    logic [31:0] held;
+
+    if (entry < 6) begin : g_bank0
+      assign raw_here = kind0_data == READ_OFFER && offer_word0_data == 2'(Word);
+      assign raw_word = cov0_rdata;
+    end else begin : g_bank1
+      assign raw_here = kind1_data == READ_OFFER && offer_word1_data == 2'(Word);
+      assign raw_word = cov1_rdata;
     end
+
+    assign shrunk_here = shrink_valid4 && shrink_entry4 == 4'(entry);
+
+    mi_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (raw_here || shrunk_here),
+      .scan_en   (scan_en),
+      .gated_clk (entry_gated_clk)
+    );
+
+    always_ff @(posedge entry_gated_clk)
+      held <= shrunk_here ? {shrunk_q, shrunk_i} : raw_word[32*(entry % 2) +: 32];
+
+    assign matrix_entry[entry] = held;
+  end
+
+  always_comb
+    for (int entry = 0; entry < 10; entry++)
+      fac_matrix[32*entry +: 32] = matrix_entry[entry];
+
+  always_ff @(posedge clk) begin
     if (kind1_data == READ_OFFER && offer_word1_data == 2'd2)
       fac_exponent <= cov1_rdata[5:0];
-    for (int word = 0; word < 2; word++) begin
-      if (kind1_data == READ_OFFER && offer_word1_data == 2'(word))
-        fac_matrix[192 + 64*word +: 64] <= cov1_rdata;
-    end
-    for (int entry = 0; entry < 10; entry++) begin
-      if (shrink_valid4 && shrink_entry4 == 4'(entry))
-        fac_matrix[32*entry +: 32] <= {shrunk_q, shrunk_i};
-    end
     if (queue_pop)
       fac_subband <= queue_subband[0];
   end

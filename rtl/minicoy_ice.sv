@@ -289,6 +289,7 @@ module minicoy_ice #(
 
   mi_average u_average (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst               (clk_rst),
     .close_valid       (close_valid),
     .close_ready       (close_ready),
