@@ -378,6 +378,7 @@ module minicoy_ice #(
 
   mi_crossbar u_crossbar (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .fifo_head            (fifo_head),
     .fifo_next            (fifo_next),
     .factor_a             (factor_a),
