@@ -19,6 +19,11 @@ estimate_parasitics -placement
 read_constraints 1
 attach_macro_clocks $detached
 estimate_parasitics -placement
+foreach entry $detached {
+  set macro [lindex $entry 2]
+  puts [format "clock: %s/clk at %.0f ps, earliest launching register at %.0f ps" \
+    $macro [rise_arrival $macro/clk] [macro_launch_arrival $macro]]
+}
 
 order_scan_chains_by_leaf $build/scan_chains.txt
 estimate_parasitics -placement

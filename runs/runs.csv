@@ -30,4 +30,4 @@ eco-02,2026-12-25,ECO on route-05's extraction with 5% electrical margins and fu
 final-05,2026-12-25,fill and extraction of pass 5 after the ECO (flow's report),0.0,0.0,0.0,0,0,28217
 signoff-04,2026-12-25,make signoff --record in a clean clone of e88cb41 on pass 5 (SIGNOFF PASS; 12 threads),14.6,0.0,4.65,0,0,28217
 signoff-05,2026-12-25,release run: make signoff --release in a clean clone of 6d95ffa on pass 5 (SIGNOFF PASS; 12 threads),14.6,0.0,4.65,0,0,28217
-synth-05,2026-12-25,synthesis with clock gates on the enable registers (RTL at a24cd58; 3 threads),,,,,,22567
+synth-05,2026-12-25,synthesis with clock gates on the enable registers (gating commits on the 1.0 RTL, last a24cd58; 3 threads),,,,,,22567

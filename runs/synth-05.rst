@@ -1,7 +1,9 @@
 synth-05: clock gates on the enable registers
 =============================================
 
-This is ``make synth`` at commit a24cd58, three threads, 169 s and 1.4 GB.
+This is ``make synth`` of the five gating commits (the last is a24cd58) on
+release 1.0's RTL alone, before they joined the SRAM clock gates, three
+threads, 169 s and 1.4 GB.
 It is a candidate for release 1.1 and has not been taken through the
 floorplan or the clock stage yet.
 
@@ -64,7 +66,7 @@ output keeps 304 of its 320 bits, as before).
 Checks
 ------
 
-At commit a24cd58, ``signoff run --only lock,design,bench,mutants,coverage``
+On the same RTL, ``signoff run --only lock,design,bench,mutants,coverage``
 passed: 12 of 12 bench runs with the figures of signoff-04 (10.00 cycles a
 PRB, 20.52 while tones arrive, 2.51 cycles a tone, operand loop 10, no
 tone dropped), 28 of 30 mutants and 19 of 20 in control logic, with the

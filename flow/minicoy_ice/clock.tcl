@@ -78,18 +78,51 @@ proc rise_arrival {pin} {
 
 # The fakeram asks for 50 ps of hold at every input, and on the nearest leaf
 # the write data of the estimate banks missed it by 37 ps after 13,391 hold
-# buffers (cts-02). Each macro therefore gets a clock buffer of its own,
-# fed from the register tree net whose arrival lies macro_clock_lead ahead
-# of the mean leaf, within macro_clock_reach of the pin. The buffer sits
-# halfway along the wire. Needs propagated clocks and parasitics. The lead
-# is taken at the macro's clock gate, and includes the gate's delay of about
-# 30 ps at SS, so that the macro pin keeps the 110 ps of pass 5.
+# buffers (cts-02). Each macro's clock gate therefore gets a clock buffer of
+# its own, fed from the register tree net that brings the gate's clock pin
+# closest to its aim, within macro_clock_reach of the pin. The aim lies
+# macro_clock_lead ahead of the mean leaf, and macro_clock_setback ahead of
+# the earliest register that launches into the macro, whichever is earlier.
+# Both include the gate's delay of about 30 ps at SS. The buffer sits
+# halfway along the wire, and the arrival at the gate is predicted as the
+# net's arrival plus the buffer and the wire (macro_clock_delay, in ps and
+# ps/um). In pass 5 the prediction left out the buffer and wire, and the
+# estimate bank 100 um from its net was clocked 30 ps after its write data
+# registers instead of ahead of them (cts-07). Needs propagated clocks and
+# parasitics.
 set macro_clock_lead 140
+set macro_clock_setback 90
+set macro_clock_delay {20 0.5}
 set macro_clock_reach 120
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
+# earliest clock arrival among the registers that launch into a macro
+proc macro_launch_arrival {macro} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  set earliest ""
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set arrival [get_property $start arrival_max_rise]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "clock: no register launches into $macro"
+  }
+  return $earliest
+}
+
 proc attach_macro_clocks {detached} {
-  global macro_clock_lead macro_clock_reach macro_clock_buffer
+  global macro_clock_lead macro_clock_setback macro_clock_delay macro_clock_reach macro_clock_buffer
+  lassign $macro_clock_delay buffer_delay wire_delay
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $macro_clock_buffer]
   foreach entry $detached {
@@ -107,7 +140,8 @@ proc attach_macro_clocks {detached} {
         incr count
       }
     }
-    set target [expr {$sum / $count - $macro_clock_lead}]
+    set launch [macro_launch_arrival $macro]
+    set target [expr {min($sum / $count - $macro_clock_lead, $launch - $macro_clock_setback)}]
 
     lassign [$iterm getAvgXY] found px py
     set best ""
@@ -122,8 +156,8 @@ proc attach_macro_clocks {detached} {
       if {$distance > $macro_clock_reach} {
         continue
       }
-      set arrival [rise_arrival [$driver getName]/Y]
-      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+      set arrival [expr {[rise_arrival [$driver getName]/Y] + $buffer_delay + $wire_delay * $distance}]
+      set cost [expr {abs($arrival - $target) + 0.1 * $distance}]
       if {$best eq "" || $cost < $best_cost} {
         set best [list $net $x $y $arrival $distance]
         set best_cost $cost
@@ -143,8 +177,8 @@ proc attach_macro_clocks {detached} {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "clock: %s/%s for %s on its own buffer from %s (%.0f ps, aim %.0f ps), %.1f um away" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $macro [$source getName] $arrival $target $distance]
+    puts [format "clock: %s/%s for %s on its own buffer from %s (%.0f ps predicted, aim %.0f ps, launch %.0f ps), %.1f um away" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $macro [$source getName] $arrival $target $launch $distance]
   }
 }
 
