@@ -81,19 +81,21 @@ proc rise_arrival {pin} {
 # buffers (cts-02). Each macro's clock gate therefore gets a clock buffer of
 # its own, fed from the register tree net that brings the gate's clock pin
 # closest to its aim, within macro_clock_reach of the pin. The aim lies
-# macro_clock_lead ahead of the mean leaf, and macro_clock_setback ahead of
-# the earliest register that launches into the macro, whichever is earlier.
+# macro_clock_lead ahead of the mean leaf, or macro_clock_setback ahead of
+# the earliest register that launches into the macro where that is earlier.
 # Both include the gate's delay of about 30 ps at SS. The buffer sits
 # halfway along the wire, and the arrival at the gate is predicted as the
 # net's arrival plus the buffer and the wire (macro_clock_delay, in ps and
-# ps/um). In pass 5 the prediction left out the buffer and wire, and the
-# estimate bank 100 um from its net was clocked 30 ps after its write data
-# registers instead of ahead of them (cts-07). Needs propagated clocks and
-# parasitics.
-set macro_clock_lead 140
+# ps/um). In pass 5 the prediction left out the buffer and the wire, so the
+# macros were clocked about 55 ps ahead of the mean leaf, and the estimate
+# bank 100 um from its net 30 ps after its write data registers, which run
+# on an early gated branch (cts-07). The estimate banks sit in the north
+# corners, far from the early nets of the tree, hence the reach. Needs
+# propagated clocks and parasitics.
+set macro_clock_lead 85
 set macro_clock_setback 90
 set macro_clock_delay {20 0.5}
-set macro_clock_reach 120
+set macro_clock_reach 220
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # earliest clock arrival among the registers that launch into a macro
