@@ -224,6 +224,19 @@ All six banks are single-port kit macros behind ``mi_sram_256x64`` and
 macro 218 ps after the clock and is registered at once, one cycle after the
 access. Contents are not reset.
 
+Each wrapper clocks its macro through an ``mi_clock_gate`` enabled by the
+bank's ``ce``, with ``scan_en`` as the test enable, so the macro clock pin
+toggles only in cycles that read or write the bank. The fakeram Liberty
+charges its clock pin on every edge whatever ``ce_in`` does, and the
+workload enables the banks in only 1.75% (covariance), 11 to 12% (estimate)
+and 9.4% (factor) of the cycles (activity of signoff-04). ``ce_in`` stays
+connected. The testbench's macro models hold ``rd_out`` after an edge with
+``ce_in`` low, and the read registers take ``rd_out`` only in the cycle
+after a read, so the gate is not seen at any output. Every ``ce`` comes from
+a flop with no logic after it but the inverter on the flop's QN, so the
+gate's enable has nearly a full period although the gate is clocked ahead of
+the registers.
+
 A subband's covariance or factor takes six 64-bit words, three in each bank
 of the pair at address ``3 * subband + k`` (k = 0 to 2). Word k of bank 0
 holds entries 2k and 2k+1, word k of bank 1 holds entries 6 + 2k and 7 + 2k
