@@ -165,10 +165,11 @@ from then on. A discarded close (short, a second 2x2 close without the step,
 or a clear marker) is not read, and its set is released once it leaves the
 request register, with ``acc_carrier`` naming it. Every close gets exactly
 one ``acc_release``, in the order the closes were taken. A clear marker
-counts in neither event. The diagonal Q of ``acc_data`` is taken as zero, as
-the covariance sums make it. ``dbg_rdata`` holds the word from ``dbg_done``
-until the next debug read returns. The bank inputs come from flops and the
-read data is registered at the macro inside ``mi_average``.
+counts in neither event. The diagonal Q of ``acc_data`` reads as zero,
+because ``mi_accum`` keeps only the I half of a diagonal entry.
+``dbg_rdata`` holds the word from ``dbg_done`` until the next debug read
+returns. The bank inputs come from flops and the read data is registered at
+the macro inside ``mi_average``.
 
 ``mi_rsqrt`` takes ``in_valid`` and a 16-bit ``in_value`` every cycle and
 returns ``out_valid`` and ``out_value`` a fixed number of cycles later, given

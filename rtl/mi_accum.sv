@@ -40,6 +40,11 @@ module mi_accum (
 );
 
   // Covariance entries
+  // A diagonal entry (0, 2, 5, 9) keeps only its I half. Its Q products are
+  // x.Q x.I - x.I x.Q = 0, and mi_average never reads that half, so it reads
+  // as zero here.
+  localparam logic [9:0] DIAGONAL = 10'b10_0010_0101;
+
   logic [63:0] sums [4][10];
   logic        fresh [4][10];
 
@@ -135,15 +140,17 @@ module mi_accum (
     );
 
     for (genvar e = 0; e < 10; e++) begin : g_entry
-      logic [63:0] value;
+      localparam int Width = DIAGONAL[e] ? 32 : 64;
+
+      logic [Width-1:0] value;
 
       always_ff @(posedge set_clk)
         if (hit_first[c][e])
-          value <= lane_sum[e % 4];
+          value <= lane_sum[e % 4][Width-1:0];
         else if (hit_second[c][e])
-          value <= lane_sum[(e + 2) % 4];
+          value <= lane_sum[(e + 2) % 4][Width-1:0];
 
-      assign sums[c][e] = value;
+      assign sums[c][e] = 64'(value);
     end
   end
 
