@@ -1464,20 +1464,20 @@ module mi_average (
   // Output register: raw words as they land, shrunk entries written back.
   // The word and entry selects are compared against constants, because
   // Yosys dropped the upper words of a part-select written at a variable
-  // offset here.
+  // offset here. A diagonal entry keeps only its I half, because neither the
+  // shrink nor the factor registers read its Q.
   //
   // Every entry has its own clock gate. A shrunk entry wins over a raw word
   // that lands in the same cycle.
-  logic [31:0] matrix_entry [10];
-
   for (genvar entry = 0; entry < 10; entry++) begin : g_matrix
+    localparam int Width = OFF_DIAGONAL[entry] ? 32 : 16;
     localparam int Word = (entry < 6) ? entry / 2 : (entry - 6) / 2;
 
-    logic        raw_here;
-    logic        shrunk_here;
-    logic        entry_gated_clk;
-    logic [63:0] raw_word;
-    logic [31:0] held;
+    logic             raw_here;
+    logic             shrunk_here;
+    logic             entry_gated_clk;
+    logic [63:0]      raw_word;
+    logic [Width-1:0] held;
 
     if (entry < 6) begin : g_bank0
       assign raw_here = kind0_data == READ_OFFER && offer_word0_data == 2'(Word);
@@ -1497,14 +1497,10 @@ module mi_average (
     );
 
     always_ff @(posedge entry_gated_clk)
-      held <= shrunk_here ? {shrunk_q, shrunk_i} : raw_word[32*(entry % 2) +: 32];
+      held <= shrunk_here ? Width'({shrunk_q, shrunk_i}) : raw_word[32*(entry % 2) +: Width];
 
-    assign matrix_entry[entry] = held;
+    assign fac_matrix[32*entry +: 32] = 32'(held);
   end
-
-  always_comb
-    for (int entry = 0; entry < 10; entry++)
-      fac_matrix[32*entry +: 32] = matrix_entry[entry];
 
   always_ff @(posedge clk) begin
     if (kind1_data == READ_OFFER && offer_word1_data == 2'd2)
