@@ -34,6 +34,10 @@ also kept in ``build/checks/NAME.txt``.
      - all three, each run even if another fails
    * - ``checks-selftest``
      - the bad inputs in ``tests/cases/checks``
+   * - ``dead-registers``
+     - ``synth.v`` and the kit's SS Liberty. It lists unread registers after
+       ``make synth`` (Unread registers in the verification plan) and is not
+       part of ``checks``
 
 The inputs can be pointed elsewhere with ``CHECKS_NETLIST``,
 ``CHECKS_CHAINS``, ``CHECKS_ODB``, ``CHECKS_SPEF``, ``CHECKS_SYNTH`` and
@@ -186,4 +190,16 @@ when every one makes its check fail with the lines given in the case's
      - utilization, both aspects, SLVT share and clock slew at SS and FF fail
    * - ``targets_missing_database``
      - a database that is not there
+     - error, missing
+   * - ``dead_registers_one_dead``
+     - ``dead_registers/one_dead.v``: a flop at a port, one at a macro's
+       ``ce_in`` and a toggle flop that feeds only itself, run with
+       ``--fail-on-dead``
+     - ``spare_count[0]`` listed alone, exit 1
+   * - ``dead_registers_garbled``
+     - ``dead_registers/garbled.v``: the same netlist with a behavioural
+       line
+     - error, cannot parse line 33
+   * - ``dead_registers_missing_netlist``
+     - a netlist that is not there
      - error, missing

@@ -15,7 +15,7 @@ CHECKS_CONFIG ?= signoff/minicoy_ice.toml
 CHECKS_CASES := tests/cases/checks
 
 
-.PHONY: checks check-scan check-four-state check-targets checks-selftest
+.PHONY: checks check-scan check-four-state check-targets checks-selftest dead-registers
 
 # Every check runs even when an earlier one fails, so that one run shows all.
 checks:
@@ -43,12 +43,29 @@ check-targets:
 	  --config $(CHECKS_CONFIG) --platform $(CHECKS_PLATFORM) --work $(CHECKS_DIR)/targets --threads $(CHECKS_THREADS) \
 	  > $(CHECKS_DIR)/targets.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/targets.txt; exit $$status
 
+# Registers of the synthesized netlist that no output port or macro input
+# depends on. synth.v is read because scan replacement, which happens at the
+# floorplan, would make every flop feed the next one in its chain. The list
+# does not fail the target unless DEAD_REGISTERS_ARGS=--fail-on-dead.
+DEAD_REGISTERS_LIBERTY = $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ, \
+  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)))
+DEAD_REGISTERS_MACROS = $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+DEAD_REGISTERS_ARGS ?=
+DEAD_REGISTERS_RUN = $(CHECKS_PYTHON) scripts/dead_registers.py --liberty $(DEAD_REGISTERS_LIBERTY) \
+  --macro-liberty $(DEAD_REGISTERS_MACROS)
+
+dead-registers:
+	@mkdir -p $(CHECKS_DIR)
+	$(DEAD_REGISTERS_RUN) --netlist $(CHECKS_SYNTH) $(DEAD_REGISTERS_ARGS) \
+	  > $(CHECKS_DIR)/dead_registers.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/dead_registers.txt; exit $$status
+
 # Self-test on the bad inputs
 # Each case must make its check exit non-zero and print every line of its
 # .expect file (extended regular expressions).
 CHECKS_SELFTEST_DIR := $(CHECKS_DIR)/selftest
 CHECKS_SELFTEST_CASES := scan_broken_chain scan_short_report scan_garbled_report scan_missing_netlist \
-  four_state_unreset four_state_missing_design targets_square targets_missing_database
+  four_state_unreset four_state_missing_design targets_square targets_missing_database \
+  dead_registers_one_dead dead_registers_garbled dead_registers_missing_netlist
 
 define checks_expect_failure
 	@mkdir -p $(CHECKS_SELFTEST_DIR)
@@ -113,3 +130,15 @@ selftest-targets_missing_database:
 	$(call checks_expect_failure,targets_missing_database,$(CHECKS_PYTHON) scripts/check_targets.py \
 	  --odb $(CHECKS_SELFTEST_DIR)/no_such.odb --config $(CHECKS_CONFIG) \
 	  --platform $(CHECKS_PLATFORM) --work $(CHECKS_SELFTEST_DIR)/targets_missing_database,$(CHECKS_CASES)/missing_input.expect)
+
+selftest-dead_registers_one_dead:
+	$(call checks_expect_failure,dead_registers_one_dead,$(DEAD_REGISTERS_RUN) \
+	  --netlist $(CHECKS_CASES)/dead_registers/one_dead.v --fail-on-dead,$(CHECKS_CASES)/dead_registers/one_dead.expect)
+
+selftest-dead_registers_garbled:
+	$(call checks_expect_failure,dead_registers_garbled,$(DEAD_REGISTERS_RUN) \
+	  --netlist $(CHECKS_CASES)/dead_registers/garbled.v,$(CHECKS_CASES)/dead_registers/garbled.expect)
+
+selftest-dead_registers_missing_netlist:
+	$(call checks_expect_failure,dead_registers_missing_netlist,$(DEAD_REGISTERS_RUN) \
+	  --netlist $(CHECKS_SELFTEST_DIR)/no_such_netlist.v,$(CHECKS_CASES)/missing_input.expect)

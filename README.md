@@ -120,6 +120,7 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make handoff` | the views for the modem top level in `build/minicoy_ice/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes (`views/README.rst`) |
 | `make views` | copies the built LEF and Liberty over the committed ones in `views/` |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make dead-registers` | after `make synth`, lists the registers that no output port or macro input depends on |
 | `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
 
 `NUM_THREADS` (default 8) sets the threads of every OpenROAD stage.
