@@ -262,6 +262,12 @@ why no input can expose each one or the test that caught it later.
        head, and while it is elsewhere the only pop moves the head to the next
        tone. The head is therefore never a marker outside ``PhaseNew``.
 
+Release 1.1 stores no Q half for a diagonal entry, so the register of
+mutant 22 no longer exists. In the same draw on that RTL, mutant 22 inverts
+a constant bit of the hit select of entry 8, which the bench catches. The
+check then catches 29 of 30 and 19 of 20, with 2 and 91 the only survivors
+(run synth-06).
+
 Earlier draws left survivors that better tests now catch. The largest
 ``LOOP_LATENCY`` since reset is held to 10 by ``workload`` and ``pivots``
 (a mutant of the whitening issue tokens made one loop read 13), case
@@ -269,6 +275,69 @@ Earlier draws left survivors that better tests now catch. The largest
 rnd(O, w) in a 2x2 close reaches the mantissas, and ``registers`` reads
 and writes outside the map while the APB domain is in reset and expects no
 error.
+
+Unread registers
+----------------
+
+``make dead-registers`` runs ``scripts/dead_registers.py`` on
+``build/minicoy_ice/synth.v``, so ``make synth`` must come first. We read
+that netlist because the floorplan stage replaces every flop by a scan flop
+and then chains each one to the next, after which no register looks unread.
+The script takes the pin directions from the kit's Liberty and walks back
+from every output port and every macro input through all cells, clock pins
+and clock gates included. A register that the walk never reaches is listed
+under its RTL name with its bits, so one that only feeds itself, or only
+other unreached registers, shows up. It stops with an error on a line that it
+cannot parse, a cell without Liberty or a netlist without registers. With
+``DEAD_REGISTERS_ARGS=--fail-on-dead`` any listed register also fails the
+target. ``make checks-selftest`` gives it the hand-written netlists in
+``tests/cases/checks/dead_registers``: ``one_dead.v`` must list
+``spare_count[0]`` alone and fail, and ``garbled.v`` must stop at line 33.
+
+On the synthesis of release 1.0 and of every step below, the script lists no
+register (22,549 of 22,549 reached before, 21,989 of 21,989 after, runs
+synth-04 and synth-06). Synthesis already removes a register that nothing
+reads at all. What is left unused hides behind a select that reaches a port
+in the netlist but never passes the register on for any value that the
+design produces. We found those by reading the readers in the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 43 20
+
+   * - Register
+     - Bits
+     - Why unused
+     - Outcome
+   * - ``u_accum.g_set[c].g_entry[e].value[63:32]``, e = 0, 2, 5, 9
+     - 512
+     - Q half of a diagonal covariance sum. The products x_i conj(x_i) have
+       zero Q, and ``mi_average`` keeps the Q of ``acc_data`` for
+       off-diagonal entries only (``OFF_DIAGONAL``).
+     - Removed. The entry keeps 32 bits and reads with Q = 0.
+   * - ``u_average.fac_matrix``, Q of entries 0, 2 and 5
+     - 48
+     - ``mi_factor_regs`` takes only the I half of a diagonal entry, and the
+       shrink reads entries 1, 3, 4, 6, 7 and 8. Synthesis kept them
+       because the shrink's part-select at a variable offset can address
+       entries 0 to 8.
+     - Removed, as below.
+   * - ``u_average.fac_matrix[319:304]``, Q of entry 9
+     - 16
+     - As above. The part-select never reaches entry 9, so synthesis
+       already removed it.
+     - Removed from the RTL as well. A diagonal entry of ``fac_matrix``
+       now keeps 16 bits.
+   * - ``u_sequencer.u_program.align[n][3]``, n = 0 to 3
+     - 4
+     - The pivot narrowing reads the sign and the low three bits of the
+       signed alignment shift.
+     - Kept in the RTL as one signed value. Synthesis removes the bit, so it
+       costs no cell.
+
+No register was kept for a test or debug reader. The counters,
+``LOOP_LATENCY`` and the memory window serve APB reads, so they reach
+``apb_prdata`` and are not candidates.
 
 Open points
 -----------
