@@ -143,7 +143,8 @@ Nothing fails sign-off. These weaknesses are known and listed:
   what the reroute changed (eco-01).
 - The SRAMs are abstracts with a typical-only Liberty, so their timing,
   power and layout are estimates (doc/integration.rst, Estimates).
-- Three mutants survive (2, 22 and 91), each argued unobservable in the
-  verification plan.
+- Two mutants survive (2 and 91), each argued unobservable in the
+  verification plan. Mutant 22 survived in release 1.0 and went with the
+  unread register it changed (synth-05).
 - `duplicates` lists nine lines of extraction that `flow/extract.tcl` and
   `flow/finish.tcl` share, not merged.
