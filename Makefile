@@ -180,4 +180,5 @@ clean-flow:
 include model/model.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/reports.mk
 include flow/handoff.mk
