@@ -32,3 +32,4 @@ signoff-04,2026-12-25,make signoff --record in a clean clone of e88cb41 on pass 
 signoff-05,2026-12-25,release run: make signoff --release in a clean clone of 6d95ffa on pass 5 (SIGNOFF PASS; 12 threads),14.6,0.0,4.65,0,0,28217
 synth-05,2026-12-25,synthesis with clock gates on the enable registers (gating commits on the 1.0 RTL, last a24cd58; 3 threads),,,,,,22567
 synth-06,2026-12-25,synthesis (release 1.1 RTL: SRAM clock gates; diagonal Q halves removed),,,,,,23108
+hold-01,2026-12-25,hold by endpoint class: cts.odb estimate against final.odb extracted at FF (pass 5; no stage rebuilt),,,4.65,,,
