@@ -37,8 +37,8 @@ proc input_net {inst} {
 }
 
 # Driver of a net behind any chain of buffers and inverters: an instance,
-# "port" for an input port, or "" for an undriven net. Hold buffers passed on the way are
-# appended to the list named by chain_name.
+# "port" for an input port, or "" for an undriven net. Hold buffers passed
+# on the way are appended to the list named by chain_name.
 proc source_behind_buffers {net chain_name} {
   upvar $chain_name chain
   for {set step 0} {$step < 1000} {incr step} {
