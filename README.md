@@ -122,6 +122,9 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make dead-registers` | after `make synth`, lists the registers that no output port or macro input depends on |
 | `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
+| `make hold-count` | the hold buffers of `final.odb` by stage (against `cts.odb`, `route.odb` and `eco.odb`) and by the class of the endpoints they serve; each pass's count is kept in `runs/hold_buffers/` |
+| `make excerpts` | the five worst setup paths at SS and hold paths at FF in both modes, the clock gate checks and the wiring by layer, from `final.odb` and its SPEF (`EXCERPT_SPEF_ss`, `EXCERPT_SPEF_ff`), one session per corner and mode; kept in `runs/excerpts/` |
+| `make reports-selftest` | both reports on their bad inputs, which must fail |
 
 `NUM_THREADS` (default 8) sets the threads of every OpenROAD stage.
 
@@ -130,11 +133,12 @@ command; only its SIGNOFF PASS counts as signed off.
 Nothing fails sign-off. These weaknesses are known and listed:
 
 - The clock stage still inserts 7,595 hold buffers (cts-05), short of the
-  aim of a few thousand. 2,836 of them sit on the 1,428 scan hops that
-  cross clock nets, and most of the rest on functional paths, among them
-  those in front of the SRAM write data pins (route-05). The flow's 15 ps
-  hold margin at the clock stage dates from before the ECO stage and was
-  not lowered in this release.
+  aim of a few thousand. By endpoint class (runs/hold-01), 2,506 serve
+  scan hops across clock nets, 2,071 SRAM inputs (the write data of the
+  estimate banks), 1,328 registers behind input ports, 744 functional
+  inputs and 428 hops within one leaf. The flow's 15 ps hold margin is
+  surplus only for the leaf hops and the SRAM pins, and the scan hops
+  across clock nets caused the -0.5 ps that the ECO repaired.
 - Hold at FF passes by 4.65 ps and setup at SS by 14.6 ps, and the worst
   slew at SS is 1.8 ps under its limit (signoff-04).
 - The ECO stage reroutes every signal net, which costs about 36 minutes
