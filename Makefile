@@ -166,12 +166,17 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what it does not measure. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# writes the run's figures to runs/signoff.csv. The hold-buffer count and
+# the worst-path excerpts on sign-off's parasitics are recorded with every
+# pass.
 SIGNOFF_ARGS ?=
+SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
 signoff: $(BUILD)/final.gds handoff
 	@status=0; \
 	  $(SIGNOFF) run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) checks || status=1; \
+	  $(MAKE) hold-count excerpts EXCERPT_SPEF_ss=$(SIGNOFF_PARASITICS)/SS.spef \
+	    EXCERPT_SPEF_ff=$(SIGNOFF_PARASITICS)/FF.spef || status=1; \
 	  exit $$status
 
 clean-flow:
