@@ -1,0 +1,88 @@
+// Top-level stand-in for timing minicoy_ice across its ports
+
+module minicoy_ice_top (
+  input         clk,
+  input         rst_n,
+  input         pclk,
+  input         presetn,
+
+  input         fft_valid,
+  input  [1:0]  fft_carrier,
+  input  [3:0]  fft_symbol,
+  input  [11:0] fft_subcarrier,
+  input  [95:0] fft_data,
+
+  input         est_valid,
+  output        est_ready,
+  input  [95:0] est_data,
+  input  [6:0]  est_subband,
+  input  [3:0]  est_prb,
+  input  [1:0]  est_port,
+  input         est_last,
+
+  output        wht_valid,
+  input         wht_ready,
+  output [95:0] wht_data,
+  output [6:0]  wht_subband,
+  output [3:0]  wht_prb,
+  output [1:0]  wht_port,
+  output        wht_last,
+  output        wht_epoch,
+
+  input         apb_psel,
+  input         apb_penable,
+  input         apb_pwrite,
+  input  [11:0] apb_paddr,
+  input  [31:0] apb_pwdata,
+  output [31:0] apb_prdata,
+  output        apb_pready,
+  output        apb_pslverr,
+  output        irq,
+
+  input         scan_en,
+  input         test_mode,
+  input  [7:0]  scan_in,
+  output [7:0]  scan_out
+);
+
+  minicoy_ice u_ice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .fft_valid(fft_valid),
+    .fft_carrier(fft_carrier),
+    .fft_symbol(fft_symbol),
+    .fft_subcarrier(fft_subcarrier),
+    .fft_data(fft_data),
+    .est_valid(est_valid),
+    .est_ready(est_ready),
+    .est_data(est_data),
+    .est_subband(est_subband),
+    .est_prb(est_prb),
+    .est_port(est_port),
+    .est_last(est_last),
+    .wht_valid(wht_valid),
+    .wht_ready(wht_ready),
+    .wht_data(wht_data),
+    .wht_subband(wht_subband),
+    .wht_prb(wht_prb),
+    .wht_port(wht_port),
+    .wht_last(wht_last),
+    .wht_epoch(wht_epoch),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
