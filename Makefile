@@ -187,3 +187,4 @@ include tb/bench.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include flow/handoff.mk
+include scripts/toplevel/toplevel.mk
