@@ -79,10 +79,6 @@ def figure(text):
     return None if text == "none" else float(text)
 
 
-def show(value):
-    return "-" if value is None else f"{value:.2f}"
-
-
 def compare_corner(directory, corner, judged, optimism, pessimism, shown, problems, rows, untimed):
     model = Report(f"{directory}/model_{corner}.txt", "model", corner, problems)
     flat = Report(f"{directory}/flat_{corner}.txt", "flat", corner, problems)
