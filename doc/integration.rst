@@ -525,6 +525,192 @@ The top level should also know the following.
   checked and LVS traced metal to the cell pins without extracting
   devices.
 
+Top-level timing check
+----------------------
+
+We time the block inside a small stand-in top, ``minicoy_ice_top``
+(``scripts/toplevel/``), whose ports carry the block's ports one to one
+and whose clocks drive ``clk`` and ``pclk``. Each corner is timed in two
+``sta`` sessions with the same top constraints: once with the hand-off
+Liberty as the block, and once flat with the final netlist and sign-off's
+extracted SPEF of that corner, read with ``read_spef -path u_ice``.
+That command leaves the port nets partly unannotated, because their
+drivers or loads are the top's ports, so the check reads them a second
+time from a copy named from the top. The SS view is judged for setup and the FF view for hold, which is what each
+is for. The LEF is not read, because nothing is placed. ``make -j2
+check-toplevel`` runs both corners and the comparison in about five
+minutes. ``TOPLEVEL_BUILD`` (default ``build/minicoy_ice``) and
+``TOPLEVEL_VIEWS`` (default ``views``) point it at another build.
+
+The budgets of the table above become input and output delays on two
+virtual clocks, ``clk_top`` and ``pclk_top``, which stand for the
+neighbours' registers. Their latency is the block's mean register
+arrival, measured in the flat session of each corner (359.64 ps on
+``clk`` and 186.20 ps on ``pclk`` at SS in toplevel-01, within 0.1 ps of
+the figures above), so every budget counts from where the block was
+closed to it. The resets are bounded at
+1.0 ns with no hold check, ``scan_en`` and ``test_mode`` are held at 0,
+and the drivers, loads and uncertainties are the block's. In the flat
+session the block's cells and nets carry its own 5% derates (10% on the
+SRAMs). The model session adds none, because a timing model must bring
+the block's OCV in its arcs.
+
+Note that the flat port slacks here read lower than the block's own
+figures above (``est_ready`` +6.5 ps at SS against +29.2 ps). The top
+puts the neighbours at the nominal mean arrival, while the block's
+constraints count from a reference register whose arrival is derated
+with the path, late for setup and early for hold.
+
+The comparison is made port by port. The model's slack minus the flat
+slack must lie between -10 and +2 ps. The model comes from the same
+netlist and parasitics, so it should only differ where it simplifies:
+its arcs assume an ideal edge at ``clk`` and at every input, where the
+top gives them the slew of a ``BUFx4`` (51 ps at ``clk`` at SS). With the
+derates left out of the flat session, the model lay between 7.4 ps
+pessimistic and 0.8 ps optimistic at SS setup, and within 1.6 ps at FF
+hold on the inputs. So 10 ps of pessimism is allowed, and 2 ps of
+optimism covers that and rounding. A model that is more optimistic hides
+a failure at the top. The check also fails on a port that is timed in one
+view only, on an interface without a timed port, and on a missing or
+unreadable report. ``make check-toplevel-selftest`` shows each of these
+on bad inputs, among them a setup view whose ``est_ready`` arc was made
+30 ps faster.
+
+The 1.0 views fail it (run toplevel-01). Slacks are in ps, and the
+difference is model minus flat, so a positive one is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 10 10 10 10 10 10
+
+   * - Interface
+     - Direction
+     - Ports timed
+     - SS setup, model
+     - SS setup, flat
+     - Difference
+     - FF hold, model
+     - FF hold, flat
+     - Difference
+   * - ``fft``
+     - in
+     - 115
+     - 339.11
+     - 318.05
+     - +21.06
+     - 47.13
+     - 34.26
+     - +12.87
+   * - ``est``
+     - in
+     - 111
+     - 201.32
+     - 177.25
+     - +24.07
+     - 47.13
+     - 34.67
+     - +12.46
+   * - ``est``
+     - out
+     - 1
+     - 45.75
+     - 6.53
+     - +39.22
+     - 299.62
+     - 41.14
+     - +258.48
+   * - ``wht``
+     - in
+     - 1
+     - 115.36
+     - 82.06
+     - +33.30
+     - 43.88
+     - 30.72
+     - +13.16
+   * - ``wht``
+     - out
+     - 112
+     - 65.84
+     - 29.62
+     - +36.22
+     - 81.67
+     - 52.89
+     - +28.78
+   * - ``apb_*``, ``irq``
+     - in
+     - 35
+     - 1797.96
+     - 1757.74
+     - +40.22
+     - 28.90
+     - 19.40
+     - +9.50
+   * - ``apb_*``, ``irq``
+     - out
+     - 34
+     - 2274.19
+     - 2262.26
+     - +11.93
+     - 62.08
+     - 44.20
+     - +17.88
+   * - ``rst_n``, ``presetn``
+     - in
+     - 2
+     - 918.04
+     - 904.75
+     - +13.29
+     - no check
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     - in
+     - 8
+     - 302.16
+     - 283.31
+     - +18.85
+     - 43.22
+     - 30.42
+     - +12.80
+   * - ``scan_in``, ``scan_out``
+     - out
+     - 8
+     - 223.52
+     - 199.96
+     - +23.56
+     - 64.99
+     - 37.39
+     - +27.60
+
+Each model and flat figure is the worst over the interface's ports, and
+the two can come from different ports. Port by port the model is
+optimistic everywhere, by 7.9 to 40.2 ps at SS setup and by 8.9 to
+32.5 ps at FF hold, and at FF hold by 258.5 ps on ``est_ready`` and
+251.6 ps on ``wht_valid``. There are two causes.
+
+* ``write_timing_model`` ignores ``set_timing_derate``. A model written
+  with the block's derates and one written with them set to 1.0 came out
+  equal, so the arcs carry no OCV. That costs about 5% of the clock
+  insertion delay and the path together.
+* The model has one clock-to-output arc for each output, the longest
+  path, and hold is timed with it too. Even where one register drives the
+  output, the arc lies 10 to 16 ps above the shortest delay at FF.
+  ``est_ready`` and ``wht_valid`` each have a long path from one register
+  and a short one from another (``u_est_buffer.ready`` reaches
+  ``est_ready`` 264 ps after the clock edge at FF, where the arc says
+  522 ps).
+
+The flat figures are positive at both corners, so the block meets its
+budgets at the top. Until the views carry the block's OCV and the short
+output paths, the top should time the block flat, with the netlist and
+SPEF, at both corners and not only for hold. The ``shift`` mode has no
+Liberty and is not compared. Neither are hold at SS and setup at FF,
+which the check prints but does not judge. ``apb_pready`` (tied),
+``apb_pwdata[31:20]`` and ``test_mode`` (unread) and ``scan_en`` (held)
+have no timed path in either view. The neighbours' own OCV and the top's
+wires are not modelled.
+
 Hand-off views
 --------------
 

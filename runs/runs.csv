@@ -33,3 +33,4 @@ signoff-05,2026-12-25,release run: make signoff --release in a clean clone of 6d
 synth-05,2026-12-25,synthesis with clock gates on the enable registers (gating commits on the 1.0 RTL, last a24cd58; 3 threads),,,,,,22567
 synth-06,2026-12-25,synthesis (release 1.1 RTL: SRAM clock gates; diagonal Q halves removed),,,,,,23108
 hold-01,2026-12-25,hold by endpoint class: cts.odb estimate against final.odb extracted at FF (pass 5; no stage rebuilt),,,4.65,,,
+toplevel-01,2026-12-25,top-level check of the 1.0 timing views against flat timing at SS and FF (TOPLEVEL FAIL; the views are optimistic at every port),,,,,,

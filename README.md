@@ -119,6 +119,7 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make extract`, `make eco` | extraction of the routed database, and repairs on its parasitics with a new detailed route; finishing starts from `eco.odb` |
 | `make handoff` | the views for the modem top level in `build/minicoy_ice/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes (`views/README.rst`) |
 | `make views` | copies the built LEF and Liberty over the committed ones in `views/` |
+| `make -j2 check-toplevel` | times the block in a stand-in top with the Liberty views and flat with the netlist and sign-off's SPEF, at SS and FF, and compares them port by port (integration notes, Top-level timing check); `TOPLEVEL_BUILD` and `TOPLEVEL_VIEWS` point it at another build |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make dead-registers` | after `make synth`, lists the registers that no output port or macro input depends on |
 | `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
@@ -145,6 +146,11 @@ Nothing fails sign-off. These weaknesses are known and listed:
   and 29 GB at twelve threads, and its own report after routing still
   reads the parasitics from before it. Only finishing's extraction sees
   what the reroute changed (eco-01).
+- The hand-off Liberty views are optimistic against flat timing at every
+  port, by up to 40.2 ps at SS setup and 258.5 ps at FF hold, because
+  `write_timing_model` leaves out the derates and the short output paths
+  (toplevel-01). `make check-toplevel` fails on them, and the top should
+  time the block flat.
 - The SRAMs are abstracts with a typical-only Liberty, so their timing,
   power and layout are estimates (doc/integration.rst, Estimates).
 - Two mutants survive (2 and 91), each argued unobservable in the
