@@ -98,6 +98,11 @@ set macro_clock_delay {20 0.5}
 set macro_clock_reach 220
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
+# The macro clock pin loads about 25 fF, on which the ICGx1 of the clock
+# gate wrapper took 148 ps and gave 312 ps of slew at SS. The gate of each
+# macro is therefore resized and moved next to the macro's clock pin.
+set macro_clock_gate ICGx5_ASAP7_75t_L
+
 # earliest clock arrival among the registers that launch into a macro
 proc macro_launch_arrival {macro} {
   set pins {}
@@ -123,7 +128,7 @@ proc macro_launch_arrival {macro} {
 }
 
 proc attach_macro_clocks {detached} {
-  global macro_clock_lead macro_clock_setback macro_clock_delay macro_clock_reach macro_clock_buffer
+  global macro_clock_lead macro_clock_setback macro_clock_delay macro_clock_reach macro_clock_buffer macro_clock_gate
   lassign $macro_clock_delay buffer_delay wire_delay
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $macro_clock_buffer]
@@ -169,6 +174,16 @@ proc attach_macro_clocks {detached} {
       error "clock: no register tree net within $macro_clock_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     lassign $best source x y arrival distance
+
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      set pin [[$block findInst $macro] findITerm clk]
+      lassign [$pin getAvgXY] found gx gy
+      $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+      $gate setLocation $gx $gy
+      $gate setPlacementStatus PLACED
+      lassign [$iterm getAvgXY] found px py
+    }
 
     set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro _]"
     set buffer [odb::dbInst_create $block $master $name]
