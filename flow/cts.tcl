@@ -10,9 +10,15 @@ set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wir
 read_constraints
 
 # clock trees
+# Clusters are set by count rather than by the leaf buffer's load, which
+# gave leaves of about 8 flops under eight H-tree levels. Dummy loads are
+# left out, because the leaf arrivals spread no wider without them and
+# they only add load and power (cts-06).
 set detached [detach_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -dont_use_dummy_load \
+  -apply_ndr none
 
 # macro clocks by arrival
 estimate_parasitics -placement

@@ -4,6 +4,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set trunk_depth 2
 
+# leaf clusters: flops and diameter in um
+set clock_cluster_size 40
+set clock_cluster_diameter 50
+
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers that capture their read data. The SRAM clock pins are taken
 # off before the tree is built and hung on the register tree afterwards.
