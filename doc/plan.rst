@@ -874,20 +874,6 @@ latch. No chain ends on the first stage of a synchronizer. The clock gates
 are ``mi_clock_gate`` wrappers around the kit's ICG, with the test enable
 on ``scan_en``.
 
-A register that loads on one condition, from about eight bits up, is
-clocked through a gate on that condition rather than held by a multiplexer.
-Besides the FIFO and accumulator sets, this covers the slot rows and the
-staged row of ``mi_whiten_out``, the working slots, whitening sets and bank
-read registers of ``mi_factor_regs``, the scaling and average buffers, read
-registers and factor output of ``mi_average``, the estimate operand
-registers of ``mi_crossbar``, and the port record and bank masks of
-``mi_est_buffer``. Where a register also has a synchronous clear, the clear
-is folded into the enable and the register loads zeros. The enable comes
-from flops through a short cone, because its setup check is at the gate's
-clock pin, ahead of the leaves. The port registers of the ``fft_``,
-``est_`` and ``wht_`` links stay on the free clock, since the port budgets
-count from the mean arrival at the registers.
-
 Resets
 ------
 

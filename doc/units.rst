@@ -7,10 +7,7 @@ domain's synchronized reset, active high and synchronous. ``mi_ingest``,
 ``mi_est_buffer``, ``mi_sequencer`` and ``mi_whiten_out`` also take the
 ``rst_n`` pin, which only their assertions read. An assertion is checked only
 while ``rst_n`` is high and ``rst`` is low, because ``rst`` comes from
-synchronizer flops that can power up deasserted. Every unit with clock gates
-(``mi_accum``, ``mi_average``, ``mi_cdc``, ``mi_crossbar``,
-``mi_est_buffer``, ``mi_factor_regs``, ``mi_ingest`` and ``mi_whiten_out``)
-takes the ``scan_en`` pin as the test enable of its gates. A valid/ready pair
+synchronizer flops that can power up deasserted. A valid/ready pair
 transfers at a rising edge where both are high. Buses of several entries are
 packed with entry 0 in the low bits, and a complex value of 2n bits has I in
 the low n bits.

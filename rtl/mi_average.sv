@@ -10,7 +10,6 @@
 
 module mi_average (
   input  logic         clk,
-  input  logic         scan_en,
   input  logic         rst,
 
   // Close requests
@@ -542,30 +541,12 @@ module mi_average (
 
   assign landing_entry = tick - 4'd1;
 
-  logic landing;
-
-  assign landing = a_valid && tick >= 4'd1 && tick <= 4'd10;
-
-  for (genvar place = 0; place < 8; place++) begin : g_scale
-    logic        load_i;
-    logic        load_q;
-    logic        place_gated_clk;
-    logic [31:0] held;
-
-    assign load_i = landing && place_i(landing_entry) == 3'(place);
-    assign load_q = landing && OFF_DIAGONAL[landing_entry] && place_q(landing_entry) == 3'(place);
-
-    mi_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load_i || load_q),
-      .scan_en   (scan_en),
-      .gated_clk (place_gated_clk)
-    );
-
-    always_ff @(posedge place_gated_clk)
-      held <= load_q ? acc_data[63:32] : acc_data[31:0];
-
-    assign scale_buffer[place] = held;
+  always_ff @(posedge clk) begin
+    if (a_valid && tick >= 4'd1 && tick <= 4'd10) begin
+      scale_buffer[place_i(landing_entry)] <= acc_data[31:0];
+      if (OFF_DIAGONAL[landing_entry])
+        scale_buffer[place_q(landing_entry)] <= acc_data[63:32];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -877,22 +858,9 @@ module mi_average (
   logic [39:0] average_buffer [16];
   logic [39:0] magnitude_or;
 
-  for (genvar p = 0; p < 16; p++) begin : g_average
-    logic        component_gated_clk;
-    logic [39:0] held;
-
-    mi_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (new_average_valid && new_average_p == 4'(p)),
-      .scan_en   (scan_en),
-      .gated_clk (component_gated_clk)
-    );
-
-    always_ff @(posedge component_gated_clk)
-      held <= new_average;
-
-    assign average_buffer[p] = held;
-  end
+  always_ff @(posedge clk)
+    if (new_average_valid)
+      average_buffer[new_average_p] <= new_average;
 
   always_ff @(posedge clk)
     if (new_average_valid)
@@ -1227,28 +1195,12 @@ module mi_average (
   end
 
   // Read data is registered in the cycle it leaves the macro
-  logic old0_gated_clk;
-  logic old1_gated_clk;
-
-  mi_clock_gate u_old0_gate (
-    .clk       (clk),
-    .enable    (kind0_data == READ_OLD),
-    .scan_en   (scan_en),
-    .gated_clk (old0_gated_clk)
-  );
-
-  mi_clock_gate u_old1_gate (
-    .clk       (clk),
-    .enable    (kind1_data == READ_OLD),
-    .scan_en   (scan_en),
-    .gated_clk (old1_gated_clk)
-  );
-
-  always_ff @(posedge old0_gated_clk)
-    old_word0 <= cov0_rdata;
-
-  always_ff @(posedge old1_gated_clk)
-    old_word1 <= cov1_rdata;
+  always_ff @(posedge clk) begin
+    if (kind0_data == READ_OLD)
+      old_word0 <= cov0_rdata;
+    if (kind1_data == READ_OLD)
+      old_word1 <= cov1_rdata;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -1257,17 +1209,12 @@ module mi_average (
       dbg_done <= (kind0_data == READ_DEBUG) || (kind1_data == READ_DEBUG);
   end
 
-  logic debug_gated_clk;
-
-  mi_clock_gate u_debug_gate (
-    .clk       (clk),
-    .enable    (kind0_data == READ_DEBUG || kind1_data == READ_DEBUG),
-    .scan_en   (scan_en),
-    .gated_clk (debug_gated_clk)
-  );
-
-  always_ff @(posedge debug_gated_clk)
-    dbg_rdata <= (kind0_data == READ_DEBUG) ? cov0_rdata : cov1_rdata;
+  always_ff @(posedge clk) begin
+    if (kind0_data == READ_DEBUG)
+      dbg_rdata <= cov0_rdata;
+    else if (kind1_data == READ_DEBUG)
+      dbg_rdata <= cov1_rdata;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1466,38 +1413,27 @@ module mi_average (
   // Yosys dropped the upper words of a part-select written at a variable
   // offset here. A diagonal entry keeps only its I half, because neither the
   // shrink nor the factor registers read its Q.
-  //
-  // Every entry has its own clock gate. A shrunk entry wins over a raw word
-  // that lands in the same cycle.
   for (genvar entry = 0; entry < 10; entry++) begin : g_matrix
     localparam int Width = OFF_DIAGONAL[entry] ? 32 : 16;
-    localparam int Word = (entry < 6) ? entry / 2 : (entry - 6) / 2;
+    localparam int Word = entry / 2;
 
-    logic             raw_here;
-    logic             shrunk_here;
-    logic             entry_gated_clk;
-    logic [63:0]      raw_word;
+    logic             load;
+    logic [Width-1:0] landed;
     logic [Width-1:0] held;
 
-    if (entry < 6) begin : g_bank0
-      assign raw_here = kind0_data == READ_OFFER && offer_word0_data == 2'(Word);
-      assign raw_word = cov0_rdata;
+    if (Word < 3) begin : g_bank0
+      assign load = kind0_data == READ_OFFER && offer_word0_data == 2'(Word);
+      assign landed = cov0_rdata[32*(entry % 2) +: Width];
     end else begin : g_bank1
-      assign raw_here = kind1_data == READ_OFFER && offer_word1_data == 2'(Word);
-      assign raw_word = cov1_rdata;
+      assign load = kind1_data == READ_OFFER && offer_word1_data == 2'(Word - 3);
+      assign landed = cov1_rdata[32*(entry % 2) +: Width];
     end
 
-    assign shrunk_here = shrink_valid4 && shrink_entry4 == 4'(entry);
-
-    mi_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (raw_here || shrunk_here),
-      .scan_en   (scan_en),
-      .gated_clk (entry_gated_clk)
-    );
-
-    always_ff @(posedge entry_gated_clk)
-      held <= shrunk_here ? Width'({shrunk_q, shrunk_i}) : raw_word[32*(entry % 2) +: Width];
+    always_ff @(posedge clk)
+      if (shrink_valid4 && shrink_entry4 == 4'(entry))
+        held <= Width'({shrunk_q, shrunk_i});
+      else if (load)
+        held <= landed;
 
     assign fac_matrix[32*entry +: 32] = 32'(held);
   end

@@ -8,7 +8,6 @@
 
 module mi_crossbar (
   input  logic         clk,
-  input  logic         scan_en,
 
   // sources
   input  logic [105:0] fifo_head,
@@ -44,41 +43,19 @@ module mi_crossbar (
   localparam logic [1:0] ModeFactor = 2'd2;
   localparam logic [1:0] ModeWhiten = 2'd3;
 
-  // Estimate operand registers, each word of est_next and all of
-  // est_current behind a clock gate of their own
+  // Estimate operand registers
   logic [127:0] est_next [3];
   logic [127:0] est_current [4];
 
-  for (genvar word = 0; word < 3; word++) begin : g_next
-    logic         next_gated_clk;
-    logic [127:0] held;
-
-    mi_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (est_load && est_word == 2'(word)),
-      .scan_en   (scan_en),
-      .gated_clk (next_gated_clk)
-    );
-
-    always_ff @(posedge next_gated_clk)
-      held <= read_data;
-
-    assign est_next[word] = held;
-  end
-
-  logic current_gated_clk;
-
-  mi_clock_gate u_current_gate (
-    .clk       (clk),
-    .enable    (whiten_first),
-    .scan_en   (scan_en),
-    .gated_clk (current_gated_clk)
-  );
-
-  always_ff @(posedge current_gated_clk) begin
+  always_ff @(posedge clk) begin
     for (int word = 0; word < 3; word++)
-      est_current[word] <= est_next[word];
-    est_current[3] <= read_data;
+      if (est_load && est_word == 2'(word))
+        est_next[word] <= read_data;
+    if (whiten_first) begin
+      for (int word = 0; word < 3; word++)
+        est_current[word] <= est_next[word];
+      est_current[3] <= read_data;
+    end
   end
 
   // Tone samples, widened to 16 bits

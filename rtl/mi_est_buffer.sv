@@ -138,10 +138,13 @@ module mi_est_buffer (
       bank_filling <= '0;
       fill_bank <= 1'b0;
       offer_bank <= 1'b0;
+      ports_seen <= '0;
       ready <= 1'b1;
       tag_error <= 1'b0;
-      for (int b = 0; b < 2; b++)
+      for (int b = 0; b < 2; b++) begin
         group[b] <= '0;
+        mask[b] <= '0;
+      end
     end else begin
       bank_full <= full_next;
       fill_bank <= fill_next;
@@ -155,43 +158,16 @@ module mi_est_buffer (
         if (first)
           group[fill_bank] <= pin_subband[6:2];
 
-        if (pin_last)
+        if (pin_last) begin
           bank_filling[fill_bank] <= 1'b0;
-        else
+          mask[fill_bank] <= complete;
+          ports_seen <= '0;
+        end else begin
           bank_filling[fill_bank] <= 1'b1;
+          ports_seen <= ports_now;
+        end
       end
     end
-  end
-
-  // Port record and masks behind clock gates. The reset is folded into the
-  // gate enables, so the gates open for it and the registers load zeros.
-  logic seen_gated_clk;
-
-  mi_clock_gate u_gate_seen (
-    .clk       (clk),
-    .enable    (rst || column),
-    .scan_en   (scan_en),
-    .gated_clk (seen_gated_clk)
-  );
-
-  always_ff @(posedge seen_gated_clk)
-    ports_seen <= (rst || pin_last) ? '0 : ports_now;
-
-  for (genvar b = 0; b < 2; b++) begin : g_mask
-    logic        mask_gated_clk;
-    logic [63:0] held;
-
-    mi_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (rst || (column && pin_last && fill_bank == 1'(b))),
-      .scan_en   (scan_en),
-      .gated_clk (mask_gated_clk)
-    );
-
-    always_ff @(posedge mask_gated_clk)
-      held <= rst ? '0 : complete;
-
-    assign mask[b] = held;
   end
 
   assign bank_valid = bank_full[offer_bank];

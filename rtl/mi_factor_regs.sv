@@ -7,7 +7,6 @@
 
 module mi_factor_regs (
   input  logic         clk,
-  input  logic         scan_en,
 
   // crossbar operands
   input  logic [55:0]  read_slot_copies,
@@ -133,80 +132,34 @@ module mi_factor_regs (
   assign pivot = narrowed[15:0];
 
   // Slot writes: a new matrix, a step result, an inverse pivot
-  //
-  // Every value has its own clock gate on its load condition, so a slot
-  // clocks only the values that a step writes.
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    logic accept_here;
-    logic write_here;
-    logic pivot_here;
-
-    assign accept_here = accept && accept_slot == 2'(slot);
-    assign write_here  = write_valid && write_slot == 2'(slot);
-    assign pivot_here  = pivot_write && pivot_slot == 2'(slot);
-
     for (genvar j = 0; j < 4; j++) begin : g_diagonal
       localparam int Entry = j * (j + 3) / 2;
 
-      logic        write_value_here;
-      logic        value_gated_clk;
-      logic [15:0] value;
-
-      assign write_value_here = write_here && write_value == 4'(j);
-
-      mi_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (accept_here || write_value_here || (pivot_here && pivot_index == 2'(j))),
-        .scan_en   (scan_en),
-        .gated_clk (value_gated_clk)
-      );
-
-      always_ff @(posedge value_gated_clk)
-        if (accept_here)
-          value <= matrix[32*Entry +: 16];
-        else if (write_value_here)
-          value <= narrowed[15:0];
-        else
-          value <= pivot_value;
-
-      assign diagonal[slot][j] = value;
+      always_ff @(posedge clk)
+        if (accept && accept_slot == 2'(slot))
+          diagonal[slot][j] <= matrix[32*Entry +: 16];
+        else if (write_valid && write_slot == 2'(slot) && write_value == 4'(j))
+          diagonal[slot][j] <= narrowed[15:0];
+        else if (pivot_write && pivot_slot == 2'(slot) && pivot_index == 2'(j))
+          diagonal[slot][j] <= pivot_value;
     end
 
     // L10 L20 L30 L21 L31 L32 are matrix entries 1 3 6 4 7 8
     for (genvar n = 0; n < 6; n++) begin : g_lower
       localparam int Entry = n == 0 ? 1 : n == 1 ? 3 : n == 2 ? 6 : n == 3 ? 4 : n == 4 ? 7 : 8;
 
-      logic        value_gated_clk;
-      logic [31:0] value;
-
-      mi_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (accept_here || (write_here && write_value == 4'(4 + n))),
-        .scan_en   (scan_en),
-        .gated_clk (value_gated_clk)
-      );
-
-      always_ff @(posedge value_gated_clk)
-        value <= accept_here ? matrix[32*Entry +: 32] : narrowed;
-
-      assign lower[slot][n] = value;
+      always_ff @(posedge clk)
+        if (accept && accept_slot == 2'(slot))
+          lower[slot][n] <= matrix[32*Entry +: 32];
+        else if (write_valid && write_slot == 2'(slot) && write_value == 4'(4 + n))
+          lower[slot][n] <= narrowed;
     end
 
     for (genvar n = 0; n < 6; n++) begin : g_inverse
-      logic        value_gated_clk;
-      logic [31:0] value;
-
-      mi_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (write_here && write_value == 4'(10 + n)),
-        .scan_en   (scan_en),
-        .gated_clk (value_gated_clk)
-      );
-
-      always_ff @(posedge value_gated_clk)
-        value <= narrowed;
-
-      assign inverse[slot][n] = value;
+      always_ff @(posedge clk)
+        if (write_valid && write_slot == 2'(slot) && write_value == 4'(10 + n))
+          inverse[slot][n] <= narrowed;
     end
   end
 
@@ -296,77 +249,27 @@ module mi_factor_regs (
   assign load1 = !set_identity ? bank_read1 : set_word == 2'd1 ? {16'd0, IdentityGain, 32'd0} : 64'd0;
 
   // word 0: entries 0 1 | 6 7, word 1: 2 3 | 8 9, word 2: 4 5 | meta
-  //
-  // One clock gate for each word of a set. Word codes 2 and 3 both load
-  // word 2.
   for (genvar set = 0; set < 2; set++) begin : g_set
-    logic        load_here;
-    logic        word0_gated_clk;
-    logic        word1_gated_clk;
-    logic        word2_gated_clk;
-    logic [15:0] diagonal0;
-    logic [15:0] diagonal1;
-    logic [15:0] diagonal2;
-    logic [15:0] diagonal3;
-    logic [31:0] lower0;
-    logic [31:0] lower1;
-    logic [31:0] lower2;
-    logic [31:0] lower3;
-    logic [31:0] lower4;
-    logic [31:0] lower5;
-
-    assign load_here = set_write && set_index == 1'(set);
-
-    mi_clock_gate u_gate_word0 (
-      .clk       (clk),
-      .enable    (load_here && set_word == 2'd0),
-      .scan_en   (scan_en),
-      .gated_clk (word0_gated_clk)
-    );
-
-    mi_clock_gate u_gate_word1 (
-      .clk       (clk),
-      .enable    (load_here && set_word == 2'd1),
-      .scan_en   (scan_en),
-      .gated_clk (word1_gated_clk)
-    );
-
-    mi_clock_gate u_gate_word2 (
-      .clk       (clk),
-      .enable    (load_here && set_word[1]),
-      .scan_en   (scan_en),
-      .gated_clk (word2_gated_clk)
-    );
-
-    always_ff @(posedge word0_gated_clk) begin
-      diagonal0 <= load0[15:0];
-      lower0    <= load0[63:32];
-      lower3    <= load1[31:0];
-      lower4    <= load1[63:32];
-    end
-
-    always_ff @(posedge word1_gated_clk) begin
-      diagonal1 <= load0[15:0];
-      lower1    <= load0[63:32];
-      lower5    <= load1[31:0];
-      diagonal3 <= load1[47:32];
-    end
-
-    always_ff @(posedge word2_gated_clk) begin
-      lower2    <= load0[31:0];
-      diagonal2 <= load0[47:32];
-    end
-
-    assign set_diagonal[set][0] = diagonal0;
-    assign set_diagonal[set][1] = diagonal1;
-    assign set_diagonal[set][2] = diagonal2;
-    assign set_diagonal[set][3] = diagonal3;
-    assign set_lower[set][0]    = lower0;
-    assign set_lower[set][1]    = lower1;
-    assign set_lower[set][2]    = lower2;
-    assign set_lower[set][3]    = lower3;
-    assign set_lower[set][4]    = lower4;
-    assign set_lower[set][5]    = lower5;
+    always_ff @(posedge clk)
+      if (set_write && set_index == 1'(set))
+        case (set_word)
+          2'd0: begin
+            set_diagonal[set][0] <= load0[15:0];
+            set_lower[set][0] <= load0[63:32];
+            set_lower[set][3] <= load1[31:0];
+            set_lower[set][4] <= load1[63:32];
+          end
+          2'd1: begin
+            set_diagonal[set][1] <= load0[15:0];
+            set_lower[set][1] <= load0[63:32];
+            set_lower[set][5] <= load1[31:0];
+            set_diagonal[set][3] <= load1[47:32];
+          end
+          default: begin
+            set_lower[set][2] <= load0[31:0];
+            set_diagonal[set][2] <= load0[47:32];
+          end
+        endcase
   end
 
   // set_lower holds W10 W20 W21 W30 W31 W32
@@ -437,27 +340,11 @@ module mi_factor_regs (
   always_ff @(posedge clk)
     read_arrives <= ram_ce & {2{~ram_we}};
 
-  logic read0_gated_clk;
-  logic read1_gated_clk;
-
-  mi_clock_gate u_gate_read0 (
-    .clk       (clk),
-    .enable    (read_arrives[0]),
-    .scan_en   (scan_en),
-    .gated_clk (read0_gated_clk)
-  );
-
-  mi_clock_gate u_gate_read1 (
-    .clk       (clk),
-    .enable    (read_arrives[1]),
-    .scan_en   (scan_en),
-    .gated_clk (read1_gated_clk)
-  );
-
-  always_ff @(posedge read0_gated_clk)
-    bank_read0 <= ram_rdata0;
-
-  always_ff @(posedge read1_gated_clk)
-    bank_read1 <= ram_rdata1;
+  always_ff @(posedge clk) begin
+    if (read_arrives[0])
+      bank_read0 <= ram_rdata0;
+    if (read_arrives[1])
+      bank_read1 <= ram_rdata1;
+  end
 
 endmodule

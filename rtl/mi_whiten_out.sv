@@ -12,7 +12,6 @@ module mi_whiten_out #(
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   input  logic         prb_start,
   output logic         room,
@@ -92,24 +91,16 @@ module mi_whiten_out #(
       staged_valid <= row_valid;
   end
 
-  logic staged_gated_clk;
-
-  mi_clock_gate u_staged_gate (
-    .clk       (clk),
-    .enable    (row_valid),
-    .scan_en   (scan_en),
-    .gated_clk (staged_gated_clk)
-  );
-
-  always_ff @(posedge staged_gated_clk) begin
-    for (int part = 0; part < 8; part++)
-      row_staged[part] <= shift_round(row_data[32*part +: 32], row_shift);
-    staged_index   <= row_index;
-    staged_subband <= row_subband;
-    staged_prb     <= row_prb;
-    staged_epoch   <= row_epoch;
-    staged_last    <= row_last;
-  end
+  always_ff @(posedge clk)
+    if (row_valid) begin
+      for (int part = 0; part < 8; part++)
+        row_staged[part] <= shift_round(row_data[32*part +: 32], row_shift);
+      staged_index   <= row_index;
+      staged_subband <= row_subband;
+      staged_prb     <= row_prb;
+      staged_epoch   <= row_epoch;
+      staged_last    <= row_last;
+    end
 
   logic [23:0] row_rounded [4];
 
@@ -137,50 +128,18 @@ module mi_whiten_out #(
     return (slot == SLOT_WIDTH'(PRB_SLOTS - 1)) ? '0 : slot + 1'b1;
   endfunction
 
-  // Each row of a slot has its own clock gate, and the tags share the gate
-  // of row 0.
-  for (genvar slot = 0; slot < PRB_SLOTS; slot++) begin : g_slot
-    logic [95:0] rows [4];
-
-    for (genvar row = 0; row < 4; row++) begin : g_row
-      logic        row_gated_clk;
-      logic [95:0] held;
-
-      mi_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (staged_valid && staged_index == 2'(row) && fill_slot == SLOT_WIDTH'(slot)),
-        .scan_en   (scan_en),
-        .gated_clk (row_gated_clk)
-      );
-
-      always_ff @(posedge row_gated_clk)
-        held <= {row_rounded[3], row_rounded[2], row_rounded[1], row_rounded[0]};
-
-      assign rows[row] = held;
-
-      if (row == 0) begin : g_tags
-        logic [6:0] subband;
-        logic [3:0] prb;
-        logic       epoch;
-        logic       last;
-
-        always_ff @(posedge row_gated_clk) begin
-          subband <= staged_subband;
-          prb     <= staged_prb;
-          epoch   <= staged_epoch;
-          last    <= staged_last;
-        end
-
-        assign slot_subband[slot] = subband;
-        assign slot_prb[slot]     = prb;
-        assign slot_epoch[slot]   = epoch;
-        assign slot_last[slot]    = last;
+  always_ff @(posedge clk) begin
+    if (staged_valid) begin
+      for (int port = 0; port < 4; port++)
+        for (int row = 0; row < 4; row++)
+          if (staged_index == 2'(row))
+            slot_column[fill_slot][port][24*row +: 24] <= row_rounded[port];
+      if (staged_index == 2'd0) begin
+        slot_subband[fill_slot] <= staged_subband;
+        slot_prb[fill_slot]     <= staged_prb;
+        slot_epoch[fill_slot]   <= staged_epoch;
+        slot_last[fill_slot]    <= staged_last;
       end
-    end
-
-    for (genvar port = 0; port < 4; port++) begin : g_port
-      assign slot_column[slot][port] = {rows[3][24*port +: 24], rows[2][24*port +: 24],
-                                        rows[1][24*port +: 24], rows[0][24*port +: 24]};
     end
   end
 

@@ -289,7 +289,6 @@ module minicoy_ice #(
 
   mi_average u_average (
     .clk               (clk),
-    .scan_en           (scan_en),
     .rst               (clk_rst),
     .close_valid       (close_valid),
     .close_ready       (close_ready),
@@ -378,7 +377,6 @@ module minicoy_ice #(
 
   mi_crossbar u_crossbar (
     .clk                  (clk),
-    .scan_en              (scan_en),
     .fifo_head            (fifo_head),
     .fifo_next            (fifo_next),
     .factor_a             (factor_a),
@@ -518,7 +516,6 @@ module minicoy_ice #(
 
   mi_factor_regs u_factor_regs (
     .clk              (clk),
-    .scan_en          (scan_en),
     .read_slot_copies (read_slot_copies),
     .select_a0        (select_a0),
     .select_b0        (select_b0),
@@ -735,7 +732,6 @@ module minicoy_ice #(
     .clk         (clk),
     .rst         (clk_rst),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .prb_start   (prb_start),
     .room        (room),
     .row_valid   (row_valid),

@@ -34,3 +34,8 @@ synth-05,2026-12-25,synthesis with clock gates on the enable registers (gating c
 synth-06,2026-12-25,synthesis (release 1.1 RTL: SRAM clock gates; diagonal Q halves removed),,,,,,23108
 hold-01,2026-12-25,hold by endpoint class: cts.odb estimate against final.odb extracted at FF (pass 5; no stage rebuilt),,,4.65,,,
 toplevel-01,2026-12-25,top-level check of the 1.0 timing views against flat timing at SS and FF (TOPLEVEL FAIL; the views are optimistic at every port),,,,,,
+cts-07,2026-12-25,clock stage of pass 5's placement with the delay cells freed for hold repair (3,536 HB4xp67 hold cells; 4 threads),0.0,0.0,0.0,,,
+place-04,2026-12-25,placement of p6a: 1.0 RTL with the SRAM clock gates (8 threads),-41.8,-4144.2,0.0,,,
+cts-08a,2026-12-25,clock stage of p6a (3,862 hold cells; macro gates ICGx1),-39.1,-1607.7,0.0,,,28046
+place-05,2026-12-25,placement of p6b: p6a with the enable-register clock gates of synth-05 (6 threads),-43.4,-1259.7,0.0,,,
+cts-08b,2026-12-25,clock stage of p6b (5,921 hold cells; hold repair gave up at -3.8 ps),-21.2,-414.5,-3.8,,,

@@ -4,8 +4,9 @@ synth-05: clock gates on the enable registers
 This is ``make synth`` of the five gating commits (the last is a24cd58) on
 release 1.0's RTL alone, before they joined the SRAM clock gates, three
 threads, 169 s and 1.4 GB.
-It is a candidate for release 1.1 and has not been taken through the
-floorplan or the clock stage yet.
+It was a candidate for release 1.1. Judged at the clock stage (cts-08),
+it cost 2,059 more hold cells and left a hold miss, so release 1.1 does
+not take it.
 
 Cause
 -----
