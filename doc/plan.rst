@@ -814,17 +814,19 @@ Floorplan and clocking
 ----------------------
 
 The die is the 1.25:1 rectangle of the outline goals, at most 51,100 um2,
-with the core 2.16 um inside it. Its height is set by the core area that
-holds the synthesized netlist at a starting utilization of 48%, capped by
-the goal's area, and the core height is then cut down to whole rows (0.27
-um). The core width is rounded to 0.432 um, so that it stays on the site
-and M5 track grids. For the frozen netlist that gives a die of 252.288 x
-201.960 um (50,952 um2, 1.2492:1) and a core of 247.968 x 197.640 um.
-Synthesis keeps every register under its RTL name, which costs some merging
-of equal flops, so the floorplan counts 18,237 um2 of standard cells by
-their LEF sizes and 5,618 um2 of macros, and the starting utilization is
-48.5% by the synthesis report's area (pass 3). Scan flops, the clock tree
-and timing repair then add cells on top of that start.
+with the core 2.16 um inside it. Release 1.0 set its height from the core
+area that held the synthesized netlist at a starting utilization of 48%,
+capped by the goal's area, with the core height cut down to whole rows
+(0.27 um) and the core width rounded to 0.432 um, so that it stays on the
+site and M5 track grids. That gave a die of 252.288 x 201.960 um (50,952
+um2, 1.2492:1) and a core of 247.968 x 197.640 um. From release 1.1 on the
+die and every pin are taken from the release 1.0 abstract instead
+(``flow/minicoy_ice/release_pins.txt``, written by ``make release-pins``),
+so that the block stays a drop-in replacement at the top, and a smaller
+netlist simply starts below 48%. The 1.1 netlist has 17,490 um2 of cells
+and 5,618 um2 of macros by the synthesis report (synth-06), 47.2% of the
+core. Scan flops, the clock tree and timing repair then add cells on top
+of that start.
 
 ========================  ==============  ===============================
 Macro                     Place           Orientation and pins
@@ -853,17 +855,24 @@ modem's grid. The macros get their own M5 straps over their M4 supply
 pins. Signals route on M2 to M7.
 
 Both clocks enter at the south middle. The tree is built from clock
-buffers on the register sinks only. The SRAM clock pins are taken off
-before the tree is built, and each then gets a clock buffer of its own,
-fed from the register tree net whose arrival is about 110 ps ahead of the
-mean leaf. After the tree, each scan chain is reordered so that flops on
-one clock net follow each other, which keeps most shift hops on one leaf
-and saves most of the hold buffers that hops across leaves, and between
-gated and free registers, would need. The trunk gets a non-default rule of double spacing at the
-default widths, since double-width wires broke the rect-only rule where
-they met vias, the tree's wire estimate uses M5's resistance, and the SDC is read again
-after the tree so that the port budgets count from the mean clock arrival
-at the registers. Setup is repaired at SS and hold at FF.
+buffers on the register sinks only, with leaf clusters of up to 40 flops
+within 50 um and no dummy loads (cts-06). The SRAMs run behind their own
+clock gates. Each gate's clock pin is taken off before the tree is built,
+the gate is resized to ICGx5 and moved next to its macro's clock pin, and
+it then gets a clock buffer of its own. That buffer is fed from the
+register tree net that brings the gate 85 ps ahead of the mean leaf, or
+90 ps ahead of the earliest register that launches into the macro where
+that is earlier, so that the macro's 50 ps hold requirement costs few hold
+cells. After the tree, each scan chain is reordered so that flops on one
+clock net follow each other, which keeps most shift hops on one leaf and
+saves most of the hold cells that hops across leaves, and between gated
+and free registers, would need. The trunk gets a non-default rule of
+double spacing at the default widths, since double-width wires broke the
+rect-only rule where they met vias, the tree's wire estimate uses M5's
+resistance, and the SDC is read again after the tree so that the port
+budgets count from the mean clock arrival at the registers. Setup is
+repaired at SS and hold at FF. Hold repair may use the kit's delay cells
+(HB1xp67 to HB4xp67), which no other repair uses (cts-07).
 
 In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. Every flop becomes a scan flop, and eight chains are
