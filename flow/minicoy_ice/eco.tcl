@@ -5,20 +5,25 @@
 # extracts it. In pass 4 the 20% margins of the earlier stages made
 # repair_design buffer 41 nets, against 3 real slew violators, and one of
 # them sat on the worst setup path: +20.8 ps before the ECO, -15.2 ps once
-# extracted after it. Here the repairs therefore aim only 5% under the
-# limits, so that they touch the violators and little else.
-set eco_slew_margin 5
-set eco_cap_margin 5
+# extracted after it. Here the repairs therefore aim only 8% under the
+# limits, so that they touch the violators and little else. In pass 5, at
+# 5%, the worst slew after the reroute was 318.2 ps against 320.
+set eco_slew_margin 8
+set eco_cap_margin 8
 
-# Hold margin on extracted parasitics, ps, as for setup in closing.tcl
-set eco_hold_margin 5
+# Hold margin on extracted parasitics, ps. At 5 ps pass 5 ended at +4.65 ps
+# once extracted after the reroute.
+set eco_hold_margin 8
 set eco_iterations 1000
 
-# Setup repair works on every violating endpoint here, since only a few are
-# left after routing.
+# Setup repair aims 20 ps above zero, by sizing and Vt swaps only, since a
+# buffer or a clone brings a net that this session times without wire.
+set eco_setup_target 20
+
 proc eco_edits {} {
-  global eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin eco_iterations
+  global eco_slew_margin eco_cap_margin eco_setup_margin eco_setup_target eco_hold_margin eco_iterations
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations $eco_iterations -verbose
+  repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100 -max_iterations $eco_iterations \
+    -skip_buffering -skip_gate_cloning -verbose
   repair_hold $eco_hold_margin -setup_margin $eco_setup_margin -verbose
 }
