@@ -12,10 +12,11 @@ set signal_wire_capacitance 1.65e-01
 # setup margins, ps
 # Even corrected, the estimates read the worst 300 paths of route-02 kind by
 # a median of 45 ps at placement and 30 ps at global route. The ECO stage
-# works on extracted parasitics.
+# works on extracted parasitics, and its hold repair leaves every path at
+# least 15 ps of setup, the margin that release 1.0 signed off with.
 set cts_setup_margin 45
 set route_setup_margin 30
-set eco_setup_margin 5
+set eco_setup_margin 15
 
 # hold repair
 # Hold repair may use the kit's delay cells, which the other repairs leave
