@@ -123,11 +123,12 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make dead-registers` | after `make synth`, lists the registers that no output port or macro input depends on |
 | `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
+| `make release-pins` | lists the die and pins of the release 1.0 abstract in `flow/minicoy_ice/release_pins.txt`, which the floorplan places and `check-floorplan` compares |
 | `make hold-count` | the hold buffers of `final.odb` by stage (against `cts.odb`, `route.odb` and `eco.odb`) and by the class of the endpoints they serve; each pass's count is kept in `runs/hold_buffers/` |
 | `make excerpts` | the five worst setup paths at SS and hold paths at FF in both modes, the clock gate checks and the wiring by layer, from `final.odb` and its SPEF (`EXCERPT_SPEF_ss`, `EXCERPT_SPEF_ff`), one session per corner and mode; kept in `runs/excerpts/` |
 | `make reports-selftest` | both reports on their bad inputs, which must fail |
 
-`NUM_THREADS` (default 8) sets the threads of every OpenROAD stage.
+`NUM_THREADS` (default 12) sets the threads of every OpenROAD stage and of `signoff run`. Every stage of a release is built at the default, so that a rebuild repeats it.
 
 ## Open items
 
@@ -155,6 +156,6 @@ Nothing fails sign-off. These weaknesses are known and listed:
   power and layout are estimates (doc/integration.rst, Estimates).
 - Two mutants survive (2 and 91), each argued unobservable in the
   verification plan. Mutant 22 survived in release 1.0 and went with the
-  unread register it changed (synth-05).
+  unread register it changed (synth-06).
 - `duplicates` lists nine lines of extraction that `flow/extract.tcl` and
   `flow/finish.tcl` share, not merged.
