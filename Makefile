@@ -64,12 +64,12 @@ $(eval $(call content_stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/s
 $(eval $(call content_stamp,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(LIBRARY)))
 $(eval $(call content_stamp,gpl,$(BUILD)/pdn.odb flow/gpl.tcl flow/scan.tcl $(LIBRARY)))
 $(eval $(call content_stamp,place,$(BUILD)/gpl.odb flow/place.tcl $(LIBRARY)))
-$(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/minicoy_ice/clock.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
-$(eval $(call content_stamp,route,$(BUILD)/cts.odb flow/route.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
+$(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/minicoy_ice/clock.tcl flow/minicoy_ice/closing.tcl flow/hold_classes.tcl $(LIBRARY)))
+$(eval $(call content_stamp,route,$(BUILD)/cts.odb flow/route.tcl flow/minicoy_ice/closing.tcl flow/hold_classes.tcl $(LIBRARY)))
 $(eval $(call content_stamp,finish,$(BUILD)/eco.odb flow/finish.tcl $(LIBRARY)))
 $(eval $(call content_stamp,stream,$(BUILD)/final.odb flow/stream.py flow/kit.py))
 $(eval $(call content_stamp,extract,$(BUILD)/route.odb flow/extract.tcl $(LIBRARY)))
-$(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl flow/minicoy_ice/eco.tcl flow/minicoy_ice/closing.tcl $(LIBRARY)))
+$(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl flow/minicoy_ice/eco.tcl flow/minicoy_ice/closing.tcl flow/hold_classes.tcl $(LIBRARY)))
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@test -n "$(DESIGN_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }

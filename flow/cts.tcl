@@ -55,7 +55,7 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
-repair_hold $hold_margin
+repair_hold_by_class $hold_margin $hold_margin_low
 detailed_placement
 check_placement -verbose
 global_connect

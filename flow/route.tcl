@@ -38,7 +38,7 @@ global_route -end_incremental
 # would assign every layer afresh and lose the long nets' upper layers.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_hold $hold_margin
+repair_hold_by_class $hold_margin $hold_margin_low
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

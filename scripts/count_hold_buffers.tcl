@@ -1,6 +1,6 @@
 # Hold buffers of a database or netlist, by stage and by the class of the endpoints they serve
 
-source scripts/hold_classes.tcl
+source flow/hold_classes.tcl
 
 proc fail {message} {
   puts "ERROR $message"
@@ -85,7 +85,7 @@ proc stage_names {path} {
     if {![regexp {(?n)^\s*module\s} $text]} {
       fail "$path is not a netlist"
     }
-    foreach {line name} [regexp -all -inline {(?n)^\s*BUF\S+\s+(hold[0-9]+)\s*\(} $text] {
+    foreach {line name} [regexp -all -inline {(?n)^\s*(?:BUF|HB)\S+\s+(hold[0-9]+)\s*\(} $text] {
       dict set names $name 1
     }
   }

@@ -2,7 +2,7 @@
 
 source flow/lib.tcl
 source flow/minicoy_ice/closing.tcl
-source scripts/hold_classes.tcl
+source flow/hold_classes.tcl
 set stage $::env(HOLD_STAGE)
 set output $::env(HOLD_OUTPUT)
 set mode [file rootname [lindex [split [file tail $::env(FLOW_SDC)] _] end]]

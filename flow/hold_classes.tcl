@@ -1,17 +1,18 @@
 # Hold buffers and the class of the hold endpoints they serve, on an open database
 
 # repair_timing names every hold buffer hold<N>, in each stage that repairs
-# hold (clock tree, routing, ECO), so the name alone says nothing of the stage.
+# hold (clock tree, routing, ECO), so the name alone says nothing of the
+# stage. From release 1.1 on most of them are the kit's HB delay cells.
 proc is_hold_buffer {inst} {
   return [expr {[regexp {^hold[0-9]+$} [$inst getName]] && [is_buffer $inst]}]
 }
 
 proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 proc is_flop {inst} {
