@@ -872,7 +872,9 @@ rect-only rule where they met vias, the tree's wire estimate uses M5's
 resistance, and the SDC is read again after the tree so that the port
 budgets count from the mean clock arrival at the registers. Setup is
 repaired at SS and hold at FF. Hold repair may use the kit's delay cells
-(HB1xp67 to HB4xp67), which no other repair uses (cts-07).
+(HB1xp67 to HB4xp67), which no other repair uses (cts-07), and aims 5 ps
+high at scan hops within one leaf, SRAM inputs and clock gate enables,
+whose estimate is close to extraction, and 15 ps high elsewhere (hold-01).
 
 In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. Every flop becomes a scan flop, and eight chains are

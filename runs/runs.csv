@@ -39,3 +39,5 @@ place-04,2026-12-25,placement of p6a: 1.0 RTL with the SRAM clock gates (8 threa
 cts-08a,2026-12-25,clock stage of p6a (3,862 hold cells; macro gates ICGx1),-39.1,-1607.7,0.0,,,28046
 place-05,2026-12-25,placement of p6b: p6a with the enable-register clock gates of synth-05 (6 threads),-43.4,-1259.7,0.0,,,
 cts-08b,2026-12-25,clock stage of p6b (5,921 hold cells; hold repair gave up at -3.8 ps),-21.2,-414.5,-3.8,,,
+cts-09a,2026-12-25,clock stage of p6a's placement with the SRAM clock gates at ICGx5 (3,245 hold cells; 4 threads),-39.1,-1506.0,0.0,,,
+cts-09b,2026-12-25,clock stage of p6a's placement with cts-06's clusters and hold by class at 5 and 15 ps (1,815 hold cells; 4 threads),-22.5,-743.1,0.0,,,
