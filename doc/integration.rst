@@ -576,8 +576,9 @@ unreadable report. ``make check-toplevel-selftest`` shows each of these
 on bad inputs, among them a setup view whose ``est_ready`` arc was made
 30 ps faster.
 
-The 1.0 views fail it (run toplevel-01). Slacks are in ps, and the
-difference is model minus flat, so a positive one is optimistic.
+The views that ``make handoff`` writes pass it on the final-05 database
+(run toplevel-02). Slacks are in ps, and the difference is model minus
+flat, so a positive one is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -595,131 +596,123 @@ difference is model minus flat, so a positive one is optimistic.
    * - ``fft``
      - in
      - 115
-     - 339.11
+     - 314.33
      - 318.05
-     - +21.06
-     - 47.13
+     - -3.72
+     - 33.35
      - 34.26
-     - +12.87
+     - -0.91
    * - ``est``
      - in
      - 111
-     - 201.32
+     - 173.24
      - 177.25
-     - +24.07
-     - 47.13
+     - -4.01
+     - 33.76
      - 34.67
-     - +12.46
+     - -0.91
    * - ``est``
      - out
      - 1
-     - 45.75
+     - 3.04
      - 6.53
-     - +39.22
-     - 299.62
+     - -3.49
+     - 40.84
      - 41.14
-     - +258.48
+     - -0.30
    * - ``wht``
      - in
      - 1
-     - 115.36
+     - 77.48
      - 82.06
-     - +33.30
-     - 43.88
+     - -4.58
+     - 30.27
      - 30.72
-     - +13.16
+     - -0.45
    * - ``wht``
      - out
      - 112
-     - 65.84
+     - 25.72
      - 29.62
-     - +36.22
-     - 81.67
+     - -3.90
+     - 52.84
      - 52.89
-     - +28.78
+     - -0.05
    * - ``apb_*``, ``irq``
      - in
      - 35
-     - 1797.96
+     - 1756.82
      - 1757.74
-     - +40.22
-     - 28.90
+     - -0.92
+     - 20.52
      - 19.40
-     - +9.50
+     - +1.12
    * - ``apb_*``, ``irq``
      - out
      - 34
-     - 2274.19
+     - 2259.76
      - 2262.26
-     - +11.93
-     - 62.08
+     - -2.50
+     - 42.65
      - 44.20
-     - +17.88
+     - -1.55
    * - ``rst_n``, ``presetn``
      - in
      - 2
-     - 918.04
+     - 900.43
      - 904.75
-     - +13.29
+     - -4.32
      - no check
      -
      -
    * - ``scan_in``, ``scan_out``
      - in
      - 8
-     - 302.16
+     - 279.24
      - 283.31
-     - +18.85
-     - 43.22
+     - -4.07
+     - 29.45
      - 30.42
-     - +12.80
+     - -0.97
    * - ``scan_in``, ``scan_out``
      - out
      - 8
-     - 223.52
+     - 196.11
      - 199.96
-     - +23.56
-     - 64.99
+     - -3.85
+     - 37.20
      - 37.39
-     - +27.60
+     - -0.19
 
 Each model and flat figure is the worst over the interface's ports, and
-the two can come from different ports. Port by port the model is
-optimistic everywhere, by 7.9 to 40.2 ps at SS setup and by 8.9 to
-32.5 ps at FF hold, and at FF hold by 258.5 ps on ``est_ready`` and
-251.6 ps on ``wht_valid``. There are two causes.
-
-* ``write_timing_model`` ignores ``set_timing_derate``. A model written
-  with the block's derates and one written with them set to 1.0 came out
-  equal, so the arcs carry no OCV. That costs about 5% of the clock
-  insertion delay and the path together.
-* The model has one clock-to-output arc for each output, the longest
-  path, and hold is timed with it too. Even where one register drives the
-  output, the arc lies 10 to 16 ps above the shortest delay at FF.
-  ``est_ready`` and ``wht_valid`` each have a long path from one register
-  and a short one from another (``u_est_buffer.ready`` reaches
-  ``est_ready`` 264 ps after the clock edge at FF, where the arc says
-  522 ps).
+the two can come from different ports. Port by port the model lies
+between 4.95 ps pessimistic and 0.82 ps pessimistic at SS setup, and
+between 1.88 ps pessimistic and 1.37 ps optimistic at FF hold. The
+committed 1.0 views, written by ``write_timing_model`` alone, failed the
+same comparison at every timed port (toplevel-01): they were optimistic
+by 7.9 to 40.2 ps at SS setup and 8.9 to 32.5 ps at FF hold, and by
+258.5 ps on ``est_ready`` and 251.6 ps on ``wht_valid`` at FF hold. The
+causes and the correction are described under Hand-off views.
 
 The flat figures are positive at both corners, so the block meets its
-budgets at the top. Until the views carry the block's OCV and the short
-output paths, the top should time the block flat, with the netlist and
-SPEF, at both corners and not only for hold. The ``shift`` mode has no
-Liberty and is not compared. Neither are hold at SS and setup at FF,
-which the check prints but does not judge. ``apb_pready`` (tied),
-``apb_pwdata[31:20]`` and ``test_mode`` (unread) and ``scan_en`` (held)
-have no timed path in either view. The neighbours' own OCV and the top's
-wires are not modelled.
+budgets at the top, and the corrected SS view can be used for setup and
+the FF view for hold. Neither view serves the other check. The FF view's
+outputs carry the shortest paths, so setup at FF with it reads up to
+299 ps too good, and the SS view's outputs carry the longest, so hold at
+SS reads up to 367 ps too good. The ``shift`` mode has no Liberty and is
+not compared. ``apb_pready`` (tied), ``apb_pwdata[31:20]`` and
+``test_mode`` (unread) and ``scan_en`` (held) have no timed path in either
+view. The neighbours' own OCV and the top's wires are not modelled.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final database into
 ``build/minicoy_ice/handoff/``. They are built again when the database,
-``flow/handoff.tcl``, the flow's shared procedures and block settings, or
-either mode's constraints change. Each OpenROAD session loads exactly one
-corner, because a session with several gives the fast Liberty the slow corner's clock to output, which
-would hide hold misses at the top level.
+``flow/handoff.tcl``, ``flow/handoff_arcs.py``, the flow's shared
+procedures and block settings, or either mode's constraints change. Each OpenROAD session loads exactly one
+corner, because a session with several gives the fast Liberty the slow
+corner's clock to output, which would hide hold misses at the top level.
 
 .. list-table::
    :header-rows: 1
@@ -734,10 +727,10 @@ would hide hold misses at the top level.
        used layer blocked)
    * - ``minicoy_ice_ss.lib``
      - timing model for setup at the top level
-     - session ``handoff_model_ss``
+     - session ``handoff_model_ss``, then ``flow/handoff_arcs.py``
    * - ``minicoy_ice_ff.lib``
      - timing model for hold at the top level
-     - session ``handoff_model_ff``
+     - session ``handoff_model_ff``, then ``flow/handoff_arcs.py``
    * - ``minicoy_ice_func.sdc``
      - the functional constraints, for flat timing with the netlist and
        SPEF
@@ -755,12 +748,63 @@ would hide hold misses at the top level.
      - parasitics for flat timing, one extraction used at SS and FF
      - copy of the finishing stage's extraction
 
-The two Liberty files are written by ``write_timing_model`` from a session
+The two Liberty files start from ``write_timing_model``, run in a session
 with one corner, the extracted parasitics and the functional constraints,
-read without their input driving cells. Otherwise the model would carry
-our assumed ``BUFx4`` driver in every input arc, and the top would time
-its own driver on top of it. There is no Liberty of the shift mode, so
-shift timing at the top level is done flat.
+read with their input driving cells and their derates held back. With the
+drivers the model would carry our assumed ``BUFx4`` in every input arc, and
+the top would time its own driver on top of it. ``write_timing_model``
+leaves out the derates whether they are set or not, and it gives each
+output one arc, from its longest path, so the model as written is
+optimistic at every port (run toplevel-01). The same session therefore
+times every port twice, once as the model sees it and once with the
+derates, and ``flow/handoff_arcs.py`` shifts the tables of each arc by
+the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Arc
+     - ``minicoy_ice_ss.lib``
+     - ``minicoy_ice_ff.lib``
+   * - Input setup and hold
+     - worst path of each edge, data late and clock early for setup and
+       the reverse for hold, ideal clock edge
+     - the same at FF
+   * - Clock to output
+     - longest path of each edge, late, with the clock pin driven by
+       ``BUFx4`` and that driver's own delay taken off
+     - shortest path of each edge, early, ideal clock edge
+   * - Clock tree paths of ``clk`` and ``pclk``
+     - as written, nominal
+     - as written, nominal
+
+An output table is shifted so that it gives the derated figure at the
+constraints' load of 5 fF. A constraint is a single value, and the
+correction stops the build if the value measured without derates differs
+from the model's by more than 0.05 ps, since the two must describe the
+same path. For example, ``est_ready`` in the SS view rises 831.55 ps after
+the clock edge with the clock driven and 811.31 ps once the driver's own
+20.24 ps is taken off, where ``write_timing_model`` wrote 768.6 ps at 5 fF.
+In the FF view its rising arc is 252.6 ps at 5 fF, the path from
+``u_est_buffer.ready`` with the early derate, in place of the 533.1 ps of
+the path from ``u_cdc.clk_running`` that ``write_timing_model`` wrote.
+
+The choice of clock edge matters for about 12 ps at ``est_ready`` at SS
+(798.95 ps with an ideal edge against 811.31 ps). A slower edge at
+the clock pin makes every register of the block later, which delays the
+outputs and relaxes the input setup constraints but tightens the input
+hold constraints. The SS view's outputs are therefore taken with the
+``BUFx4`` edge that the budgets assume, and a weaker clock driver at the
+top must be timed flat. Everything else keeps the ideal edge of
+``write_timing_model``, which is the safe side for input setup and output
+hold. Input hold is the exception: with ``BUFx4`` on ``clk`` the FF view
+read up to 1.37 ps better than flat timing (``apb_pwdata[19]``,
+toplevel-02), inside the check's 2 ps, and a weaker clock driver would
+widen that. The SS view is for setup only and the FF view for hold only,
+outputs included.
+There is no Liberty of the shift mode, so shift timing at the top level
+is done flat.
 
 Each SDC comes from its own session, which reads the mode's full
 constraints with the driving cells and writes them back with
@@ -769,6 +813,8 @@ every delay as a plain number, but its port delays refer to a register
 clock pin inside the block (``-reference_pin``), so it must be read with
 the block's netlist.
 
-The views of final-05 were written by ``flow/handoff.tcl`` from that
-database, and the LEF and the two Liberty files are committed in
-``views/``. No top-level run has been made with them yet.
+The LEF and the two Liberty files committed in ``views/`` are those of
+final-05, written before the arcs were corrected, and they fail the
+top-level check (toplevel-01). The views that ``make handoff`` now writes
+from the same database pass it (toplevel-02, see Top-level timing check),
+and the release 1.1 build will commit its own.

@@ -172,8 +172,10 @@ switch $view {
       # The setup view's outputs are measured with the clock ports driven as
       # the constraints drive them, because the slower clock edge makes every
       # launching register later. The driver's own delay is taken off again,
-      # since the top times it in front of the model. The hold view and the
-      # input constraints keep an ideal clock edge, the safe side for them.
+      # since the top times it in front of the model. The input constraints
+      # and the hold view keep the ideal edge, the safe side for input setup
+      # and output hold. Input hold read at most 1.4 ps better than flat
+      # timing at FF with it.
       set ideal [clock_port_arrivals]
       foreach driver $held_drivers {
         set_driving_cell {*}$driver

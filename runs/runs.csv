@@ -41,3 +41,4 @@ place-05,2026-12-25,placement of p6b: p6a with the enable-register clock gates o
 cts-08b,2026-12-25,clock stage of p6b (5,921 hold cells; hold repair gave up at -3.8 ps),-21.2,-414.5,-3.8,,,
 cts-09a,2026-12-25,clock stage of p6a's placement with the SRAM clock gates at ICGx5 (3,245 hold cells; 4 threads),-39.1,-1506.0,0.0,,,
 cts-09b,2026-12-25,clock stage of p6a's placement with cts-06's clusters and hold by class at 5 and 15 ps (1,815 hold cells; 4 threads),-22.5,-743.1,0.0,,,
+toplevel-02,2026-12-25,top-level check of the corrected timing views (make handoff with derates and shortest output paths) on pass 5 against flat timing at SS and FF (TOPLEVEL PASS; 2 threads),,,,,,

@@ -117,7 +117,8 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make bench` | builds and runs the twelve bench runs in Verilator |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `route`, `final` | one flow stage each, database under `build/minicoy_ice/` |
 | `make extract`, `make eco` | extraction of the routed database, and repairs on its parasitics with a new detailed route; finishing starts from `eco.odb` |
-| `make handoff` | the views for the modem top level in `build/minicoy_ice/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes (`views/README.rst`) |
+| `make handoff` | the views for the modem top level in `build/minicoy_ice/handoff/`: GDS, abstract LEF, Liberty at SS and FF with the block's derates, netlist, SPEF and the SDC of both modes (`views/README.rst`) |
+| `make handoff-selftest` | the Liberty correction (`flow/handoff_arcs.py`) on a small model, with three bad inputs that must fail |
 | `make views` | copies the built LEF and Liberty over the committed ones in `views/` |
 | `make -j2 check-toplevel` | times the block in a stand-in top with the Liberty views and flat with the netlist and sign-off's SPEF, at SS and FF, and compares them port by port (integration notes, Top-level timing check); `TOPLEVEL_BUILD` and `TOPLEVEL_VIEWS` point it at another build |
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
@@ -147,11 +148,14 @@ Nothing fails sign-off. These weaknesses are known and listed:
   and 29 GB at twelve threads, and its own report after routing still
   reads the parasitics from before it. Only finishing's extraction sees
   what the reroute changed (eco-01).
-- The hand-off Liberty views are optimistic against flat timing at every
-  port, by up to 40.2 ps at SS setup and 258.5 ps at FF hold, because
-  `write_timing_model` leaves out the derates and the short output paths
-  (toplevel-01). `make check-toplevel` fails on them, and the top should
-  time the block flat.
+- The committed Liberty views of release 1.0 are optimistic against flat
+  timing at every port, by up to 40.2 ps at SS setup and 258.5 ps at FF
+  hold, because `write_timing_model` leaves out the derates and the short
+  output paths (toplevel-01). `make handoff` now sets every arc to the
+  block's derated timing, and its views of the same database pass
+  `make check-toplevel` (toplevel-02). `views/` keeps the 1.0 copies
+  until the release 1.1 build, so sign-off's comparison with the rebuilt
+  Liberty fails on the 1.0 database until then.
 - The SRAMs are abstracts with a typical-only Liberty, so their timing,
   power and layout are estimates (doc/integration.rst, Estimates).
 - Two mutants survive (2 and 91), each argued unobservable in the
