@@ -710,9 +710,10 @@ Hand-off views
 ``make handoff`` builds the views from the final database into
 ``build/minicoy_ice/handoff/``. They are built again when the database,
 ``flow/handoff.tcl``, ``flow/handoff_arcs.py``, the flow's shared
-procedures and block settings, or either mode's constraints change. Each OpenROAD session loads exactly one
-corner, because a session with several gives the fast Liberty the slow
-corner's clock to output, which would hide hold misses at the top level.
+procedures and block settings, or either mode's constraints change. Each
+OpenROAD session loads exactly one corner, because a session with several
+gives the fast Liberty the slow corner's clock to output, which would hide
+hold misses at the top level.
 
 .. list-table::
    :header-rows: 1
