@@ -166,9 +166,9 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what it does not measure. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv. The hold-buffer count and
-# the worst-path excerpts on sign-off's parasitics are recorded with every
-# pass.
+# writes the run's figures to runs/signoff.csv. The hold-buffer count, the
+# worst-path excerpts and the top-level check of the views, all on
+# sign-off's parasitics, are recorded with every pass.
 SIGNOFF_ARGS ?=
 SIGNOFF_PARASITICS := build/signoff/$(TOP)/parasitics
 signoff: $(BUILD)/final.gds handoff
@@ -177,6 +177,7 @@ signoff: $(BUILD)/final.gds handoff
 	  $(MAKE) checks || status=1; \
 	  $(MAKE) hold-count excerpts EXCERPT_SPEF_ss=$(SIGNOFF_PARASITICS)/SS.spef \
 	    EXCERPT_SPEF_ff=$(SIGNOFF_PARASITICS)/FF.spef || status=1; \
+	  $(MAKE) check-toplevel || status=1; \
 	  exit $$status
 
 clean-flow:
