@@ -66,7 +66,7 @@ $(eval $(call content_stamp,gpl,$(BUILD)/pdn.odb flow/gpl.tcl flow/scan.tcl $(LI
 $(eval $(call content_stamp,place,$(BUILD)/gpl.odb flow/place.tcl $(LIBRARY)))
 $(eval $(call content_stamp,cts,$(BUILD)/place.odb flow/cts.tcl flow/scan.tcl flow/scan_order.tcl flow/minicoy_ice/clock.tcl flow/minicoy_ice/closing.tcl flow/hold_classes.tcl $(LIBRARY)))
 $(eval $(call content_stamp,route,$(BUILD)/cts.odb flow/route.tcl flow/minicoy_ice/closing.tcl flow/hold_classes.tcl $(LIBRARY)))
-$(eval $(call content_stamp,finish,$(BUILD)/eco.odb flow/finish.tcl $(LIBRARY)))
+$(eval $(call content_stamp,finish,$(BUILD)/eco.odb flow/finish.tcl flow/trim.tcl $(LIBRARY)))
 $(eval $(call content_stamp,stream,$(BUILD)/final.odb flow/stream.py flow/kit.py))
 $(eval $(call content_stamp,extract,$(BUILD)/route.odb flow/extract.tcl $(LIBRARY)))
 $(eval $(call content_stamp,eco,$(BUILD)/route.odb flow/eco.tcl flow/minicoy_ice/eco.tcl flow/minicoy_ice/closing.tcl flow/hold_classes.tcl $(LIBRARY)))
@@ -95,6 +95,8 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(BUILD)/route.stamp
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/finish.stamp
 	$(call stage,finish,$(OPENROAD_RUN) flow/finish.tcl)
+	$(call stage,trim_swap,env TRIM_STEP=swap $(OPENROAD_RUN) flow/trim.tcl)
+	$(call stage,trim_check,env TRIM_STEP=check $(OPENROAD_RUN) flow/trim.tcl)
 
 STREAM = $(KLAYOUT) -zz -r flow/stream.py -rd platform=$(PLATFORM_DIR)
 

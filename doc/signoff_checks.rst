@@ -26,7 +26,7 @@ also kept in ``build/checks/NAME.txt``.
    * - ``check-four-state``
      - the RTL files of ``design.json`` and the cell models in ``tb/cells``
    * - ``check-scan``
-     - ``build/minicoy_ice/final.v`` and the flow's ``scan_chains.txt``
+     - ``build/minicoy_ice/final.v`` and the flow's ``scan_chains_ordered.txt``
    * - ``check-targets``
      - ``final.odb``, ``final_ss.spef``, ``final_ff.spef`` and ``synth.v``,
        and the modes of ``signoff/minicoy_ice.toml``
@@ -63,7 +63,7 @@ long as twice the longest chain plus 576 bits. Because the ASAP7 scan flop
   ``scan_out[t] = scan_in[t - n] xor (n mod 2)``
 
 for every bit from the n-th on, with n taken from the flow's chain report
-(``scan_chains.txt``). The report's flop names must all be in the netlist.
+(``scan_chains_ordered.txt``). The report's flop names must all be in the netlist.
 When a chain fails, the script searches for the delay that the stream does
 fit, which tells a wrong report from a broken chain. These two lines come
 from the bad inputs below::

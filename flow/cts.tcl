@@ -31,7 +31,10 @@ foreach entry $detached {
     $macro [rise_arrival $macro/clk] [macro_launch_arrival $macro]]
 }
 
-order_scan_chains_by_leaf $build/scan_chains.txt
+# The stitched chains of global placement stay as they are, so that the
+# stage reads the same input when it runs again. In pass 6 it overwrote
+# them, and a second run ordered the order again.
+order_scan_chains_by_leaf $build/scan_chains.txt $build/scan_chains_ordered.txt
 estimate_parasitics -placement
 
 # The trunk rule doubles the spacing only. Where a double-width wire meets

@@ -5,7 +5,7 @@
 # most shift hops launch and capture on one leaf. A hop across leaves, and
 # above all between gated and free registers, shares little of the clock
 # path, and such hops took most of the hold buffers of cts-02.
-proc order_scan_chains_by_leaf {chain_file} {
+proc order_scan_chains_by_leaf {chain_file order_file} {
   set block [ord::get_db_block]
   set channel [open $chain_file]
   set lines [split [string trim [read $channel]] \n]
@@ -100,7 +100,7 @@ proc order_scan_chains_by_leaf {chain_file} {
     incr removed [remove_idle_buffers $net]
   }
 
-  set channel [open $chain_file w]
+  set channel [open $order_file w]
   puts $channel [join $report \n]
   close $channel
   puts "scan order: hops across clock nets $hops_before -> $hops_after, $removed idle buffers removed"

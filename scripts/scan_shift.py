@@ -251,7 +251,7 @@ def find_delay(inputs, outputs, overlap):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, default=Path("build/minicoy_ice/final.v"))
-    parser.add_argument("--chains", type=Path, default=Path("build/minicoy_ice/scan_chains.txt"))
+    parser.add_argument("--chains", type=Path, default=Path("build/minicoy_ice/scan_chains_ordered.txt"))
     parser.add_argument("--work", type=Path, default=Path("build/checks/scan"))
     parser.add_argument("--cells", type=Path, default=Path("tb/cells"))
     parser.add_argument("--platform", type=Path,
