@@ -42,3 +42,10 @@ cts-08b,2026-12-25,clock stage of p6b (5,921 hold cells; hold repair gave up at 
 cts-09a,2026-12-25,clock stage of p6a's placement with the SRAM clock gates at ICGx5 (3,245 hold cells; 4 threads),-39.1,-1506.0,0.0,,,
 cts-09b,2026-12-25,clock stage of p6a's placement with cts-06's clusters and hold by class at 5 and 15 ps (1,815 hold cells; 4 threads),-22.5,-743.1,0.0,,,
 toplevel-02,2026-12-25,top-level check of the corrected timing views (make handoff with derates and shortest output paths) on pass 5 against flat timing at SS and FF (TOPLEVEL PASS; 2 threads),,,,,,
+synth-07,2026-12-25,synthesis of pass 6: release 1.1 RTL (SRAM clock gates; diagonal Q halves removed; 12 threads),,,,,,23108
+place-06,2026-12-25,placement of pass 6 (release 1.0 die and pins; 12 threads),-34.0,-1182.1,0.0,,,
+cts-10,2026-12-25,clock stage of pass 6 (1,880 hold cells; SRAM clock gates ICGx5; hold by class),-0.1,-0.1,0.0,,,
+route-06,2026-12-25,detailed route of pass 6 (no global-route overflow; 12 threads),0.0,0.0,0.0,0,0,
+eco-03,2026-12-25,ECO of pass 6 on its extraction (+27.17 ps setup and +0.13 ps hold before; 55 hold cells; full reroute),0.0,0.0,0.0,,0,
+final-06,2026-12-25,fill and extraction of pass 6 after the ECO (flow's report with both corners loaded),0.0,0.0,0.0,0,0,26340
+trim-01,2026-12-25,trim of final-06: 40 cells to SLVT (setup +9.67 to +27.11 ps at SS alone; hold +8.01 ps at FF alone),0.0,0.0,0.0,0,0,
