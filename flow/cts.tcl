@@ -48,6 +48,20 @@ foreach port {clk pclk} {
   assign_trunk_rule $port $trunk_depth
 }
 repair_clock_nets
+
+estimate_parasitics -placement
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/Y"]
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_leaf_slew} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_leaf_buffer]
+    incr upsized
+  }
+}
+puts "clock: $upsized leaf buffers over $clock_leaf_slew ps at SS up to $clock_leaf_buffer"
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which the tree

@@ -8,6 +8,15 @@ set trunk_depth 2
 set clock_cluster_size 40
 set clock_cluster_diameter 50
 
+# Leaves of 40 flops on BUFx8 reached 72.7 ps of slew at SS on pass 6's
+# extraction, and 71.9 ps at TT at the flops against the 60 ps clock slew
+# limit, all in the accumulator's gated sets. A leaf buffer whose slew at
+# SS reads over clock_leaf_slew on placement estimates goes up to BUFx12.
+# On pass 6's clock stage the estimates read like the extraction, up to
+# 72 ps, and 66 of the 460 leaves were over 55 ps.
+set clock_leaf_slew 55
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers that capture their read data. The SRAM clock pins are taken
 # off before the tree is built and hung on the register tree afterwards.
