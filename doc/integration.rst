@@ -4,9 +4,40 @@ Minicoy-ICE integration notes
 The modem top level takes ``minicoy_ice`` as one hard macro of 252.288 x
 201.960 um. Inside it are the whole CSI-IM covariance engine, its six SRAM
 macros, the clock trees of ``clk`` and ``pclk`` and a supply grid that ends
-in M7 straps. The notes are written from the layout of pass 5 (database
-final-05, sign-off run signoff-04), and each figure names the run that gave
-it. This is release 1.0, which is signed off (release run signoff-05).
+in M7 straps. The notes were written from the layout of pass 5 (database
+final-05, sign-off run signoff-04), release 1.0, which is signed off
+(release run signoff-05). The clocks, power and IR drop figures are now
+those of pass 6 (final-06, signoff-06), the candidate for release 1.1,
+which is not signed off yet (see Release 1.1 below). Each figure names the
+run that gave it.
+
+Release 1.1 for the top-level owner
+-----------------------------------
+
+Release 1.1 keeps the footprint of 1.0. The die, every pin's layer,
+position and shape, the obstructions and the M7 supply straps are the
+same: the floorplan places the pins from a list taken from the 1.0
+abstract, the floorplan check compares them, and the abstract LEF of
+pass 6 equals 1.0's. The FFT at the west edge and the top's routing need
+no change.
+
+What changes is inside:
+
+* The six SRAMs run behind clock gates of their own, and the clock tree
+  was rebuilt with larger leaf clusters. Insertion delays at the port
+  registers moved by up to 13 ps at SS (Clocks), and the clock pin loads
+  14.0 fF instead of 15.0 fF at SS.
+* Power on the workload at SS falls from 72.1 mW to 46.4 mW, most of it
+  in the clock tree and the SRAM clocks (Power). The worst static IR drop
+  inside the block rises from 0.60% to 0.84% on ``VDD``, so the top keeps
+  2.16% of the 3%.
+* The Liberty views are written differently. Each arc now carries the
+  block's 5% derates, the SS view's clock-to-output arcs count from a clock
+  driven by ``BUFx4``, and the FF view's from the shortest path to each
+  output (Hand-off views). The 1.0 views were optimistic against flat
+  timing by up to 40 ps at SS setup and 258 ps at FF hold (toplevel-01).
+  A top that was timed with the 1.0 views must be timed again.
+
 
 Outline and layers
 ------------------
@@ -141,15 +172,15 @@ Clocks
      - Pin capacitance, SS / FF
    * - ``clk``
      - 1017.25 ps (983.04 MHz), 10 ns in shift
-     - 21,805 flops and the six SRAM macros
-     - 15.0 / 15.4 fF
+     - 21,245 flops and the six SRAM macros
+     - 14.0 / 14.4 fF
    * - ``pclk``
      - 5 ns (200 MHz), 10 ns in shift
      - 744 flops (APB registers, interrupt, counter copies and the
        ``pclk`` ends of the crossings)
-     - 5.4 / 5.9 fF
+     - 5.2 / 5.7 fF
 
-The pin capacitances come from the hand-off Liberty of final-05. The two
+The pin capacitances come from the hand-off Liberty of final-06. The two
 clocks are asynchronous. Every crossing between them is synchronized
 inside the block (Minicoy-ICE specification, Clock-domain crossings) and
 bounded at 1.0 ns by the block's own constraints, so the top level needs no
@@ -164,7 +195,7 @@ value, as the sign-off takes it, so that the 5% derates cancel. The
 ``apb`` group includes ``irq``, and the ``scan`` group holds ``scan_in`` and
 ``scan_out`` only, since ``scan_en`` reaches every flop.
 ``scripts/integration_figures.tcl`` measures them, and the figures are from
-final-05.
+final-06 after its trim.
 
 .. list-table::
    :header-rows: 1
@@ -178,37 +209,40 @@ final-05.
    * - ``fft``
      - ``clk``
      - 115
-     - 355.3 / 364.4 / 368.6
-     - 211.5 / 218.7 / 221.9
+     - 335.3 / 351.1 / 359.5
+     - 200.2 / 210.5 / 216.1
    * - ``est``
      - ``clk``
      - 113
-     - 355.8 / 360.6 / 368.7
-     - 212.2 / 215.6 / 222.0
+     - 338.6 / 356.0 / 365.5
+     - 200.6 / 212.2 / 219.1
    * - ``wht``
      - ``clk``
      - 124
-     - 359.9 / 362.8 / 368.7
-     - 214.7 / 216.9 / 222.0
+     - 350.7 / 360.4 / 367.8
+     - 207.2 / 214.3 / 219.3
    * - ``scan``
      - ``clk``
      - 14
-     - 330.4 / 365.0 / 387.3
-     - 196.8 / 219.3 / 235.4
+     - 348.0 / 352.5 / 355.2
+     - 207.4 / 211.4 / 216.6
    * - ``apb``
      - ``pclk``
      - 155
-     - 191.6 / 195.7 / 200.9
-     - 114.5 / 117.7 / 121.9
+     - 190.3 / 194.4 / 200.2
+     - 112.3 / 116.3 / 120.8
    * - ``scan``
      - ``pclk``
      - 2
-     - 195.4 / 195.7 / 196.0
-     - 118.0 / 118.2 / 118.5
+     - 193.8 / 194.3 / 194.8
+     - 116.0 / 116.4 / 116.7
 
-Each SRAM clock pin has a clock buffer of its own, fed from an early point
-of the register tree (Minicoy-ICE specification, Floorplan and clocking).
-At SS the SRAM clocks arrive 40 to 55 ps ahead of the mean register.
+Each SRAM runs behind a clock gate of its own, which passes the clock only
+in cycles that read or write the bank. The gate sits next to the macro's
+clock pin and has a clock buffer of its own, fed from an early point of
+the register tree, so that the macro is clocked ahead of the registers
+that launch into it (Minicoy-ICE specification, Floorplan and clocking).
+At SS the SRAM clocks arrive 27 to 106 ps ahead of the mean register.
 
 .. list-table::
    :header-rows: 1
@@ -218,29 +252,30 @@ At SS the SRAM clocks arrive 40 to 55 ps ahead of the mean register.
      - SS (ps)
      - FF (ps)
    * - ``u_cov_ram0.u_macro``
-     - 310.1
-     - 184.8
+     - 315.4
+     - 185.6
    * - ``u_cov_ram1.u_macro``
-     - 307.0
-     - 182.2
+     - 306.1
+     - 179.3
    * - ``u_est_ram0.u_macro``
-     - 320.9
-     - 195.5
+     - 236.5
+     - 141.1
    * - ``u_est_ram1.u_macro``
-     - 316.0
-     - 190.0
+     - 267.7
+     - 158.3
    * - ``u_fac_ram0.u_macro``
-     - 322.2
-     - 191.8
+     - 299.4
+     - 175.2
    * - ``u_fac_ram1.u_macro``
-     - 320.1
-     - 190.0
+     - 294.1
+     - 171.6
 
-Over all registers, sign-off measured a mean arrival of 359.7 ps on
-``clk`` and 186.2 ps on ``pclk`` at SS, and 214.8 ps and 110.4 ps at FF.
-The skew among the port registers was 29.3 ps on ``clk`` and 14.7 ps on
-``pclk`` at SS, and the worst clock slew at a register was 43.4 ps at TT
-(signoff-04).
+Over all registers, sign-off measured a mean arrival of 342.8 ps on
+``clk`` and 191.1 ps on ``pclk`` at SS, and 204.3 ps and 112.8 ps at FF.
+The skew among the port registers was 25.1 ps on ``clk`` and 9.1 ps on
+``pclk`` at SS, and the worst clock slew at a register was 71.9 ps at TT,
+over the 60 ps limit on one leaf of the accumulator (signoff-06, see Open
+items).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -391,20 +426,20 @@ chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, so no chain crosse
      - Data at ``scan_out``
    * - 0 to 6
      - ``clk``
-     - 3,115
-     - inverted, after 3,115 shift clocks
+     - 3,035
+     - inverted, after 3,035 shift clocks
    * - 7
      - ``pclk``
      - 744
      - true, after 744 shift clocks
 
-The chains are from final-05. Each stage passes its inverted output
+The chains are from final-06. Each stage passes its inverted output
 (``QN``) to the next, so a chain with an odd number of flops returns its
 input inverted. In the shift mode both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1. The clock gates take their test enable
 from ``scan_en``, so every register is clocked during shift. ``test_mode``
 has no reader and only marks the mode. The scan shift simulation of the
-final netlist (``make checks`` of signoff-04) shifted all eight chains bit for
+final netlist (``make checks`` of signoff-06) shifted all eight chains bit for
 bit, with ``rst_n`` and ``presetn`` held high.
 
 The modem's test controller must do the following.
@@ -412,14 +447,14 @@ The modem's test controller must do the following.
 * Hold ``scan_en`` and ``test_mode`` at 1 for the whole shift, and at 0 in
   functional operation.
 * Run ``clk`` and ``pclk`` with a period of 10 ns or more. A full load
-  takes 3,115 ``clk`` cycles for chains 0 to 6 and 744 ``pclk`` cycles for
+  takes 3,035 ``clk`` cycles for chains 0 to 6 and 744 ``pclk`` cycles for
   chain 7.
 * Apply ``scan_in`` and sample ``scan_out`` within the 4 ns budgets of the
   shift mode, counted from the block's mean clock arrival.
 * Expect chains 0 to 6 to return their data inverted and chain 7 true.
 
-In signoff-04 the shift mode had +251.9 ps of setup slack at SS and
-+4.65 ps of hold at FF. The project has run no capture cycle and no test
+In signoff-06 the shift mode had +347.2 ps of setup slack at SS and
++8.01 ps of hold at FF. The project has run no capture cycle and no test
 pattern, only the shift.
 
 Power
@@ -438,28 +473,30 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Power (mW)
      - Note
    * - Clock tree
-     - 17.0
-     -
+     - 6.3
+     - 17.0 in release 1.0
    * - Registers
+     - 17.4
      - 17.1
-     -
    * - Combinational logic
+     - 9.8
      - 10.4
-     -
    * - SRAM macros
-     - 27.7
-     - estimate, see below
+     - 13.0
+     - 27.7, estimate, see below
    * - Total
-     - 72.1
-     - 2,712 nJ over the window, 114.5 mA at 0.63 V
+     - 46.4
+     - 72.1; 1,746 nJ over the window, 73.7 mA at 0.63 V
 
-The figures are from signoff-04. The SRAM figure has two parts. The
-typical-only fakeram Liberty gives 16.7 mW for the six macros, and the
-sign-off adds the assumed 1.5 mW for each 256x64 macro and 2.5 mW for each
-256x128 macro at full access rate, 11.0 mW in all. Both parts are
-estimates, and together they may count the SRAM access power twice. Without
-the assumed 11.0 mW, the cells and the SRAM models give 46.6 mW of internal
-power, 11.2 mW of switching power and 3.3 mW of leakage.
+The figures are from signoff-06 on pass 6. The SRAM figure has two parts.
+The typical-only fakeram Liberty gives 2.0 mW for the six macros, down from
+16.7 mW in release 1.0, because each macro's clock now runs only in the
+cycles that read or write it. The sign-off adds the assumed 1.5 mW for each
+256x64 macro and 2.5 mW for each 256x128 macro at full access rate, 11.0 mW
+in all. Both parts are estimates, and together they may count the SRAM
+access power twice. Without the assumed 11.0 mW, the cells and the SRAM
+models give 23.1 mW of internal power, 9.3 mW of switching power and
+3.0 mW of leakage.
 
 The static IR drop inside the block was computed at that power with every
 M7 strap held at the ideal supply. The limit is 3% a rail, shared between
@@ -476,15 +513,15 @@ M7 straps.
      - Worst place
      - Left for the modem's grid
    * - ``VDD``
-     - 3.45 mV, 0.55%
-     - ``clkbuf_8_37__f_clk_regs`` (67.4, 46.2 um)
-     - 15.45 mV, 2.45% of 0.63 V
+     - 5.31 mV, 0.84%
+     - ``clkbuf_leaf_353_clk_regs`` (67.0, 46.2 um)
+     - 13.59 mV, 2.16% of 0.63 V
    * - ``VSS``
-     - 3.78 mV, 0.60%
-     - ``clkbuf_8_42__f_clk_regs`` (91.9, 35.6 um)
-     - 15.12 mV, 2.40% of 0.63 V
+     - 2.61 mV, 0.41%
+     - ``clkbuf_leaf_295_clk_regs`` (160.3, 43.2 um)
+     - 16.29 mV, 2.59% of 0.63 V
 
-The drops are from signoff-04 and rest on the SRAM power estimates above.
+The drops are from signoff-06 and rest on the SRAM power estimates above.
 
 Estimates
 ---------
@@ -509,14 +546,16 @@ then be closed again.
 Open items
 ----------
 
-The block is signed off. The release run (signoff-05) and the run before
-it (signoff-04) both gave SIGNOFF PASS on the same database, and
-signoff/pending is empty. Setup passes by +14.6 ps at SS and hold by
-+4.65 ps at FF, in both modes and at every corner.
+Release 1.0 is signed off: the release run (signoff-05) and the run
+before it (signoff-04) both gave SIGNOFF PASS on the same database, with
+setup at +14.6 ps at SS and hold at +4.65 ps at FF. Pass 6, the release
+1.1 candidate, has +27.1 ps and +8.01 ps, but sign-off failed it on the
+clock slew at TT, 71.9 ps on one accumulator leaf against 60 ps
+(signoff-06), and it is not a release build. signoff/pending lists both.
 
 The top level should also know the following.
 
-* Hold at FF passes by 4.65 ps inside the block. Hold inside a block can
+* Hold at FF passes by 8.01 ps inside the block in pass 6 (4.65 ps in 1.0). Hold inside a block can
   read a few ps worse in flat timing at the top than alone, so the top
   should check hold flat at FF with the netlist and SPEF.
 * The DRC deck ran on 110 of the die's 546 windows, and the markers of
@@ -815,7 +854,7 @@ clock pin inside the block (``-reference_pin``), so it must be read with
 the block's netlist.
 
 The LEF and the two Liberty files committed in ``views/`` are those of
-final-05, written before the arcs were corrected, and they fail the
-top-level check (toplevel-01). The views that ``make handoff`` now writes
-from the same database pass it (toplevel-02, see Top-level timing check),
-and the release 1.1 build will commit its own.
+final-06, the release 1.1 candidate, written with the corrected arcs. The
+1.0 views, at commit 6d95ffa, were written before the arcs were corrected
+and fail the top-level check (toplevel-01). The release 1.1 build will
+commit its own views.

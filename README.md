@@ -11,9 +11,54 @@ accumulate lanes and six SRAM macros.
 
 ![Routed minicoy_ice](doc/images/final.png)
 
-The picture is the released layout (final-05): estimate banks in the
-north corners, covariance and factor pairs on the south edge, FFT pins on
-the west, estimate pins on the north, whitened outputs on the east.
+The picture is pass 6 (final-06), the release 1.1 candidate: estimate
+banks in the north corners, covariance and factor pairs on the south
+edge, FFT pins on the west, estimate pins on the north, whitened outputs
+on the east. Die, pins and supply straps are those of release 1.0.
+
+## Release 1.1, in progress
+
+**Release 1.1 is not out.** It aims at the function, ports and footprint
+of release 1.0 at lower power and area. Pass 6 of its RTL meets every
+target of 1.1 that the table below lists, but sign-off failed it on one
+target of 1.0, the clock slew at TT (signoff-06), and the pass was not a
+build of one commit from scratch (route-06). The release still needs:
+
+- the fix for the clock slew (commit a31d3c4, leaf buffers over 55 ps at
+  SS go up to BUFx12), which has not been through a pass;
+- one `make signoff SIGNOFF_ARGS=--record` from scratch in one clean
+  checkout of one commit beside the locked limits, at the default twelve
+  threads, then `make views` if the views differ, and the release run
+  with `SIGNOFF_ARGS=--release` in a clean checkout of the commit that
+  adds the recorded figures.
+
+What changed from release 1.0, each with the run that judged it:
+
+- The SRAM macros run behind clock gates of their own, which pass the
+  clock only in cycles that read or write the bank (synth-06). The
+  kit's Liberty charges every macro clock edge, and the banks are enabled
+  in 2 to 12% of the workload's cycles.
+- The accumulator and the factor matrix register keep no Q half of a
+  diagonal entry, which no reader used: 560 flops fewer (synth-06).
+  Mutant 22 went with them.
+- The clock tree uses leaf clusters of up to 40 flops within 50 um and
+  no dummy loads (cts-06), and hangs each SRAM's clock gate ahead of the
+  registers that launch into the macro (cts-09).
+- Hold repair may use the kit's delay cells (cts-07) and aims 5 ps high
+  at endpoints whose estimate matches extraction, 15 ps elsewhere
+  (hold-01, cts-09).
+- The ECO repairs setup to 20 ps by sizing and Vt swaps only, and a trim
+  stage after finishing swaps the LVT cells of the worst paths to SLVT
+  (route-06).
+- The die and pins come from the release 1.0 abstract
+  (`flow/minicoy_ice/release_pins.txt`), and `check-floorplan` compares
+  them. Pass 6's abstract LEF equals 1.0's.
+- The hand-off Liberty carries the block's derates and the shortest
+  output paths, and `make check-toplevel` compares it with flat timing
+  (toplevel-02).
+
+Clock gates on the enable registers were tried and not taken: they cost
+2,059 more hold cells at the clock stage and left a hold miss (cts-08).
 
 ## Release 1.0
 
@@ -31,10 +76,14 @@ had not changed, and the two sign-off runs reused every stage of pass 5
 the same way. `signoff/pending` is empty, and the hand-off views build
 with `make handoff` (see Building).
 
+Release 1.0 stays buildable: `git worktree add ../minicoy-1.0 6d95ffa`,
+then `make signoff NUM_THREADS=12` in that folder beside the locked
+limits rebuilds it. Its views are the ones committed at that commit.
+
 The modem's top level takes the block as a hard macro. Its integration
 notes are in `doc/integration.rst`, and the abstract LEF and the SS and FF
 Liberty are committed in `views/`, where every sign-off run compares them
-with its rebuild.
+with its rebuild. The committed views are pass 6's, the 1.1 candidate.
 
 ## RTL freeze
 
@@ -49,37 +98,58 @@ of the outline goals, 252.288 x 201.960 um (50,952 um2), and the core
 48.5% by the synthesis report's area (pass 3). Coverage is part of CI
 from freeze on.
 
+For release 1.1 the RTL changed twice, each change with its finding and
+with the bench, mutants and coverage run on it: the SRAM wrappers gate
+their macro clocks with the bank's chip enable (power report of
+signoff-04), and the diagonal entries of the accumulator and of the
+factor matrix register keep only their I half (the unread-register
+finding, verification plan, Unread registers). Synthesis then gives
+139,565 cells, 21,989 flops and 23,108 um2 with the macros (synth-06).
+
 ## Targets and results
 
-Figures from signoff-04 (commit e88cb41), which the release run
-signoff-05 repeated to the digit, unless the run column says otherwise.
+The release 1.1 targets, with release 1.0 (signoff-04) and pass 6
+(signoff-06, `make signoff` on pass 6 without `--record`, and the project
+checks, hold-cell count and excerpts of the same run):
 
-| Target | Specification | Measured | Run |
+| Target of 1.1 | Aim | 1.0 | Pass 6 |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass | signoff-04, CI |
-| Tones dropped, four-carrier workload | 0 | 0 | bench `+test=workload` |
-| Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | bench `+test=workload` |
-| Whitening while tones arrive | reported | 20.52 cycles a PRB | bench `+test=workload` |
-| Operand loop | at most 10 cycles | 10 | bench `+test=pivots` |
-| Covariance rate | 2.5 cycles a tone | 2.51 | bench `+test=toneburst` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff-04, CI |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff-04, CI |
-| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -19.0 ps (TNS -665 ps) | place-03 |
-| Compute clock at SS with OCV, routed and extracted | no negative slack | +14.6 ps (shift mode +251.9 ps) | signoff-04 |
-| Hold at FF | no negative slack | +4.65 ps | signoff-04 |
-| APB clock | 200 MHz | no `pclk` path fails | signoff-04 |
-| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 133,375 without buffers and ties at synthesis; 157,516 placed | signoff-04 |
-| Outline | die 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization | 1.2492:1, 50,952 um2, 48.7% by LEF sizes | signoff-04 goals, `make checks` |
-| Scan | full scan, 8 chains | 7 chains of 3,115 flops on `clk`, 744 on `pclk`, all shift | `make checks` of signoff-04 |
-| SLVT share | at most 35% of cells | 2.03% (3,197 of 157,516) | `make checks` of signoff-04 |
-| Signal layers | M1 to M7, M8 and M9 free | M2 to M7 (22.5% on M5 to M7), supply pins on M7, no global-route overflow | route-05 |
-| Routing | no violation | 0 markers, 0 opens, 0 shorts | signoff-04 |
-| Slew and capacitance | within the limits at every corner (no fanout limit is set) | 0 pins over; worst slew 318.2 ps at SS (limit 320 ps) | signoff-04 |
-| Power on the workload at SS | reported | 72.1 mW (clock tree 17.0, registers 17.1, logic 10.4, SRAM 27.7) | signoff-04 |
-| Static IR drop | at most 3% a rail | 0.60% on VSS, 0.55% on VDD | signoff-04 |
-| DRC, LVS | clean | pass (DRC on 110 of 546 windows) | signoff-04 |
-| Hand-off views | LEF and Liberty equal to the rebuild | 3 of 3 equal | signoff-04 |
-| Project checks: scan shift, four-state reset, targets | pass | all pass (scan 8 of 8 chains, four-state, targets: starting utilization 48.67%, die 1.2492:1 and 50,952 um2, SLVT 2.03%) | `make checks` of signoff-04 |
+| Power on the workload at SS | at most 65.0 mW | 72.1 mW | 46.4 mW (clock tree 6.3, registers 17.4, logic 9.8, SRAM 13.0) |
+| Hold cells in the final netlist, all stages | at most 3,000 | 7,635 | 1,943 (`make hold-count`, runs/hold_buffers/final-06.txt) |
+| Cell area | at most 21,800 um2 | 22,436.5 um2 | 20,558.6 um2 |
+| Setup at SS, extracted | at least +14.6 ps | +14.6 ps | +27.1 ps |
+| Hold at FF, extracted | at least +4.65 ps | +4.65 ps | +8.01 ps |
+| Worst slew at SS (limit 320 ps) | no closer than 1.0 | 318.2 ps | 282.5 ps |
+| SLVT share | at most 35% | 2.03% | 2.05% |
+| Footprint | 1.0's die, pins, layers and M7 straps | | equal (`check-floorplan` release items, abstract LEF equal) |
+| Sign-off | SIGNOFF PASS, then CHECKS PASS | PASS, CHECKS PASS | FAIL on clock slew at TT and the record; CHECKS PASS |
+
+The targets of the specification, release 1.0 against pass 6:
+
+| Target | Specification | 1.0 (signoff-04) | Pass 6 (signoff-06) |
+|---|---|---|---|
+| Function | bit-exact against the reference model | 12 of 12 bench runs | 12 of 12 bench runs |
+| Tones dropped, four-carrier workload | 0 | 0 | 0 |
+| Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | 10.00 |
+| Whitening while tones arrive | reported | 20.52 cycles a PRB | 20.52 cycles a PRB |
+| Operand loop | at most 10 cycles | 10 | 10 |
+| Covariance rate | 2.5 cycles a tone | 2.51 | 2.51 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.6% / 98.7% | 99.6% / 98.7% |
+| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -19.0 ps (place-03) | -34.0 ps (place-06) |
+| Compute clock at SS with OCV, routed and extracted | no negative slack | +14.6 ps (shift +251.9 ps) | +27.1 ps (shift +347.2 ps) |
+| Hold at FF | no negative slack | +4.65 ps | +8.01 ps |
+| APB clock | 200 MHz | no `pclk` path fails | no `pclk` path fails |
+| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 133,375 at synthesis, 157,516 placed | 128,263 at synthesis, 140,932 placed |
+| Outline | 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization at most | 1.2492:1, 50,952 um2, 48.7% | 1.2492:1, 50,952 um2, 47.4% |
+| Scan | full scan, 8 chains | 7 x 3,115 on `clk`, 744 on `pclk` | 7 x 3,035 on `clk`, 744 on `pclk`, all shift |
+| Routing | no violation | 0 markers | 0 markers |
+| Slew and capacitance | within the limits | 0 pins over, worst slew 318.2 ps at SS | 0 pins over, worst slew 282.5 ps at SS |
+| Clock slew at TT | at most 60 ps | 43.4 ps | 71.9 ps, 41 pins over (fails) |
+| Static IR drop | at most 3% a rail | 0.60% | 0.84% |
+| DRC, LVS | clean | pass | pass |
+| Hand-off views | equal to the rebuild | 3 of 3 | 3 of 3 |
+| Top-level check of the views | model within +2 / -10 ps of flat | fails (toplevel-01) | see runs/signoff-06.rst |
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -133,33 +203,34 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-Nothing fails sign-off. These weaknesses are known and listed:
+These are known and listed. The first two keep release 1.1 from being out.
 
-- The clock stage still inserts 7,595 hold buffers (cts-05), short of the
-  aim of a few thousand. By endpoint class (runs/hold-01), 2,506 serve
-  scan hops across clock nets, 2,071 SRAM inputs (the write data of the
-  estimate banks), 1,328 registers behind input ports, 744 functional
-  inputs and 428 hops within one leaf. The flow's 15 ps hold margin is
-  surplus only for the leaf hops and the SRAM pins, and the scan hops
-  across clock nets caused the -0.5 ps that the ECO repaired.
-- Hold at FF passes by 4.65 ps and setup at SS by 14.6 ps, and the worst
-  slew at SS is 1.8 ps under its limit (signoff-04).
-- The ECO stage reroutes every signal net, which costs about 36 minutes
-  and 29 GB at twelve threads, and its own report after routing still
-  reads the parasitics from before it. Only finishing's extraction sees
-  what the reroute changed (eco-01).
-- The committed Liberty views of release 1.0 are optimistic against flat
-  timing at every port, by up to 40.2 ps at SS setup and 258.5 ps at FF
-  hold, because `write_timing_model` leaves out the derates and the short
-  output paths (toplevel-01). `make handoff` now sets every arc to the
-  block's derated timing, and its views of the same database pass
-  `make check-toplevel` (toplevel-02). `views/` keeps the 1.0 copies
-  until the release 1.1 build, so sign-off's comparison with the rebuilt
-  Liberty fails on the 1.0 database until then.
+- Pass 6 fails sign-off's clock slew limit at TT: 71.9 ps against 60 ps
+  on the 41 flops of one BUFx8 leaf in the accumulator's gated sets
+  (signoff-06). The clock stage now upsizes leaves over 55 ps at SS
+  (commit a31d3c4), which no pass has run yet. `signoff/pending` lists it.
+- Pass 6 is not a release build: its clone moved through four commits
+  while it ran, its clock stage ran twice (route-06), and sign-off ran
+  without `--record`, so `runs/signoff.csv` still holds release 1.0's
+  figures and the record check fails against them. `signoff/pending`
+  lists it. Release 1.1 needs one build from scratch of one commit.
+- The ECO stage reroutes every signal net, which costs about 28 minutes
+  and 28 GB at twelve threads, and in pass 6 the reroute took 14.5 ps of
+  setup. The trim stage wins it back with Vt swaps, but the ECO's own
+  report still reads the parasitics from before the reroute.
+- The hold-cell count by stage of pass 6 compares with a clock-stage
+  database from the second run of that stage, so its split between the
+  clock stage (1,871) and routing is off by a few cells; the total of
+  1,943 is the final netlist's.
 - The SRAMs are abstracts with a typical-only Liberty, so their timing,
-  power and layout are estimates (doc/integration.rst, Estimates).
+  power and layout are estimates (doc/integration.rst, Estimates). The
+  SRAM power of pass 6 is 2.0 mW from that Liberty plus the
+  specification's constant 11.0 mW.
 - Two mutants survive (2 and 91), each argued unobservable in the
   verification plan. Mutant 22 survived in release 1.0 and went with the
   unread register it changed (synth-06).
+- The clock gates on the enable registers that synth-05 tried are not in
+  the design (cts-08). A gating that keeps whole pipelines on one gate
+  would save more power but needs the RTL reworked group by group.
 - `duplicates` lists nine lines of extraction that `flow/extract.tcl` and
   `flow/finish.tcl` share, not merged.
