@@ -347,7 +347,7 @@ Every input was timed as driven by ``BUFx4_ASAP7_75t_L`` and every output
 as loaded with 5 fF. Data inputs present 0.69 to 2.75 fF at SS, and the
 unread inputs (``apb_pwdata[31:20]`` and ``test_mode``) present none. A
 stronger driver or a smaller load only helps, and a weaker one must be
-timed with the Liberty, which has no driver built in. On final-05, with
+timed with the Liberty, which has no driver built in. On final-05 (release 1.0), with
 one corner loaded at a time, the tightest port path was ``est_ready``,
 from ``u_cdc.clk_running``, with +29.2 ps of setup slack at SS. The
 tightest input hold was +16.0 ps at FF (``scan_in[1]``) and the tightest
@@ -616,7 +616,8 @@ on bad inputs, among them a setup view whose ``est_ready`` arc was made
 30 ps faster.
 
 The views that ``make handoff`` writes pass it on the final-05 database
-(run toplevel-02). Slacks are in ps, and the difference is model minus
+(run toplevel-02), and pass 6's committed views pass it on final-06
+(toplevel-03, within 5.0 ps pessimistic and 1.7 ps optimistic). Slacks are in ps, and the difference is model minus
 flat, so a positive one is optimistic.
 
 .. list-table::

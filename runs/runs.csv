@@ -50,3 +50,4 @@ eco-03,2026-12-25,ECO of pass 6 on its extraction (+27.17 ps setup and +0.13 ps 
 final-06,2026-12-25,fill and extraction of pass 6 after the ECO (flow's report with both corners loaded),0.0,0.0,0.0,0,0,26340
 trim-01,2026-12-25,trim of final-06: 40 cells to SLVT (setup +9.67 to +27.11 ps at SS alone; hold +8.01 ps at FF alone),0.0,0.0,0.0,0,0,
 signoff-06,2026-12-25,make signoff -o final.odb on pass 6 without --record (SIGNOFF FAIL: clocks at TT 71.9 ps and the 1.0 record; CHECKS PASS; 1,943 hold cells; 12 threads),27.1,0.0,8.01,0,0,26340
+toplevel-03,2026-12-25,top-level check of pass 6's committed views against flat timing on signoff-06's SPEF (TOPLEVEL PASS),,,,,,

@@ -62,3 +62,11 @@ column reads 1,871, routing 17 and the ECO 55. The split compares names
 with the clock-stage database on disk, which is that stage's second run
 (route-06), so it is a few cells off; the total is the final netlist's.
 The worst paths are in runs/excerpts/final-06.txt.
+
+``make check-toplevel`` of the same run (toplevel-03) compared pass 6's
+committed views with flat timing on sign-off's SPEF and passed: every
+judged interface lies within +2 / -10 ps, the SS setup view 0.7 to 5.0 ps
+pessimistic and the FF hold view between 1.7 ps optimistic
+(``scan_in[7]``) and 1.0 ps pessimistic::
+
+   TOPLEVEL PASS: 19 judged interface checks within +2 / -10 ps

@@ -149,7 +149,7 @@ The targets of the specification, release 1.0 against pass 6:
 | Static IR drop | at most 3% a rail | 0.60% | 0.84% |
 | DRC, LVS | clean | pass | pass |
 | Hand-off views | equal to the rebuild | 3 of 3 | 3 of 3 |
-| Top-level check of the views | model within +2 / -10 ps of flat | fails (toplevel-01) | see runs/signoff-06.rst |
+| Top-level check of the views | model within +2 / -10 ps of flat | fails (toplevel-01) | passes (toplevel-03, in signoff-06) |
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
