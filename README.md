@@ -233,4 +233,5 @@ These are known and listed. The first two keep release 1.1 from being out.
   the design (cts-08). A gating that keeps whole pipelines on one gate
   would save more power but needs the RTL reworked group by group.
 - `duplicates` lists nine lines of extraction that `flow/extract.tcl` and
-  `flow/finish.tcl` share, not merged.
+  `flow/finish.tcl` share, and a Liberty table shift of the same shape in
+  `flow/handoff_arcs.py` and `scripts/toplevel/edit_model.py`, not merged.
