@@ -57,6 +57,83 @@ proc signal_nets {inst} {
   return $nets
 }
 
+# Clock leaves whose worst register clock pin reads over $limit ps of slew
+# on the extracted parasitics are split in two along their longer side: the
+# leaf buffer keeps the nearer half of its sinks, a new buffer of
+# $master_name drives the rest, and each goes to the middle of its half.
+# The router joins a leaf's flops in a chain on M2 and M3, so the far flops
+# of a wide leaf see most of their slew in the wire: 46.7 ps at the buffer
+# and 71.9 ps at the last flop at TT in pass 6 (signoff-06), against the
+# clock slew limit of 60 ps. A larger buffer alone left 64.2 ps there.
+# Returns the number of leaves split.
+proc split_slow_clock_leaves {limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock leaf split: no master $master_name"
+  }
+  set slow {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set worst 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {$worst > $limit && [llength $sinks] >= 2} {
+      lappend slow [list $inst $net $worst $sinks]
+    }
+  }
+  set index 0
+  foreach entry $slow {
+    lassign $entry inst net worst sinks
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_split_$index]
+    set split_net [odb::dbNet_create $block clknet_split_$index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    foreach sink $far {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    if {[[$inst getMaster] getName] ne $master_name} {
+      $inst swapMaster $master
+    }
+    foreach {cell group} [list $inst $near $buffer $far] {
+      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]]] / [llength $group])}]
+      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / [llength $group])}]
+      set box [$cell getBBox]
+      $cell setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      $cell setPlacementStatus PLACED
+    }
+    puts [format "clock leaf split: %s at %.1f ps, %d sinks kept, %d to clkbuf_split_%d" \
+      [$inst getName] $worst [llength $near] [llength $far] $index]
+  }
+  return [llength $slow]
+}
+
 proc eco_round {round} {
   global block reports
   set before {}
