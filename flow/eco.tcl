@@ -57,21 +57,15 @@ proc signal_nets {inst} {
   return $nets
 }
 
-# Clock leaves whose worst register clock pin reads over $limit ps of slew
-# on the extracted parasitics are split in two along their longer side: the
-# leaf buffer keeps the nearer half of its sinks, a new buffer of
-# $master_name drives the rest, and each goes to the middle of its half.
+# Clock leaves of at least $min_sinks sinks whose worst clock pin reads
+# over $limit ps of slew on the extracted parasitics, each as a list of the
+# leaf buffer, its net, that slew and its sinks with their positions.
 # The router joins a leaf's flops in a chain on M2 and M3, so the far flops
 # of a wide leaf see most of their slew in the wire: 46.7 ps at the buffer
 # and 71.9 ps at the last flop at TT in pass 6 (signoff-06), against the
 # clock slew limit of 60 ps. A larger buffer alone left 64.2 ps there.
-# Returns the number of leaves split.
-proc split_slow_clock_leaves {limit master_name} {
+proc slow_clock_leaves {limit min_sinks} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "clock leaf split: no master $master_name"
-  }
   set slow {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} {
@@ -90,9 +84,24 @@ proc split_slow_clock_leaves {limit master_name} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $x $y $iterm]
     }
-    if {$worst > $limit && [llength $sinks] >= 2} {
+    if {$worst > $limit && [llength $sinks] >= $min_sinks} {
       lappend slow [list $inst $net $worst $sinks]
     }
+  }
+  return $slow
+}
+
+# Splits each leaf of slow_clock_leaves in two along its longer side: the
+# leaf buffer keeps the nearer half of its sinks, a new buffer of
+# $master_name beside the same input net drives the rest, and each goes to
+# the middle of its half. Leaves of a few clock gates far apart are left
+# alone (min_sinks): in a trial on pass 6, one such split moved its new
+# buffer 130 um and raised the slew of the net above it from 66 to 105 ps.
+proc split_clock_leaves {slow master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock leaf split: no master $master_name"
   }
   set index 0
   foreach entry $slow {
@@ -131,10 +140,22 @@ proc split_slow_clock_leaves {limit master_name} {
     puts [format "clock leaf split: %s at %.1f ps, %d sinks kept, %d to clkbuf_split_%d" \
       [$inst getName] $worst [llength $near] [llength $far] $index]
   }
-  return [llength $slow]
 }
 
-proc eco_round {round} {
+# Extraction in this session, which both corners then read. It re-encodes
+# the routed wires in memory, so it runs only ahead of a round, which
+# routes every signal net afresh.
+proc eco_extract {label} {
+  global platform_dir build setup_corner hold_corner
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/eco_$label.spef
+  foreach corner [list $setup_corner $hold_corner] {
+    read_spef -corner $corner $build/eco_$label.spef
+  }
+}
+
+proc eco_round {round edits} {
   global block reports
   set before {}
   foreach inst [$block getInsts] {
@@ -146,7 +167,7 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
-  eco_edits
+  $edits
   set edited [eco_figures "round $round, placed"]
 
   # Cells that the repairs left in place are locked while the new and
@@ -235,9 +256,26 @@ proc eco_round {round} {
   return [list $violations $edited]
 }
 
-# first round
 set before [eco_figures before]
-lassign [eco_round 1] violations edited
+
+# Slow clock leaves are split in a round of their own, which is routed and
+# extracted before the repairs, so that the repairs time the new leaves
+# with their wires. In a trial on pass 6 the repairs ran in the same round
+# as the split, timed the new leaf nets without parasitics (EST-0027), and
+# hold at FF fell from +8.0 to +0.4 ps once extracted.
+set slow_leaves [slow_clock_leaves $eco_clock_leaf_slew $eco_clock_leaf_sinks]
+puts "eco: [llength $slow_leaves] clock leaves over $eco_clock_leaf_slew ps to split"
+if {[llength $slow_leaves]} {
+  proc eco_split_edits {} {
+    split_clock_leaves $::slow_leaves $::eco_clock_leaf_buffer
+  }
+  eco_round split eco_split_edits
+  eco_extract split
+  set before [eco_figures "split, extracted"]
+}
+
+# first round of repairs
+lassign [eco_round 1 eco_edits] violations edited
 set after [eco_figures "round 1, routed"]
 
 # A second round runs only for misses that routing brought back, where the
@@ -252,7 +290,7 @@ set gained [expr {[dict get $after tns] > [dict get $before tns]
                   || [dict get $after slew] + [dict get $after cap]
                      < [dict get $before slew] + [dict get $before cap]}]
 if {[misses $after] && ![misses $edited] && $gained} {
-  lassign [eco_round 2] violations
+  lassign [eco_round 2 eco_edits] violations
   eco_figures "round 2, routed"
 }
 

@@ -20,22 +20,19 @@ set eco_iterations 1000
 # buffer or a clone brings a net that this session times without wire.
 set eco_setup_target 20
 
-# Clock leaves whose worst register clock pin reads over this slew at SS on
-# the route extraction are split in two, once, ahead of the repairs. On
-# pass 6's route extraction the two leaves that failed the 60 ps limit at
-# TT read 88.2 and 78.7 ps at SS, and the ratio of sign-off's TT slew to
-# this figure was at most 0.86 over the twelve slowest leaves, so 64 ps
-# here stands for about 55 ps at TT.
+# Clock leaves of at least eco_clock_leaf_sinks flops whose worst clock pin
+# reads over eco_clock_leaf_slew at SS on the route extraction are split in
+# two, in a round of their own ahead of the repairs. On pass 6's route
+# extraction the two leaves that failed the 60 ps limit at TT read 88.2 and
+# 78.7 ps at SS, and the ratio of sign-off's TT slew to this figure was at
+# most 0.86 over the twelve slowest leaves, so 64 ps here stands for about
+# 55 ps at TT.
 set eco_clock_leaf_slew 64
+set eco_clock_leaf_sinks 16
 set eco_clock_leaf_buffer BUFx12_ASAP7_75t_L
 
 proc eco_edits {} {
   global eco_slew_margin eco_cap_margin eco_setup_margin eco_setup_target eco_hold_margin eco_iterations
-  global eco_clock_leaf_slew eco_clock_leaf_buffer
-  if {![info exists ::eco_clock_leaves_split]} {
-    set ::eco_clock_leaves_split [split_slow_clock_leaves $eco_clock_leaf_slew $eco_clock_leaf_buffer]
-    puts "eco: $::eco_clock_leaves_split clock leaves split"
-  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100 -max_iterations $eco_iterations \
     -skip_buffering -skip_gate_cloning -verbose
