@@ -227,7 +227,7 @@ proc eco_round {round edits} {
       }
     }
   }
-  puts [format "eco round %d: %d cells added, %d removed, %d resized, %d Vt swaps, %d nets changed" \
+  puts [format "eco round %s: %d cells added, %d removed, %d resized, %d Vt swaps, %d nets changed" \
     $round $added [dict size $before] $resized $swapped [llength [lsort -unique $nets]]]
 
   # The router rips up every net in its first pass, kept wires or not (48,987
