@@ -6,10 +6,10 @@ The modem top level takes ``minicoy_ice`` as one hard macro of 252.288 x
 macros, the clock trees of ``clk`` and ``pclk`` and a supply grid that ends
 in M7 straps. The notes were written from the layout of pass 5 (database
 final-05, sign-off run signoff-04), release 1.0, which is signed off
-(release run signoff-05). The clocks, power and IR drop figures are now
-those of pass 6 (final-06, signoff-06), the candidate for release 1.1,
-which is not signed off yet (see Release 1.1 below). Each figure names the
-run that gave it.
+(release run signoff-05). The clocks, power, IR drop, scan and hand-off
+figures are now those of pass 7 (final-07, signoff-08), release 1.1,
+which is signed off (see Release 1.1 below). Each figure names the run
+that gave it.
 
 Release 1.1 for the top-level owner
 -----------------------------------
@@ -18,16 +18,17 @@ Release 1.1 keeps the footprint of 1.0. The die, every pin's layer,
 position and shape, the obstructions and the M7 supply straps are the
 same: the floorplan places the pins from a list taken from the 1.0
 abstract, the floorplan check compares them, and the abstract LEF of
-pass 6 equals 1.0's. The FFT at the west edge and the top's routing need
+pass 7 equals 1.0's. The FFT at the west edge and the top's routing need
 no change.
 
 What changes is inside:
 
 * The six SRAMs run behind clock gates of their own, and the clock tree
-  was rebuilt with larger leaf clusters. Insertion delays at the port
-  registers moved by up to 13 ps at SS (Clocks), and the clock pin loads
-  14.0 fF instead of 15.0 fF at SS.
-* Power on the workload at SS falls from 72.1 mW to 46.4 mW, most of it
+  was rebuilt with larger leaf clusters. The mean insertion delay at the
+  port registers of each interface came 1 to 15 ps earlier at SS, the
+  earliest port register of ``fft`` and ``est`` up to 23 ps earlier
+  (Clocks), and the clock pin loads 13.9 fF instead of 15.0 fF at SS.
+* Power on the workload at SS falls from 72.1 mW to 46.5 mW, most of it
   in the clock tree and the SRAM clocks (Power). The worst static IR drop
   inside the block rises from 0.60% to 0.84% on ``VDD``, so the top keeps
   2.16% of the 3%.
@@ -173,14 +174,14 @@ Clocks
    * - ``clk``
      - 1017.25 ps (983.04 MHz), 10 ns in shift
      - 21,245 flops and the six SRAM macros
-     - 14.0 / 14.4 fF
+     - 13.9 / 14.4 fF
    * - ``pclk``
      - 5 ns (200 MHz), 10 ns in shift
      - 744 flops (APB registers, interrupt, counter copies and the
        ``pclk`` ends of the crossings)
-     - 5.2 / 5.7 fF
+     - 5.2 / 5.6 fF
 
-The pin capacitances come from the hand-off Liberty of final-06. The two
+The pin capacitances come from the hand-off Liberty of final-07. The two
 clocks are asynchronous. Every crossing between them is synchronized
 inside the block (Minicoy-ICE specification, Clock-domain crossings) and
 bounded at 1.0 ns by the block's own constraints, so the top level needs no
@@ -195,7 +196,7 @@ value, as the sign-off takes it, so that the 5% derates cancel. The
 ``apb`` group includes ``irq``, and the ``scan`` group holds ``scan_in`` and
 ``scan_out`` only, since ``scan_en`` reaches every flop.
 ``scripts/integration_figures.tcl`` measures them, and the figures are from
-final-06 after its trim.
+final-07.
 
 .. list-table::
    :header-rows: 1
@@ -209,33 +210,33 @@ final-06 after its trim.
    * - ``fft``
      - ``clk``
      - 115
-     - 335.3 / 351.1 / 359.5
-     - 200.2 / 210.5 / 216.1
+     - 333.0 / 349.2 / 358.3
+     - 198.8 / 209.4 / 216.0
    * - ``est``
      - ``clk``
      - 113
-     - 338.6 / 356.0 / 365.5
-     - 200.6 / 212.2 / 219.1
+     - 332.5 / 354.2 / 368.1
+     - 197.8 / 211.2 / 220.7
    * - ``wht``
      - ``clk``
      - 124
-     - 350.7 / 360.4 / 367.8
-     - 207.2 / 214.3 / 219.3
+     - 348.8 / 359.1 / 366.6
+     - 206.6 / 213.4 / 218.5
    * - ``scan``
      - ``clk``
      - 14
-     - 348.0 / 352.5 / 355.2
-     - 207.4 / 211.4 / 216.6
+     - 341.8 / 350.4 / 353.4
+     - 206.5 / 210.4 / 215.5
    * - ``apb``
      - ``pclk``
      - 155
-     - 190.3 / 194.4 / 200.2
-     - 112.3 / 116.3 / 120.8
+     - 190.5 / 194.6 / 200.4
+     - 112.4 / 116.5 / 121.1
    * - ``scan``
      - ``pclk``
      - 2
-     - 193.8 / 194.3 / 194.8
-     - 116.0 / 116.4 / 116.7
+     - 193.9 / 194.4 / 194.9
+     - 116.1 / 116.4 / 116.7
 
 Each SRAM runs behind a clock gate of its own, which passes the clock only
 in cycles that read or write the bank. The gate sits next to the macro's
@@ -252,30 +253,29 @@ At SS the SRAM clocks arrive 27 to 106 ps ahead of the mean register.
      - SS (ps)
      - FF (ps)
    * - ``u_cov_ram0.u_macro``
-     - 315.4
-     - 185.6
+     - 314.0
+     - 184.7
    * - ``u_cov_ram1.u_macro``
-     - 306.1
-     - 179.3
+     - 304.7
+     - 178.4
    * - ``u_est_ram0.u_macro``
-     - 236.5
-     - 141.1
+     - 235.1
+     - 140.2
    * - ``u_est_ram1.u_macro``
-     - 267.7
-     - 158.3
+     - 266.9
+     - 157.9
    * - ``u_fac_ram0.u_macro``
-     - 299.4
-     - 175.2
+     - 298.4
+     - 174.5
    * - ``u_fac_ram1.u_macro``
-     - 294.1
-     - 171.6
+     - 294.4
+     - 171.7
 
-Over all registers, sign-off measured a mean arrival of 342.8 ps on
-``clk`` and 191.1 ps on ``pclk`` at SS, and 204.3 ps and 112.8 ps at FF.
-The skew among the port registers was 25.1 ps on ``clk`` and 9.1 ps on
-``pclk`` at SS, and the worst clock slew at a register was 71.9 ps at TT,
-over the 60 ps limit on one leaf of the accumulator (signoff-06, see Open
-items).
+Over all registers, sign-off measured a mean arrival of 340.9 ps on
+``clk`` and 191.0 ps on ``pclk`` at SS, and 203.4 ps and 112.8 ps at FF.
+The skew among the port registers was 27.2 ps on ``clk`` and 9.4 ps on
+``pclk`` at SS, and the worst clock slew at a register was 52.3 ps at TT,
+against the 60 ps limit (signoff-08).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -433,14 +433,14 @@ chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, so no chain crosse
      - 744
      - true, after 744 shift clocks
 
-The chains are from final-06. Each stage passes its inverted output
+The chains are from final-07. Each stage passes its inverted output
 (``QN``) to the next, so a chain with an odd number of flops returns its
 input inverted. In the shift mode both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1. The clock gates take their test enable
 from ``scan_en``, so every register is clocked during shift. ``test_mode``
 has no reader and only marks the mode. The scan shift simulation of the
-final netlist (``make checks`` of signoff-06) shifted all eight chains bit for
-bit, with ``rst_n`` and ``presetn`` held high.
+final netlist (``make checks`` on the database of signoff-08) shifted all
+eight chains bit for bit, with ``rst_n`` and ``presetn`` held high.
 
 The modem's test controller must do the following.
 
@@ -453,8 +453,8 @@ The modem's test controller must do the following.
   shift mode, counted from the block's mean clock arrival.
 * Expect chains 0 to 6 to return their data inverted and chain 7 true.
 
-In signoff-06 the shift mode had +347.2 ps of setup slack at SS and
-+8.01 ps of hold at FF. The project has run no capture cycle and no test
+In signoff-08 the shift mode had +343.1 ps of setup slack at SS and
++7.20 ps of hold at FF. The project has run no capture cycle and no test
 pattern, only the shift.
 
 Power
@@ -476,7 +476,7 @@ comes from a simulation without cell delays, so glitch power is left out.
      - 6.3
      - 17.0 in release 1.0
    * - Registers
-     - 17.4
+     - 17.3
      - 17.1
    * - Combinational logic
      - 9.8
@@ -485,17 +485,17 @@ comes from a simulation without cell delays, so glitch power is left out.
      - 13.0
      - 27.7, estimate, see below
    * - Total
-     - 46.4
-     - 72.1; 1,746 nJ over the window, 73.7 mA at 0.63 V
+     - 46.5
+     - 72.1 in release 1.0; 1,748 nJ over the window, 73.8 mA at 0.63 V
 
-The figures are from signoff-06 on pass 6. The SRAM figure has two parts.
+The figures are from signoff-08 on pass 7. The SRAM figure has two parts.
 The typical-only fakeram Liberty gives 2.0 mW for the six macros, down from
 16.7 mW in release 1.0, because each macro's clock now runs only in the
 cycles that read or write it. The sign-off adds the assumed 1.5 mW for each
 256x64 macro and 2.5 mW for each 256x128 macro at full access rate, 11.0 mW
 in all. Both parts are estimates, and together they may count the SRAM
 access power twice. Without the assumed 11.0 mW, the cells and the SRAM
-models give 23.1 mW of internal power, 9.3 mW of switching power and
+models give 23.2 mW of internal power, 9.3 mW of switching power and
 3.0 mW of leakage.
 
 The static IR drop inside the block was computed at that power with every
@@ -513,15 +513,15 @@ M7 straps.
      - Worst place
      - Left for the modem's grid
    * - ``VDD``
-     - 5.31 mV, 0.84%
+     - 5.30 mV, 0.84%
      - ``clkbuf_leaf_353_clk_regs`` (67.0, 46.2 um)
-     - 13.59 mV, 2.16% of 0.63 V
+     - 13.60 mV, 2.16% of 0.63 V
    * - ``VSS``
      - 2.61 mV, 0.41%
      - ``clkbuf_leaf_295_clk_regs`` (160.3, 43.2 um)
      - 16.29 mV, 2.59% of 0.63 V
 
-The drops are from signoff-06 and rest on the SRAM power estimates above.
+The drops are from signoff-08 and rest on the SRAM power estimates above.
 
 Estimates
 ---------
@@ -548,14 +548,13 @@ Open items
 
 Release 1.0 is signed off: the release run (signoff-05) and the run
 before it (signoff-04) both gave SIGNOFF PASS on the same database, with
-setup at +14.6 ps at SS and hold at +4.65 ps at FF. Pass 6, the release
-1.1 candidate, has +27.1 ps and +8.01 ps, but sign-off failed it on the
-clock slew at TT, 71.9 ps on one accumulator leaf against 60 ps
-(signoff-06), and it is not a release build. signoff/pending lists both.
+setup at +14.6 ps at SS and hold at +4.65 ps at FF. Release 1.1 (pass 7)
+is signed off with +27.2 ps and +7.20 ps (signoff-08), and
+signoff/pending is empty.
 
 The top level should also know the following.
 
-* Hold at FF passes by 8.01 ps inside the block in pass 6 (4.65 ps in 1.0). Hold inside a block can
+* Hold at FF passes by 7.20 ps inside the block in release 1.1 (4.65 ps in 1.0). Hold inside a block can
   read a few ps worse in flat timing at the top than alone, so the top
   should check hold flat at FF with the netlist and SPEF.
 * The DRC deck ran on 110 of the die's 546 windows, and the markers of
@@ -616,9 +615,10 @@ on bad inputs, among them a setup view whose ``est_ready`` arc was made
 30 ps faster.
 
 The views that ``make handoff`` writes pass it on the final-05 database
-(run toplevel-02), and pass 6's committed views pass it on final-06
-(toplevel-03, within 5.0 ps pessimistic and 1.7 ps optimistic). Slacks are in ps, and the difference is model minus
-flat, so a positive one is optimistic.
+(run toplevel-02), pass 6's on final-06 (toplevel-03), and the committed
+views of release 1.1 on final-07 (toplevel-04, which the table gives).
+Slacks are in ps, and the difference is model minus flat, so a positive
+one is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -636,98 +636,99 @@ flat, so a positive one is optimistic.
    * - ``fft``
      - in
      - 115
-     - 314.33
-     - 318.05
-     - -3.72
-     - 33.35
-     - 34.26
-     - -0.91
+     - 272.17
+     - 277.12
+     - -4.95
+     - 38.95
+     - 39.31
+     - -0.36
    * - ``est``
      - in
      - 111
-     - 173.24
-     - 177.25
-     - -4.01
-     - 33.76
-     - 34.67
-     - -0.91
+     - 221.86
+     - 226.95
+     - -5.09
+     - 36.00
+     - 36.46
+     - -0.46
    * - ``est``
      - out
      - 1
-     - 3.04
-     - 6.53
-     - -3.49
-     - 40.84
-     - 41.14
-     - -0.30
+     - 92.34
+     - 94.77
+     - -2.43
+     - 51.01
+     - 51.46
+     - -0.45
    * - ``wht``
      - in
      - 1
-     - 77.48
-     - 82.06
-     - -4.58
-     - 30.27
-     - 30.72
-     - -0.45
+     - 74.45
+     - 78.98
+     - -4.53
+     - 23.99
+     - 24.88
+     - -0.89
    * - ``wht``
      - out
      - 112
-     - 25.72
-     - 29.62
-     - -3.90
-     - 52.84
-     - 52.89
-     - -0.05
+     - 182.61
+     - 186.10
+     - -3.49
+     - 43.68
+     - 43.52
+     - +0.16
    * - ``apb_*``, ``irq``
      - in
      - 35
-     - 1756.82
-     - 1757.74
-     - -0.92
-     - 20.52
-     - 19.40
-     - +1.12
+     - 1733.88
+     - 1734.52
+     - -0.64
+     - 19.75
+     - 18.73
+     - +1.02
    * - ``apb_*``, ``irq``
      - out
      - 34
-     - 2259.76
-     - 2262.26
-     - -2.50
-     - 42.65
-     - 44.20
-     - -1.55
+     - 2290.42
+     - 2292.75
+     - -2.33
+     - 44.27
+     - 45.21
+     - -0.94
    * - ``rst_n``, ``presetn``
      - in
      - 2
-     - 900.43
-     - 904.75
-     - -4.32
+     - 909.77
+     - 913.63
+     - -3.86
      - no check
      -
      -
    * - ``scan_in``, ``scan_out``
      - in
      - 8
-     - 279.24
-     - 283.31
-     - -4.07
-     - 29.45
-     - 30.42
-     - -0.97
+     - 192.71
+     - 197.74
+     - -5.03
+     - 24.65
+     - 25.00
+     - -0.35
    * - ``scan_in``, ``scan_out``
      - out
      - 8
-     - 196.11
-     - 199.96
-     - -3.85
-     - 37.20
-     - 37.39
-     - -0.19
+     - 216.91
+     - 220.36
+     - -3.45
+     - 49.69
+     - 49.53
+     - +0.16
 
 Each model and flat figure is the worst over the interface's ports, and
 the two can come from different ports. Port by port the model lies
-between 4.95 ps pessimistic and 0.82 ps pessimistic at SS setup, and
-between 1.88 ps pessimistic and 1.37 ps optimistic at FF hold. The
+between 5.14 ps pessimistic and 0.60 ps pessimistic at SS setup, and
+between 1.45 ps pessimistic and 1.69 ps optimistic at FF hold
+(toplevel-04). The
 committed 1.0 views, written by ``write_timing_model`` alone, failed the
 same comparison at every timed port (toplevel-01): they were optimistic
 by 7.9 to 40.2 ps at SS setup and 8.9 to 32.5 ps at FF hold, and by
@@ -738,8 +739,8 @@ The flat figures are positive at both corners, so the block meets its
 budgets at the top, and the corrected SS view can be used for setup and
 the FF view for hold. Neither view serves the other check. The FF view's
 outputs carry the shortest paths, so setup at FF with it reads up to
-299 ps too good, and the SS view's outputs carry the longest, so hold at
-SS reads up to 367 ps too good. The ``shift`` mode has no Liberty and is
+217 ps too good, and the SS view's outputs carry the longest, so hold at
+SS reads up to 261 ps too good (toplevel-04). The ``shift`` mode has no Liberty and is
 not compared. ``apb_pready`` (tied), ``apb_pwdata[31:20]`` and
 ``test_mode`` (unread) and ``scan_en`` (held) have no timed path in either
 view. The neighbours' own OCV and the top's wires are not modelled.
@@ -855,7 +856,6 @@ clock pin inside the block (``-reference_pin``), so it must be read with
 the block's netlist.
 
 The LEF and the two Liberty files committed in ``views/`` are those of
-final-06, the release 1.1 candidate, written with the corrected arcs. The
-1.0 views, at commit 6d95ffa, were written before the arcs were corrected
-and fail the top-level check (toplevel-01). The release 1.1 build will
-commit its own views.
+final-07, release 1.1, written with the corrected arcs. The 1.0 views, at
+commit 6d95ffa, were written before the arcs were corrected and fail the
+top-level check (toplevel-01).

@@ -51,3 +51,14 @@ final-06,2026-12-25,fill and extraction of pass 6 after the ECO (flow's report w
 trim-01,2026-12-25,trim of final-06: 40 cells to SLVT (setup +9.67 to +27.11 ps at SS alone; hold +8.01 ps at FF alone),0.0,0.0,0.0,0,0,
 signoff-06,2026-12-25,make signoff -o final.odb on pass 6 without --record (SIGNOFF FAIL: clocks at TT 71.9 ps and the 1.0 record; CHECKS PASS; 1,943 hold cells; 12 threads),27.1,0.0,8.01,0,0,26340
 toplevel-03,2026-12-25,top-level check of pass 6's committed views against flat timing on signoff-06's SPEF (TOPLEVEL PASS),,,,,,
+eco-04a,2026-12-25,ECO trial of f39d398 on pass 6's routed database: 28 clock leaves split in the repair round (213 cells; slowest leaf 88.2 to 65.0 ps at SS; setup at SS alone and hold at FF alone after finishing; 8 threads),5.4,0.0,0.41,,0,
+eco-04b,2026-12-25,ECO trial of 70c46a5 on pass 6's routed database: 27 leaves split in a round of their own (0 router violations; hold -0.9 ps on its extraction); stopped in round 1's reroute (8 threads),,,-0.9,,0,
+synth-08,2026-12-25,synthesis of pass 7: release 1.1 build of 70c46a5 from scratch (12 threads),,,,,,23108
+place-07,2026-12-25,placement of pass 7 (release 1.0 die and pins; 12 threads),-34.0,-1182.1,0.0,,,
+cts-11,2026-12-25,clock stage of pass 7 (64 leaf buffers to BUFx12; 1,882 hold cells in the final netlist),-0.4,-0.6,0.0,,,
+route-07,2026-12-25,detailed route of pass 7 (no global-route overflow; 12 threads),0.0,0.0,0.0,0,0,
+eco-05,2026-12-25,ECO of pass 7 on its extraction (+16.8 ps setup and -2.4 ps hold before; 3 leaves split and extracted; 1 slew buffer and 46 hold cells; two full reroutes),0.0,0.0,0.0,,0,
+final-07,2026-12-25,fill and extraction of pass 7 after the ECO (setup +27.19 ps and hold +7.20 ps; trim swapped no cell),0.0,0.0,0.0,0,0,26345
+signoff-07,2026-12-25,make signoff SIGNOFF_ARGS=--record on pass 7 at bcfcb32 (SIGNOFF FAIL only on the two pending rows of pass 6 under which nothing failed; clock slew at TT 52.3 ps; 12 threads),27.2,0.0,7.20,0,0,26345
+signoff-08,2026-12-25,signoff run --record on pass 7 at 03b2f2c (SIGNOFF PASS: 29 passed; CHECKS PASS; 1,938 hold cells; clock slew at TT 52.3 ps; power 46.5 mW; 12 threads),27.2,0.0,7.20,0,0,26345
+toplevel-04,2026-12-25,top-level check of pass 7's committed views against flat timing on signoff-07's SPEF (TOPLEVEL PASS),,,,,,

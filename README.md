@@ -11,26 +11,28 @@ accumulate lanes and six SRAM macros.
 
 ![Routed minicoy_ice](doc/images/final.png)
 
-The picture is pass 6 (final-06), the release 1.1 candidate: estimate
-banks in the north corners, covariance and factor pairs on the south
-edge, FFT pins on the west, estimate pins on the north, whitened outputs
-on the east. Die, pins and supply straps are those of release 1.0.
+The picture is pass 7 (final-07), release 1.1: estimate banks in the
+north corners, covariance and factor pairs on the south edge, FFT pins on
+the west, estimate pins on the north, whitened outputs on the east. Die,
+pins and supply straps are those of release 1.0.
 
-## Release 1.1, in progress
+## Release 1.1
 
-**Release 1.1 is not out.** It aims at the function, ports and footprint
-of release 1.0 at lower power and area. Pass 6 of its RTL meets every
-target of 1.1 that the table below lists, but sign-off failed it on one
-target of 1.0, the clock slew at TT (signoff-06), and the pass was not a
-build of one commit from scratch (route-06). The release still needs:
-
-- the fix for the clock slew (commit a31d3c4, leaf buffers over 55 ps at
-  SS go up to BUFx12), which has not been through a pass;
-- one `make signoff SIGNOFF_ARGS=--record` from scratch in one clean
-  checkout of one commit beside the locked limits, at the default twelve
-  threads, then `make views` if the views differ, and the release run
-  with `SIGNOFF_ARGS=--release` in a clean checkout of the commit that
-  adds the recorded figures.
+**Release 1.1 is signed off.** It has the function, ports and footprint
+of release 1.0 at lower power and area. `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 70c46a5 beside the
+locked limits built pass 7 from scratch at the default twelve threads,
+with no stage reused (route-07). Its sign-off run failed only on the two
+rows that `signoff/pending` still held for pass 6, under which nothing
+failed any more (signoff-07); the rows were removed (commit 03b2f2c), and
+`signoff run signoff/minicoy_ice.toml -j 12 --record` in the same clone,
+moved to 03b2f2c, which changes no stage input, gave SIGNOFF PASS with 30
+checks passed and the lock judged and wrote `runs/signoff.csv`
+(signoff-08). The project's checks passed on the same database (CHECKS
+PASS). The release run, `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of the commit that adds the record, is signoff-09. The views in
+`views/` are pass 7's (commit bcfcb32) and pass the top-level check
+(toplevel-04).
 
 What changed from release 1.0, each with the run that judged it:
 
@@ -43,22 +45,30 @@ What changed from release 1.0, each with the run that judged it:
   Mutant 22 went with them.
 - The clock tree uses leaf clusters of up to 40 flops within 50 um and
   no dummy loads (cts-06), and hangs each SRAM's clock gate ahead of the
-  registers that launch into the macro (cts-09).
+  registers that launch into the macro (cts-09). Leaf buffers over 55 ps
+  at SS go to BUFx12 (64 in pass 7), and the ECO splits the leaves whose
+  slowest flop reads over 64 ps on the route extraction, in a round of
+  its own that is routed and extracted before the repairs (eco-04; 3 in
+  pass 7).
 - Hold repair may use the kit's delay cells (cts-07) and aims 5 ps high
   at endpoints whose estimate matches extraction, 15 ps elsewhere
   (hold-01, cts-09).
 - The ECO repairs setup to 20 ps by sizing and Vt swaps only, and a trim
   stage after finishing swaps the LVT cells of the worst paths to SLVT
-  (route-06).
+  when setup is under 20 ps (route-06; pass 7 needed none).
 - The die and pins come from the release 1.0 abstract
   (`flow/minicoy_ice/release_pins.txt`), and `check-floorplan` compares
-  them. Pass 6's abstract LEF equals 1.0's.
+  them. Pass 7's abstract LEF equals 1.0's.
 - The hand-off Liberty carries the block's derates and the shortest
   output paths, and `make check-toplevel` compares it with flat timing
-  (toplevel-02).
+  (toplevel-02, toplevel-04).
 
 Clock gates on the enable registers were tried and not taken: they cost
 2,059 more hold cells at the clock stage and left a hold miss (cts-08).
+
+Release 1.1 can be rebuilt as it was: `make signoff SIGNOFF_ARGS=--record`
+in a clean checkout of the release commit beside the locked limits, at
+the default thread count.
 
 ## Release 1.0
 
@@ -83,7 +93,7 @@ limits rebuilds it. Its views are the ones committed at that commit.
 The modem's top level takes the block as a hard macro. Its integration
 notes are in `doc/integration.rst`, and the abstract LEF and the SS and FF
 Liberty are committed in `views/`, where every sign-off run compares them
-with its rebuild. The committed views are pass 6's, the 1.1 candidate.
+with its rebuild. The committed views are pass 7's, release 1.1.
 
 ## RTL freeze
 
@@ -108,25 +118,25 @@ finding, verification plan, Unread registers). Synthesis then gives
 
 ## Targets and results
 
-The release 1.1 targets, with release 1.0 (signoff-04) and pass 6
-(signoff-06, `make signoff` on pass 6 without `--record`, and the project
-checks, hold-cell count and excerpts of the same run):
+The release 1.1 targets, with release 1.0 (signoff-04), pass 6
+(signoff-06) and release 1.1 (pass 7: sign-off figures of signoff-08, the
+project's checks, hold-cell count and excerpts on the same database):
 
-| Target of 1.1 | Aim | 1.0 | Pass 6 |
-|---|---|---|---|
-| Power on the workload at SS | at most 65.0 mW | 72.1 mW | 46.4 mW (clock tree 6.3, registers 17.4, logic 9.8, SRAM 13.0) |
-| Hold cells in the final netlist, all stages | at most 3,000 | 7,635 | 1,943 (`make hold-count`, runs/hold_buffers/final-06.txt) |
-| Cell area | at most 21,800 um2 | 22,436.5 um2 | 20,558.6 um2 |
-| Setup at SS, extracted | at least +14.6 ps | +14.6 ps | +27.1 ps |
-| Hold at FF, extracted | at least +4.65 ps | +4.65 ps | +8.01 ps |
-| Worst slew at SS (limit 320 ps) | no closer than 1.0 | 318.2 ps | 282.5 ps |
-| SLVT share | at most 35% | 2.03% | 2.05% |
-| Footprint | 1.0's die, pins, layers and M7 straps | | equal (`check-floorplan` release items, abstract LEF equal) |
-| Sign-off | SIGNOFF PASS, then CHECKS PASS | PASS, CHECKS PASS | FAIL on clock slew at TT and the record; CHECKS PASS |
+| Target of 1.1 | Aim | 1.0 | Pass 6 | 1.1 (pass 7) |
+|---|---|---|---|---|
+| Power on the workload at SS | at most 65.0 mW | 72.1 mW | 46.4 mW | 46.5 mW (clock tree 6.3, registers 17.3, logic 9.8, SRAM 13.0) |
+| Hold cells in the final netlist, all stages | at most 3,000 | 7,635 | 1,943 | 1,938 (`make hold-count`, runs/hold_buffers/final-07.txt) |
+| Cell area | at most 21,800 um2 | 22,436.5 um2 | 20,558.6 um2 | 20,563.7 um2 |
+| Setup at SS, extracted | at least +14.6 ps | +14.6 ps | +27.1 ps | +27.2 ps |
+| Hold at FF, extracted | at least +4.65 ps | +4.65 ps | +8.01 ps | +7.20 ps |
+| Worst slew at SS (limit 320 ps) | no closer than 1.0 | 318.2 ps | 282.5 ps | 283.4 ps |
+| SLVT share | at most 35% | 2.03% | 2.05% | 2.03% |
+| Footprint | 1.0's die, pins, layers and M7 straps | | equal | equal (`check-floorplan` release items, abstract LEF equal) |
+| Sign-off | SIGNOFF PASS, then CHECKS PASS | PASS, CHECKS PASS | FAIL on clock slew at TT and the record; CHECKS PASS | PASS (signoff-08), CHECKS PASS |
 
-The targets of the specification, release 1.0 against pass 6:
+The targets of the specification, release 1.0 against release 1.1:
 
-| Target | Specification | 1.0 (signoff-04) | Pass 6 (signoff-06) |
+| Target | Specification | 1.0 (signoff-04) | 1.1 (signoff-08) |
 |---|---|---|---|
 | Function | bit-exact against the reference model | 12 of 12 bench runs | 12 of 12 bench runs |
 | Tones dropped, four-carrier workload | 0 | 0 | 0 |
@@ -136,20 +146,20 @@ The targets of the specification, release 1.0 against pass 6:
 | Covariance rate | 2.5 cycles a tone | 2.51 | 2.51 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 99.6% / 98.7% | 99.6% / 98.7% |
-| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -19.0 ps (place-03) | -34.0 ps (place-06) |
-| Compute clock at SS with OCV, routed and extracted | no negative slack | +14.6 ps (shift +251.9 ps) | +27.1 ps (shift +347.2 ps) |
-| Hold at FF | no negative slack | +4.65 ps | +8.01 ps |
+| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -19.0 ps (place-03) | -34.0 ps (route-07) |
+| Compute clock at SS with OCV, routed and extracted | no negative slack | +14.6 ps (shift +251.9 ps) | +27.2 ps (shift +343.1 ps) |
+| Hold at FF | no negative slack | +4.65 ps | +7.20 ps |
 | APB clock | 200 MHz | no `pclk` path fails | no `pclk` path fails |
-| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 133,375 at synthesis, 157,516 placed | 128,263 at synthesis, 140,932 placed |
+| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 133,375 at synthesis, 157,516 placed | 128,263 at synthesis, 140,931 placed |
 | Outline | 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization at most | 1.2492:1, 50,952 um2, 48.7% | 1.2492:1, 50,952 um2, 47.4% |
 | Scan | full scan, 8 chains | 7 x 3,115 on `clk`, 744 on `pclk` | 7 x 3,035 on `clk`, 744 on `pclk`, all shift |
 | Routing | no violation | 0 markers | 0 markers |
-| Slew and capacitance | within the limits | 0 pins over, worst slew 318.2 ps at SS | 0 pins over, worst slew 282.5 ps at SS |
-| Clock slew at TT | at most 60 ps | 43.4 ps | 71.9 ps, 41 pins over (fails) |
+| Slew and capacitance | within the limits | 0 pins over, worst slew 318.2 ps at SS | 0 pins over, worst slew 283.4 ps at SS |
+| Clock slew at TT | at most 60 ps | 43.4 ps | 52.3 ps |
 | Static IR drop | at most 3% a rail | 0.60% | 0.84% |
 | DRC, LVS | clean | pass | pass |
 | Hand-off views | equal to the rebuild | 3 of 3 | 3 of 3 |
-| Top-level check of the views | model within +2 / -10 ps of flat | fails (toplevel-01) | passes (toplevel-03, in signoff-06) |
+| Top-level check of the views | model within +2 / -10 ps of flat | fails (toplevel-01) | passes (toplevel-04) |
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -203,28 +213,22 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-These are known and listed. The first two keep release 1.1 from being out.
+These are known and listed; none of them keeps release 1.1 from being
+signed off, and `signoff/pending` is empty.
 
-- Pass 6 fails sign-off's clock slew limit at TT: 71.9 ps against 60 ps
-  on the 41 flops of one BUFx8 leaf in the accumulator's gated sets
-  (signoff-06). The clock stage now upsizes leaves over 55 ps at SS
-  (commit a31d3c4), which no pass has run yet. `signoff/pending` lists it.
-- Pass 6 is not a release build: its clone moved through four commits
-  while it ran, its clock stage ran twice (route-06), and sign-off ran
-  without `--record`, so `runs/signoff.csv` still holds release 1.0's
-  figures and the record check fails against them. `signoff/pending`
-  lists it. Release 1.1 needs one build from scratch of one commit.
-- The ECO stage reroutes every signal net, which costs about 28 minutes
-  and 28 GB at twelve threads, and in pass 6 the reroute took 14.5 ps of
-  setup. The trim stage wins it back with Vt swaps, but the ECO's own
-  report still reads the parasitics from before the reroute.
-- The hold-cell count by stage of pass 6 compares with a clock-stage
-  database from the second run of that stage, so its split between the
-  clock stage (1,871) and routing is off by a few cells; the total of
-  1,943 is the final netlist's.
+- The ECO stage reroutes every signal net, once more when it splits
+  clock leaves: 3,203 s and 29.4 GB at twelve threads in pass 7. The
+  repairs time the nets they create without parasitics; in pass 7 the
+  extraction after the reroute read +27.19 ps of setup and +7.20 ps of
+  hold against the ECO's aims of 20 and 8 ps (route-07).
+- The clock leaf split acts only on the route extraction. The placement
+  and global-route estimates do not show the slew that the detailed
+  route gives a leaf (eco-04), so a leaf can only be judged once routed.
+  The trial of the split on pass 6 (eco-04) was stopped before its last
+  reroute, so the split was judged on pass 7 alone.
 - The SRAMs are abstracts with a typical-only Liberty, so their timing,
   power and layout are estimates (doc/integration.rst, Estimates). The
-  SRAM power of pass 6 is 2.0 mW from that Liberty plus the
+  SRAM power of pass 7 is 2.0 mW from that Liberty plus the
   specification's constant 11.0 mW.
 - Two mutants survive (2 and 91), each argued unobservable in the
   verification plan. Mutant 22 survived in release 1.0 and went with the
