@@ -62,3 +62,4 @@ final-07,2026-12-25,fill and extraction of pass 7 after the ECO (setup +27.19 ps
 signoff-07,2026-12-25,make signoff SIGNOFF_ARGS=--record on pass 7 at bcfcb32 (SIGNOFF FAIL only on the two pending rows of pass 6 under which nothing failed; clock slew at TT 52.3 ps; 12 threads),27.2,0.0,7.20,0,0,26345
 signoff-08,2026-12-25,signoff run --record on pass 7 at 03b2f2c (SIGNOFF PASS: 29 passed; CHECKS PASS; 1,938 hold cells; clock slew at TT 52.3 ps; power 46.5 mW; 12 threads),27.2,0.0,7.20,0,0,26345
 toplevel-04,2026-12-25,top-level check of pass 7's committed views against flat timing on signoff-07's SPEF (TOPLEVEL PASS),,,,,,
+signoff-09,2026-12-26,signoff run --release on pass 7 at 1cc4188 (SIGNOFF PASS: 30 passed; record compared; project checks not repeated; 12 threads),27.2,0.0,7.20,0,0,26345

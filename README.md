@@ -22,15 +22,19 @@ pins and supply straps are those of release 1.0.
 of release 1.0 at lower power and area. `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of commit 70c46a5 beside the
 locked limits built pass 7 from scratch at the default twelve threads,
-with no stage reused (route-07). Its sign-off run failed only on the two
+with no stage reused (route-07); the views it built were committed
+(bcfcb32) before its sign-off run. That run failed only on the two
 rows that `signoff/pending` still held for pass 6, under which nothing
 failed any more (signoff-07); the rows were removed (commit 03b2f2c), and
 `signoff run signoff/minicoy_ice.toml -j 12 --record` in the same clone,
-moved to 03b2f2c, which changes no stage input, gave SIGNOFF PASS with 30
-checks passed and the lock judged and wrote `runs/signoff.csv`
-(signoff-08). The project's checks passed on the same database (CHECKS
-PASS). The release run, `make signoff SIGNOFF_ARGS=--release` in a clean
-checkout of the commit that adds the record, is signoff-09. The views in
+moved to 03b2f2c, which changes no stage input, gave SIGNOFF PASS with 29
+checks passed (the record check not applicable while recording) and the
+lock judged, and wrote `runs/signoff.csv` (signoff-08). The project's checks passed on the same database (CHECKS
+PASS). The release run, `signoff run signoff/minicoy_ice.toml -j 12
+--release` in the same clone moved to commit 1cc4188, which adds the
+record, applied the release bars, compared the figures with the record
+and gave SIGNOFF PASS with 30 checks passed (signoff-09); the project's
+checks, already passed on the same database, were not repeated there. The views in
 `views/` are pass 7's (commit bcfcb32) and pass the top-level check
 (toplevel-04).
 
