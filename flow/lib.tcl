@@ -29,8 +29,10 @@ proc read_libraries {corners} {
 proc setup_tools {} {
   global platform_dir dont_use signal_layers clock_layers clock_wire_layer
   source $platform_dir/setRC.tcl
-  # The kit's clock estimate is an average over layers at 51 ohm/um. The tree
-  # is routed on M5 and above, at about 19 ohm/um.
+  # The kit's clock estimate is an average over layers at 51 ohm/um. Clock
+  # wires are estimated on clock_wire_layer (M5, about 19 ohm/um). The router
+  # takes clock nets on clock_layers (M4 to M7), and the leaves reach the
+  # flops' clock pins on M2 and M3.
   set_wire_rc -clock -layer $clock_wire_layer
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   set_dont_use $dont_use

@@ -1,6 +1,7 @@
 // APB slave and register map of the pclk domain. Read data and the error
 // flag are registered from the setup phase and writes land at the end of the
-// access phase, so there are no wait states. The configuration set, memory
+// access phase, so there are no wait states. Every transfer while the pclk
+// domain is in reset completes with an error. The configuration set, memory
 // reads and counter copies reach the engine through mi_cdc.
 
 module mi_apb_regs (
@@ -123,17 +124,34 @@ module mi_apb_regs (
     endcase
   end
 
-  // Read data and error from the setup phase
+  // Read data and error from the setup phase. No transfer is accepted while
+  // the APB domain is in reset: the access register marks the access phase,
+  // and a transfer whose access phase falls in the reset completes with an
+  // error. Both terms come from registers, so the error has no path from the
+  // APB inputs in the same cycle. Read data is captured in every setup
+  // phase, reset or not, so that a read whose access phase follows the end
+  // of the reset returns the registers as they then stand. A MEM_ADDR write
+  // is refused while a read is pending or the compute domain is in reset,
+  // since it asks that domain for a word.
+  logic access;
+  logic refused;
+
   always_ff @(posedge pclk) begin
-    if (rst) begin
+    if (setup & ~apb_pwrite)
+      apb_prdata <= read_value;
+    else if (rst)
       apb_prdata <= '0;
-      apb_pslverr <= 1'b0;
-    end else begin
-      if (setup & ~apb_pwrite)
-        apb_prdata <= read_value;
-      apb_pslverr <= setup & (~mapped | (apb_pwrite & (apb_paddr == AddrMemAddr) & mem_pending));
-    end
   end
+
+  // Neither register needs a reset: each follows the setup phase in every
+  // cycle, in reset or not.
+  always_ff @(posedge pclk) begin
+    access <= setup;
+    refused <= setup & (~mapped
+                        | (apb_pwrite & (apb_paddr == AddrMemAddr) & (mem_pending | compute_in_reset)));
+  end
+
+  assign apb_pslverr = refused | (access & rst);
 
   assign apb_pready = 1'b1;
 

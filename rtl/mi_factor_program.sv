@@ -761,12 +761,49 @@ module mi_factor_program (
 
   assign zero_subband = intake[3] && intake_zero;
 
-  // Finished slots go to the factor banks, lowest first
+  // Order of factor writes. older[n][m] is set when slot n takes a matrix
+  // while slot m holds an earlier one, and cleared when slot m goes free. A
+  // finished slot waits while an older slot holds the same subband, so the
+  // factors of one subband reach the banks in the order their matrices were
+  // accepted, an all-zero subband's identity included.
+  logic [3:0] older [4];
+  logic [3:0] leaving;
+  logic [3:0] held;
+
+  always_comb
+    for (int m = 0; m < 4; m++)
+      leaving[m] = state[m] == SlotStoring && store_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int n = 0; n < 4; n++)
+        older[n] <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++)
+        for (int m = 0; m < 4; m++)
+          if (accept && free_slot == 2'(n))
+            older[n][m] <= m != n && state[m] != SlotFree && !leaving[m];
+          else if (leaving[m])
+            older[n][m] <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      held[n] = 1'b0;
+      for (int m = 0; m < 4; m++)
+        if (older[n][m] && subband[m] == subband[n])
+          held[n] = 1'b1;
+    end
+  end
+
+  // Finished slots go to the factor banks, lowest first among those that
+  // no older slot of the same subband holds back
   always_comb begin
     store_request = 1'b0;
     store_slot = '0;
     for (int n = 3; n >= 0; n--)
-      if (state[n] == SlotStore) begin
+      if (state[n] == SlotStore && !held[n]) begin
         store_request = 1'b1;
         store_slot = 2'(n);
       end

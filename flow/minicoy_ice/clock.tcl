@@ -212,8 +212,8 @@ proc attach_macro_clocks {detached} {
   }
 }
 
-# The trunk, from the clock port through the first buffer levels, gets twice
-# the width and spacing.
+# The trunk, from the clock port through the first buffer levels, gets the
+# clock_trunk rule of flow/cts.tcl, which doubles the spacing only.
 proc assign_trunk_rule {clock_port depth} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $clock_port] getNet]
