@@ -124,16 +124,14 @@ module mi_apb_regs (
     endcase
   end
 
-  // Read data and error from the setup phase. No transfer is accepted while
-  // the APB domain is in reset: the access register marks the access phase,
-  // and a transfer whose access phase falls in the reset completes with an
-  // error. Both terms come from registers, so the error has no path from the
-  // APB inputs in the same cycle. Read data is captured in every setup
-  // phase, reset or not, so that a read whose access phase follows the end
-  // of the reset returns the registers as they then stand. A MEM_ADDR write
-  // is refused while a read is pending or the compute domain is in reset,
-  // since it asks that domain for a word.
+  // Read data and error from the setup phase. A transfer whose access phase
+  // falls in the APB reset, or a MEM_ADDR write whose access phase sees the
+  // compute domain in reset (STATUS bit 1), completes with an error and
+  // changes nothing. These terms are judged in the access phase from
+  // registers, so the error has no path from the APB inputs in the same
+  // cycle. Read data is captured in every setup phase, reset or not.
   logic access;
+  logic mem_addr_write;
   logic refused;
 
   always_ff @(posedge pclk) begin
@@ -143,15 +141,14 @@ module mi_apb_regs (
       apb_prdata <= '0;
   end
 
-  // Neither register needs a reset: each follows the setup phase in every
-  // cycle, in reset or not.
+  // These follow the setup phase in every cycle, so they need no reset.
   always_ff @(posedge pclk) begin
     access <= setup;
-    refused <= setup & (~mapped
-                        | (apb_pwrite & (apb_paddr == AddrMemAddr) & (mem_pending | compute_in_reset)));
+    mem_addr_write <= setup & apb_pwrite & (apb_paddr == AddrMemAddr);
+    refused <= setup & (~mapped | (apb_pwrite & (apb_paddr == AddrMemAddr) & mem_pending));
   end
 
-  assign apb_pslverr = refused | (access & rst);
+  assign apb_pslverr = refused | (access & rst) | (mem_addr_write & compute_in_reset);
 
   assign apb_pready = 1'b1;
 
