@@ -399,9 +399,11 @@ During a reset the top must hold the following.
   effect on clock edges and the minimum assumes those periods. With slower
   clocks the reset must be longer, by the same formula.
 * ``scan_en`` and ``test_mode`` stay at 0.
-* The APB master keeps away from the block while the APB domain is in
-  reset, because the interface gives no outcome for such an access.
-  Accesses during a compute reset alone are served as usual.
+
+An APB access whose access phase falls in an APB reset completes with
+``apb_pslverr`` high and changes nothing, and so does a ``MEM_ADDR`` write
+during a compute reset. Other accesses during a compute reset alone are
+served as usual.
 
 The FFT, the estimator and the whitened-channel receiver need not change
 their behaviour, because the block's ready and valid outputs are low and

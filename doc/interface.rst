@@ -104,9 +104,14 @@ APB
 The APB slave follows the AMBA 3 APB protocol with no wait states
 (``apb_pready`` is always 1). Read data is registered from the address in
 the setup phase and is valid in the access phase. ``apb_pslverr`` is high
-in the access phase of an access to an address outside the map, and of a
-write to ``MEM_ADDR`` while a memory read is pending. Writes to read-only
-registers are ignored without error. Unused bits read 0.
+in the access phase of an access to an address outside the map, of a
+write to ``MEM_ADDR`` while a memory read is pending or the compute domain
+is in reset, and of every access whose access phase falls while the APB
+domain is in reset. Such a transfer changes nothing. The first access
+whose access phase follows the end of either reset completes as usual.
+Writes to read-only registers are ignored without error. Unused bits
+read 0. A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its
+event sets the bit leaves it set.
 
 =======  ==============  ====  ============================================
 Address  Register        Type  Contents
@@ -136,7 +141,9 @@ Address  Register        Type  Contents
 0x058    ZERO_SUBBANDS   RO    factorizations of an all-zero subband
 0x05C    FACTORS         RO    factor writes
 0x060    PRBS_WHITENED   RO    PRBs whitened
-0x064    IDENTITY_PRBS   RO    PRBs whitened with the identity
+0x064    IDENTITY_PRBS   RO    PRBs of a subband with no valid factor
+                               (a PRB of an all-zero subband does not
+                               count)
 0x068    EST_TAG_ERRORS  RO    estimate columns with a bad tag
 0x06C    LOOP_LATENCY    RO    [7:0] last operand loop in cycles, [15:8]
                                largest since reset
@@ -199,15 +206,21 @@ Estimate fill of a group still being        Allowed. The banks are
 whitened in the other bank                  independent.
 APB access during a compute reset           Registers read and write as
                                             usual. Counters read 0. A
-                                            pending memory read is
-                                            cancelled, and MEM_DATA keeps
-                                            its value. The configuration
-                                            is sent when the reset ends.
-APB reset alone                             The configuration returns to
-                                            its reset values, every
-                                            occasion in progress is cut,
-                                            and the engine keeps its
-                                            stored averages and factors.
+                                            write to ``MEM_ADDR`` completes
+                                            with ``apb_pslverr`` high and
+                                            changes nothing. A pending
+                                            memory read is cancelled, and
+                                            MEM_DATA keeps its value. The
+                                            configuration is sent when the
+                                            reset ends.
+APB reset alone                             Every APB access completes with
+                                            ``apb_pslverr`` high and
+                                            changes nothing. The
+                                            configuration returns to its
+                                            reset values, every occasion in
+                                            progress is cut, and the engine
+                                            keeps its stored averages and
+                                            factors.
 Compute reset alone                         All per-subband state is
                                             cleared, the estimate banks are
                                             emptied, and the APB registers

@@ -323,8 +323,9 @@ symbol l0 aside), and while the APB domain is in reset. A cut counts in
 
 A kept tone is dropped, and counted, when the tone FIFO has fewer than five
 free entries. A close marker is written when the FIFO has a free entry, and
-otherwise the occasion is cut. Under the traffic model below neither
-happens.
+otherwise the occasion is cut. Under the traffic model below, with each
+carrier sending at most one RE in eight cycles as in the workload, neither
+happens. Faster interleaving of several carriers can drop tones.
 
 Traffic model and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -659,7 +660,10 @@ Whitening loads, factor writes and memory reads share the single port of
 the two factor banks, one whole operation at a time, with loads first,
 then writes, then memory reads. A load and a write of the same subband
 therefore never interleave. A write sets the subband's factor valid bit and
-toggles its epoch bit when it is granted. A memory read of a factor word
+toggles its epoch bit when it is granted. The factors of one subband are
+written in the order in which their matrices were accepted, the identity
+of an all-zero subband included: a finished slot waits while an older slot
+holds the same subband, and among the others the lowest slot goes first. A memory read of a factor word
 (``MEM_ADDR`` bank 2 or 3) takes the port in a free cycle and answers five
 cycles after it is granted. A read of a covariance word goes through the
 debug port of ``mi_average``.
@@ -901,8 +905,10 @@ and FFT REs are ignored. While either domain is in reset, both ends of every
 handshake between the domains are held idle. When a reset ends, the APB
 domain sends its whole configuration again, arm bits included, so the engine
 and the APB registers agree after a reset of either domain alone. The APB
-registers stay readable and writable while only ``rst_n`` is asserted, and
-the engine takes the values once its reset ends.
+registers stay readable and writable while only ``rst_n`` is asserted,
+except that a ``MEM_ADDR`` write is refused, and the engine takes the values
+once its reset ends. While the APB domain is in reset, every APB access
+completes with ``apb_pslverr`` high and changes nothing.
 
 A compute reset clears every per-subband valid bit, so whitening after it
 uses the identity until new factors are written. A reset of the APB domain
@@ -986,8 +992,9 @@ acknowledge rises, so that the pclk end loads ``MEM_DATA`` and clears the
 pending bit.
 
 A compute reset cancels a pending read at the pclk end, and ``MEM_DATA``
-keeps its value. A ``MEM_ADDR`` write while ``STATUS`` bit 1 is set stores
-the address and starts no read. An APB reset cannot take back a read that
+keeps its value. A ``MEM_ADDR`` write while ``STATUS`` bit 1 is set, like
+one while a read is pending, completes with ``apb_pslverr`` high and
+changes nothing. An APB reset cannot take back a read that
 the core has started, because the core holds the address until
 ``mem_done``. The ``clk`` end therefore waits for that ``mem_done``, drops
 the word, and only then serves a new request.

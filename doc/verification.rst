@@ -132,9 +132,14 @@ Runs
        ``wht_ready`` is held after PRB 1 of a subband until the stream has
        passed the subband's close by 128 bins. Meanwhile covariance and factor
        words of the subbands being closed are read through the memory window.
+       Last, after a compute reset, a carrier of one PRB closes subband 0
+       twice within a few cycles, once with the lanes idle and once while
+       PRBs of subband 0 are whitened without pause.
      - Every word and column, no drop. The held subband shows the old epoch at
        PRB 0 and the new one at PRB 15. Each word read during the closes is
        that of the first occasion or that of the second, and both are seen.
+       After the two quick closes ``FACTORS`` reads 2, and the six factor
+       words with whitening equal those without.
      - DR-5, R2-2, requests that meet
    * - ``resets``
      - Case ``pivots``, then ``presetn`` at bin 100 of a four-carrier occasion
@@ -181,9 +186,11 @@ Runs
        show that sums start again after a cut. The running occasion keeps its
        width and finishes after its arm bit is cleared, and a width of 0 keeps
        nothing. During the compute reset ``STATUS[1]`` is set, counters read 0,
-       registers take writes, and a memory read is cancelled with ``MEM_DATA``
-       unchanged. During the APB reset ``apb_prdata`` and ``apb_pslverr`` read
-       0, since both are registers of the APB domain.
+       registers take writes, a memory read is cancelled with ``MEM_DATA``
+       unchanged, and a ``MEM_ADDR`` write completes with an error and changes
+       nothing. During the APB reset every read and write, inside the map and
+       outside it, completes with ``apb_pslverr`` high, and the registers are
+       unchanged afterwards.
      - register map, interrupt, configuration transfer
    * - ``estlink``
      - Three groups with the output held, bad tags, a shuffled group with a
