@@ -104,12 +104,12 @@ APB
 The APB slave follows the AMBA 3 APB protocol with no wait states
 (``apb_pready`` is always 1). Read data is registered from the address in
 the setup phase and is valid in the access phase. ``apb_pslverr`` is high
-in the access phase of an access to an address outside the map, of a
-write to ``MEM_ADDR`` while a memory read is pending or the compute domain
-is in reset, and of every access whose access phase falls while the APB
-domain is in reset. Such a transfer changes nothing. The first access
-whose access phase follows the end of either reset completes as usual.
-Writes to read-only registers are ignored without error. Unused bits
+in the access phase of an access to an address outside the map, of a write
+to ``MEM_ADDR`` while a memory read is pending or ``STATUS`` bit 1 (compute
+domain in reset) is set, and of every access whose access phase falls while
+the APB domain is in reset. Such a transfer changes nothing. The first
+access whose access phase follows the end of either reset completes as
+usual. Writes to read-only registers are ignored without error. Unused bits
 read 0. A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its
 event sets the bit leaves it set.
 

@@ -656,17 +656,17 @@ loop from issue to the next dependent issue is 8 cycles.
 Factor banks and memory reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Whitening loads, factor writes and memory reads share the single port of
-the two factor banks, one whole operation at a time, with loads first,
-then writes, then memory reads. A load and a write of the same subband
-therefore never interleave. A write sets the subband's factor valid bit and
-toggles its epoch bit when it is granted. The factors of one subband are
-written in the order in which their matrices were accepted, the identity
-of an all-zero subband included: a finished slot waits while an older slot
-holds the same subband, and among the others the lowest slot goes first. A memory read of a factor word
-(``MEM_ADDR`` bank 2 or 3) takes the port in a free cycle and answers five
-cycles after it is granted. A read of a covariance word goes through the
-debug port of ``mi_average``.
+Whitening loads, factor writes and memory reads share the single port of the
+two factor banks, one whole operation at a time, with loads first, then
+writes, then memory reads. A load and a write of the same subband therefore
+never interleave. A write sets the subband's factor valid bit and toggles
+its epoch bit when it is granted. The factors of one subband are written in
+the order in which their matrices were accepted, the identity of an all-zero
+subband included: a finished slot waits while an older slot holds the same
+subband, and among the others the lowest slot goes first. A memory read of a
+factor word (``MEM_ADDR`` bank 2 or 3) takes the port in a free cycle and
+answers five cycles after it is granted. A read of a covariance word goes
+through the debug port of ``mi_average``.
 
 The top level accepts only ``LANES`` = 4 and stops elaboration with a
 message for any other value.
