@@ -229,12 +229,9 @@ Mutants
 
 The sign-off mutant check (``signoff run signoff/minicoy_ice.toml --only
 mutants``) must catch 26 of the 30 mutants drawn over all modules and 14 of
-the 20 drawn in control logic. On the frozen RTL (commit 789cabe) it
-caught 27 of 30 and 19 of 20. Once case ``mixed`` was added to the
-``twobytwo`` run, the same draw (``signoff run signoff/minicoy_ice.toml
---only bench,mutants``) caught 28 of 30 and 19 of 20. The table lists the
-survivors of the first run, by the check's own numbers, with the reason
-why no input can expose each one or the test that caught it later.
+the 20 drawn in control logic. The draw follows the RTL. On the release 1.2
+RTL it catches 29 of 30 and 18 of 20 (signoff-10). The table lists the
+survivors by the check's own numbers.
 
 .. list-table::
    :header-rows: 1
@@ -249,39 +246,28 @@ why no input can expose each one or the test that caught it later.
        reset, so the hits are 0 from the second edge on. The one stray
        write that the mutant allows lands in a set whose fresh bits the
        reset holds at 1, so the next product of that entry replaces it.
-   * - 22
-     - Bit 47 (Q) of accumulator entry 9 of carrier 2 stuck at 0
-     - Not observable. Entry 9 is the diagonal (3,3), whose Q half is never
-       read by ``mi_average`` and only feeds its own adder. Its products are
-       also zero, since x.Q x.I - x.I x.Q = 0.
-   * - 28
-     - The marker of carrier 2 takes the pattern bit of carrier 0 (bit 1 of
-       the index of ``pattern[c]`` inverted in ``mi_ingest``)
-     - Caught by ``twobytwo`` since case ``mixed`` was added. In its first
-       occasion carrier 2 runs 2x2 while carrier 0 runs 4x1, so the mutant
-       closes the first step of carrier 2 as a 4x1 occasion. In the check's
-       run ``FACTORS`` read 10 where 8 were expected, and the words of
-       subbands 36 and 37 differed. With the change made by hand in a copy
-       of the RTL, the other eleven runs still pass.
    * - 91
      - ``phase == PhaseNew`` dropped from ``marker_skip`` in ``mi_sequencer``
      - Not observable. The phase leaves ``PhaseNew`` only for a tone at the
        head, and while it is elsewhere the only pop moves the head to the next
        tone. The head is therefore never a marker outside ``PhaseNew``.
-
-Release 1.1 stores no Q half for a diagonal entry, so the register of
-mutant 22 no longer exists. In the same draw on that RTL, mutant 22 inverts
-a constant bit of the hit select of entry 8, which the bench catches. The
-check then catches 29 of 30 and 19 of 20, with 2 and 91 the only survivors
-(run synth-06).
+   * - 109
+     - ``second_to_ring`` stuck at 1 for ring slot 4 of ``mi_ingest``
+     - Not caught, and observable by our reading. Slot 4 is then written
+       whenever the write pointer stands at slot 3. It holds an entry still
+       to be read at that moment only when the tone FIFO holds 27 or 28
+       entries, and that entry is then lost unless a pop takes it in the
+       same cycle. No bench run reaches that state at that pointer. A test
+       for it needs a new case in the locked testbench, so the mutant stays
+       open.
 
 Earlier draws left survivors that better tests now catch. The largest
 ``LOOP_LATENCY`` since reset is held to 10 by ``workload`` and ``pivots``
 (a mutant of the whitening issue tokens made one loop read 13), case
 ``average_low`` keeps the stored exponent at 6 so that the rounding of
-rnd(O, w) in a 2x2 close reaches the mantissas, and ``registers`` reads
-and writes outside the map while the APB domain is in reset and expects no
-error.
+rnd(O, w) in a 2x2 close reaches the mantissas, and case ``mixed`` in
+``twobytwo`` runs carrier 2 as 2x2 beside a 4x1 carrier 0, which catches a
+marker that takes another carrier's pattern bit.
 
 Unread registers
 ----------------
