@@ -166,33 +166,45 @@ switch $view {
       set_timing_derate {*}$derate
     }
     set derated [view_arcs $inputs {max min}]
+
+    # Arcs that sign-off at the top would read too optimistic with an ideal
+    # clock edge are measured with the ports driven as the constraints drive
+    # them, because the slower edge makes every capturing and launching
+    # register later. The clock driver's own delay is taken off again, since
+    # the top times it in front of the model. In the setup view these are
+    # the outputs. In the hold view they are the input hold constraints,
+    # which read up to 2.2 ps better than flat timing at FF with the ideal
+    # edge (toplevel-05). Input setup and output hold keep the ideal edge,
+    # the safe side for both.
+    set ideal [clock_port_arrivals]
     if {$corner eq $hold_corner} {
       set derated [dict merge $derated [view_arcs $outputs min]]
-    } else {
-      # The setup view's outputs are measured with the clock ports driven as
-      # the constraints drive them, because the slower clock edge makes every
-      # launching register later. The driver's own delay is taken off again,
-      # since the top times it in front of the model. The input constraints
-      # and the hold view keep the ideal edge, the safe side for input setup
-      # and output hold. Input hold read at most 1.4 ps better than flat
-      # timing at FF with it.
-      set ideal [clock_port_arrivals]
-      foreach driver $held_drivers {
-        set_driving_cell {*}$driver
+    }
+    foreach driver $held_drivers {
+      set_driving_cell {*}$driver
+    }
+    set driven [clock_port_arrivals]
+    set driver_delays {}
+    dict for {clock loads} $ideal {
+      dict set driver_delays $clock [tcl::mathfunc::min {*}[lmap before $loads after [dict get $driven $clock] {
+        expr {$after - $before}
+      }]]
+    }
+    if {$corner eq $hold_corner} {
+      dict for {key value} [view_arcs $inputs min] {
+        set clock [lindex $key 1]
+        if {[lindex $key 2] eq "hold_rising"} {
+          dict set derated $key [expr {$value - [dict get $driver_delays $clock]}]
+        }
       }
-      set driven [clock_port_arrivals]
-      set driver_delays {}
+    } else {
       dict for {key arrival} [view_arcs $outputs max] {
         set clock [lindex $key 1]
-        set driver_delay [tcl::mathfunc::min {*}[lmap before [dict get $ideal $clock] after [dict get $driven $clock] {
-          expr {$after - $before}
-        }]]
-        dict set derated $key [expr {$arrival - $driver_delay}]
-        dict set driver_delays $clock $driver_delay
+        dict set derated $key [expr {$arrival - [dict get $driver_delays $clock]}]
       }
-      dict for {clock driver_delay} $driver_delays {
-        puts [format "%s: %s driver delay %.2f ps at the clock port" $session $clock $driver_delay]
-      }
+    }
+    dict for {clock driver_delay} $driver_delays {
+      puts [format "%s: %s driver delay %.2f ps at the clock port" $session $clock $driver_delay]
     }
     puts "$session: [dict size $derated] arcs measured in [expr {[clock seconds] - $start}] s"
 
