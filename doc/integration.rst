@@ -4,41 +4,34 @@ Minicoy-ICE integration notes
 The modem top level takes ``minicoy_ice`` as one hard macro of 252.288 x
 201.960 um. Inside it are the whole CSI-IM covariance engine, its six SRAM
 macros, the clock trees of ``clk`` and ``pclk`` and a supply grid that ends
-in M7 straps. The notes were written from the layout of pass 5 (database
-final-05, sign-off run signoff-04), release 1.0, which is signed off
-(release run signoff-05). The clocks, power, IR drop, scan and hand-off
-figures are now those of pass 7 (final-07, signoff-08), release 1.1,
-which is signed off (see Release 1.1 below). Each figure names the run
+in M7 straps. These notes describe release 1.2, the layout of pass 8
+(database final-08, sign-off run signoff-10). Each figure names the run
 that gave it.
 
-Release 1.1 for the top-level owner
+Release 1.2 for the top-level owner
 -----------------------------------
 
-Release 1.1 keeps the footprint of 1.0. The die, every pin's layer,
-position and shape, the obstructions and the M7 supply straps are the
-same: the floorplan places the pins from a list taken from the 1.0
-abstract, the floorplan check compares them, and the abstract LEF of
-pass 7 equals 1.0's. The FFT at the west edge and the top's routing need
-no change.
+Release 1.2 replaces releases 1.0 and 1.1, which were both signed off.
+Pass 8 gave SIGNOFF PASS in signoff-10, with setup at +10.5 ps at SS and
+hold at +5.95 ps at FF. The release keeps the footprint of 1.0 and 1.1. The die, every pin's layer, position and shape, the
+obstructions and the M7 supply straps are unchanged, and the abstract LEF
+of pass 8 is byte for byte the one committed for 1.0 and 1.1. A floorplan,
+supply grid and routing made for either release need no change.
 
-What changes is inside:
+The Liberty views are rebuilt from pass 8, so a top that was timed with
+the views of 1.0 or 1.1 must be timed again with the new ones (Hand-off
+views). At SS the mean insertion delay at the port registers of each
+interface differs from 1.1's by up to 12 ps (final-08 against final-07),
+earlier on ``clk`` and later on ``pclk`` (Clocks).
 
-* The six SRAMs run behind clock gates of their own, and the clock tree
-  was rebuilt with larger leaf clusters. The mean insertion delay at the
-  port registers of each interface came 1 to 15 ps earlier at SS, the
-  earliest port register of ``fft`` and ``est`` up to 23 ps earlier
-  (Clocks), and the clock pin loads 13.9 fF instead of 15.0 fF at SS.
-* Power on the workload at SS falls from 72.1 mW to 46.5 mW, most of it
-  in the clock tree and the SRAM clocks (Power). The worst static IR drop
-  inside the block rises from 0.60% to 0.84% on ``VDD``, so the top keeps
-  2.16% of the 3%.
-* The Liberty views are written differently. Each arc now carries the
-  block's 5% derates, the SS view's clock-to-output arcs count from a clock
-  driven by ``BUFx4``, and the FF view's from the shortest path to each
-  output (Hand-off views). The 1.0 views were optimistic against flat
-  timing by up to 40 ps at SS setup and 258 ps at FF hold (toplevel-01).
-  A top that was timed with the 1.0 views must be timed again.
+Two changes of the RTL can be seen at the ports:
 
+* An APB access whose access phase falls in an APB reset, and a
+  ``MEM_ADDR`` write while ``STATUS`` bit 1 is set, complete with
+  ``apb_pslverr`` high and change nothing (Minicoy-ICE interface, APB).
+* Factor writes of one subband land in the factor banks in the order in
+  which their matrices were accepted (Minicoy-ICE specification, Factor
+  banks and memory reads).
 
 Outline and layers
 ------------------
@@ -52,16 +45,16 @@ Outline and layers
      - Run
    * - Die (LEF size, origin at the lower left)
      - 252.288 x 201.960 um, 50,952 um2, 1.2492:1
-     - final-05
+     - signoff-10
    * - Core
      - 247.968 x 197.640 um, 2.16 um inside the die on every side
-     - final-05
+     - signoff-10
    * - Layers used for signals
-     - M2 to M7, with 22.5% of the routed wire on M5 to M7
-     - signoff-04
+     - M2 to M7, with 20.2% of the routed wire on M5 to M7
+     - final-08
    * - Obstructions in the LEF
      - M1 to M7 and the Vt layers, each over the whole macro
-     - final-05
+     - final-08
    * - Left to the modem
      - M8 and M9, for the supply grid only
      -
@@ -173,15 +166,15 @@ Clocks
      - Pin capacitance, SS / FF
    * - ``clk``
      - 1017.25 ps (983.04 MHz), 10 ns in shift
-     - 21,245 flops and the six SRAM macros
-     - 13.9 / 14.4 fF
+     - 21,261 flops and the six SRAM macros
+     - 14.1 / 14.5 fF
    * - ``pclk``
      - 5 ns (200 MHz), 10 ns in shift
-     - 744 flops (APB registers, interrupt, counter copies and the
+     - 746 flops (APB registers, interrupt, counter copies and the
        ``pclk`` ends of the crossings)
-     - 5.2 / 5.6 fF
+     - 6.7 / 7.2 fF
 
-The pin capacitances come from the hand-off Liberty of final-07. The two
+The pin capacitances come from the hand-off Liberty of final-08. The two
 clocks are asynchronous. Every crossing between them is synchronized
 inside the block (Minicoy-ICE specification, Clock-domain crossings) and
 bounded at 1.0 ns by the block's own constraints, so the top level needs no
@@ -196,7 +189,7 @@ value, as the sign-off takes it, so that the 5% derates cancel. The
 ``apb`` group includes ``irq``, and the ``scan`` group holds ``scan_in`` and
 ``scan_out`` only, since ``scan_en`` reaches every flop.
 ``scripts/integration_figures.tcl`` measures them, and the figures are from
-final-07.
+final-08.
 
 .. list-table::
    :header-rows: 1
@@ -210,40 +203,41 @@ final-07.
    * - ``fft``
      - ``clk``
      - 115
-     - 333.0 / 349.2 / 358.3
-     - 198.8 / 209.4 / 216.0
+     - 323.5 / 346.0 / 358.6
+     - 192.8 / 206.3 / 216.3
    * - ``est``
      - ``clk``
      - 113
-     - 332.5 / 354.2 / 368.1
-     - 197.8 / 211.2 / 220.7
+     - 335.7 / 344.5 / 352.4
+     - 198.0 / 206.3 / 212.8
    * - ``wht``
      - ``clk``
      - 124
-     - 348.8 / 359.1 / 366.6
-     - 206.6 / 213.4 / 218.5
+     - 340.4 / 347.3 / 352.0
+     - 203.3 / 208.4 / 212.8
    * - ``scan``
      - ``clk``
      - 14
-     - 341.8 / 350.4 / 353.4
-     - 206.5 / 210.4 / 215.5
+     - 340.2 / 348.9 / 355.9
+     - 202.7 / 209.5 / 215.8
    * - ``apb``
      - ``pclk``
-     - 155
-     - 190.5 / 194.6 / 200.4
-     - 112.4 / 116.5 / 121.1
+     - 159
+     - 196.8 / 206.0 / 211.5
+     - 113.9 / 123.5 / 128.6
    * - ``scan``
      - ``pclk``
      - 2
-     - 193.9 / 194.4 / 194.9
-     - 116.1 / 116.4 / 116.7
+     - 203.3 / 203.4 / 203.5
+     - 120.6 / 120.7 / 120.8
 
 Each SRAM runs behind a clock gate of its own, which passes the clock only
 in cycles that read or write the bank. The gate sits next to the macro's
 clock pin and has a clock buffer of its own, fed from an early point of
 the register tree, so that the macro is clocked ahead of the registers
 that launch into it (Minicoy-ICE specification, Floorplan and clocking).
-At SS the SRAM clocks arrive 27 to 106 ps ahead of the mean register.
+At SS the SRAM clocks arrive 31 to 78 ps ahead of the mean register
+(final-08 and signoff-10).
 
 .. list-table::
    :header-rows: 1
@@ -253,29 +247,29 @@ At SS the SRAM clocks arrive 27 to 106 ps ahead of the mean register.
      - SS (ps)
      - FF (ps)
    * - ``u_cov_ram0.u_macro``
-     - 314.0
-     - 184.7
+     - 300.1
+     - 173.8
    * - ``u_cov_ram1.u_macro``
-     - 304.7
-     - 178.4
+     - 307.2
+     - 179.2
    * - ``u_est_ram0.u_macro``
-     - 235.1
-     - 140.2
+     - 260.3
+     - 153.9
    * - ``u_est_ram1.u_macro``
-     - 266.9
-     - 157.9
+     - 260.7
+     - 156.7
    * - ``u_fac_ram0.u_macro``
-     - 298.4
-     - 174.5
+     - 288.7
+     - 170.8
    * - ``u_fac_ram1.u_macro``
-     - 294.4
-     - 171.7
+     - 303.2
+     - 177.8
 
-Over all registers, sign-off measured a mean arrival of 340.9 ps on
-``clk`` and 191.0 ps on ``pclk`` at SS, and 203.4 ps and 112.8 ps at FF.
-The skew among the port registers was 27.2 ps on ``clk`` and 9.4 ps on
-``pclk`` at SS, and the worst clock slew at a register was 52.3 ps at TT,
-against the 60 ps limit (signoff-08).
+Over all registers, sign-off measured a mean arrival of 338.5 ps on
+``clk`` and 196.5 ps on ``pclk`` at SS, and 202.2 ps and 115.7 ps at FF.
+The skew among the port registers was 20.1 ps on ``clk`` and 15.0 ps on
+``pclk`` at SS, and the worst clock slew at a register was 55.2 ps at TT,
+against the 60 ps limit (signoff-10).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -334,24 +328,52 @@ after the 31 ps setup uncertainty.
 
 For example, the FFT's output register must deliver ``fft_data`` at the
 pin within 458 ps of the moment the same ``clk`` edge reaches the block's
-registers, which is about 374 ps after the pin at SS. If the top's tree
-reaches that FFT register 50 ps earlier than the block's registers, the
-FFT gains 50 ps for setup. Its clock to output and wire must then take at
-least 50 ps at every corner, because the block's hold was closed for data
-that changes no earlier than the clock edge at its registers. The simplest
+registers, which is about 339 ps after the pin at SS (signoff-10). If the
+top's tree reaches that FFT register 50 ps earlier than the block's
+registers, the FFT gains 50 ps for setup. Its clock to output and wire
+must then take at least 50 ps at every corner, because the block's hold
+was closed for data that changes no earlier than the clock edge at its
+registers. The simplest
 plan is to balance the top's tree at the neighbouring registers to the
 insertion delays above. The hand-off Liberty carries the clock tree paths
 of ``clk`` and ``pclk`` for the top's clock tree tool.
 
 Every input was timed as driven by ``BUFx4_ASAP7_75t_L`` and every output
-as loaded with 5 fF. Data inputs present 0.69 to 2.75 fF at SS, and the
-unread inputs (``apb_pwdata[31:20]`` and ``test_mode``) present none. A
-stronger driver or a smaller load only helps, and a weaker one must be
-timed with the Liberty, which has no driver built in. On final-05 (release 1.0), with
-one corner loaded at a time, the tightest port path was ``est_ready``,
-from ``u_cdc.clk_running``, with +29.2 ps of setup slack at SS. The
-tightest input hold was +16.0 ps at FF (``scan_in[1]``) and the tightest
-output hold +50.5 ps at FF (``scan_out[3]``).
+as loaded with 5 fF. In the hand-off Liberty of final-08 the other inputs
+present 0.71 to 2.39 fF at SS, and the unread inputs
+(``apb_pwdata[31:20]`` and ``test_mode``) present none. A stronger driver
+or a smaller load only helps, and a weaker one must be timed with the
+Liberty, which has no driver built in.
+
+In signoff-10, with one corner loaded at a time, the tightest port paths
+were the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - Check
+     - Path
+     - Corner
+     - Slack
+   * - Input setup
+     - ``wht_ready`` to ``u_whiten_out.port_valid``
+     - SS
+     - +10.5 ps
+   * - Output setup
+     - ``u_cdc.clk_running`` to ``est_ready``
+     - SS
+     - +62.4 ps
+   * - Input hold
+     - ``apb_pwdata[8]`` to ``u_cdc.mem_hold[8]``
+     - FF
+     - +5.95 ps
+   * - Output hold
+     - ``apb_prdata[6]`` register to ``scan_out[7]``
+     - FF
+     - +50.0 ps
+
+The input paths are also the block's worst setup and hold paths.
 
 Resets
 ------
@@ -414,8 +436,9 @@ specification, Resets).
 Scan
 ----
 
-Every one of the 22,549 flops is a kit scan flop (``SDFH``) on one of eight
-chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, so no chain crosses a clock and none has a lockup latch. Chain k runs from
+Every one of the 22,007 flops is a kit scan flop (``SDFH``) on one of eight
+chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, so no chain
+crosses a clock and none has a lockup latch. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 
 .. list-table::
@@ -426,37 +449,42 @@ chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, so no chain crosse
      - Clock
      - Flops each
      - Data at ``scan_out``
-   * - 0 to 6
+   * - 0 and 3
      - ``clk``
-     - 3,035
-     - inverted, after 3,035 shift clocks
+     - 3,038
+     - true, after 3,038 shift clocks
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 3,037
+     - inverted, after 3,037 shift clocks
    * - 7
      - ``pclk``
-     - 744
-     - true, after 744 shift clocks
+     - 746
+     - true, after 746 shift clocks
 
-The chains are from final-07. Each stage passes its inverted output
+The chains are from final-08. Each stage passes its inverted output
 (``QN``) to the next, so a chain with an odd number of flops returns its
 input inverted. In the shift mode both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1. The clock gates take their test enable
 from ``scan_en``, so every register is clocked during shift. ``test_mode``
 has no reader and only marks the mode. The scan shift simulation of the
-final netlist (``make checks`` on the database of signoff-08) shifted all
-eight chains bit for bit, with ``rst_n`` and ``presetn`` held high.
+final-08 netlist (``make checks``) shifted all eight chains bit for bit,
+with ``rst_n`` and ``presetn`` held high.
 
 The modem's test controller must do the following.
 
 * Hold ``scan_en`` and ``test_mode`` at 1 for the whole shift, and at 0 in
   functional operation.
 * Run ``clk`` and ``pclk`` with a period of 10 ns or more. A full load
-  takes 3,035 ``clk`` cycles for chains 0 to 6 and 744 ``pclk`` cycles for
+  takes 3,038 ``clk`` cycles for chains 0 to 6 and 746 ``pclk`` cycles for
   chain 7.
 * Apply ``scan_in`` and sample ``scan_out`` within the 4 ns budgets of the
   shift mode, counted from the block's mean clock arrival.
-* Expect chains 0 to 6 to return their data inverted and chain 7 true.
+* Expect chains 1, 2, 4, 5 and 6 to return their data inverted, and
+  chains 0, 3 and 7 true.
 
-In signoff-08 the shift mode had +343.1 ps of setup slack at SS and
-+7.20 ps of hold at FF. The project has run no capture cycle and no test
+In signoff-10 the shift mode had +302.3 ps of setup slack at SS and
++5.95 ps of hold at FF. The project has run no capture cycle and no test
 pattern, only the shift.
 
 Power
@@ -475,30 +503,30 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Power (mW)
      - Note
    * - Clock tree
-     - 6.3
-     - 17.0 in release 1.0
+     - 6.4
+     -
    * - Registers
-     - 17.3
-     - 17.1
+     - 17.4
+     -
    * - Combinational logic
      - 9.8
-     - 10.4
+     -
    * - SRAM macros
      - 13.0
-     - 27.7, estimate, see below
+     - estimate, see below
    * - Total
-     - 46.5
-     - 72.1 in release 1.0; 1,748 nJ over the window, 73.8 mA at 0.63 V
+     - 46.6
+     - 1,753 nJ over the window, 74.0 mA at 0.63 V
 
-The figures are from signoff-08 on pass 7. The SRAM figure has two parts.
-The typical-only fakeram Liberty gives 2.0 mW for the six macros, down from
-16.7 mW in release 1.0, because each macro's clock now runs only in the
-cycles that read or write it. The sign-off adds the assumed 1.5 mW for each
-256x64 macro and 2.5 mW for each 256x128 macro at full access rate, 11.0 mW
-in all. Both parts are estimates, and together they may count the SRAM
-access power twice. Without the assumed 11.0 mW, the cells and the SRAM
+The figures are from signoff-10 on pass 8. The SRAM figure has two parts.
+The typical-only fakeram Liberty gives 2.0 mW for the six macros, whose
+clocks run only in the cycles that read or write them. The sign-off adds
+the assumed 1.5 mW for each 256x64 macro and 2.5 mW for each 256x128
+macro at full access rate, 11.0 mW in all. Both parts are estimates, and
+together they may count the SRAM access power twice. Without the assumed
+11.0 mW, the cells and the SRAM
 models give 23.2 mW of internal power, 9.3 mW of switching power and
-3.0 mW of leakage.
+3.1 mW of leakage.
 
 The static IR drop inside the block was computed at that power with every
 M7 strap held at the ideal supply. The limit is 3% a rail, shared between
@@ -515,15 +543,15 @@ M7 straps.
      - Worst place
      - Left for the modem's grid
    * - ``VDD``
-     - 5.30 mV, 0.84%
-     - ``clkbuf_leaf_353_clk_regs`` (67.0, 46.2 um)
-     - 13.60 mV, 2.16% of 0.63 V
+     - 5.69 mV, 0.90%
+     - ``clkbuf_5_20__f_clk_regs`` (185.2, 46.2 um)
+     - 13.21 mV, 2.10% of 0.63 V
    * - ``VSS``
-     - 2.61 mV, 0.41%
-     - ``clkbuf_leaf_295_clk_regs`` (160.3, 43.2 um)
-     - 16.29 mV, 2.59% of 0.63 V
+     - 3.18 mV, 0.51%
+     - ``clkbuf_leaf_289_clk_regs`` (160.4, 13.0 um)
+     - 15.72 mV, 2.49% of 0.63 V
 
-The drops are from signoff-08 and rest on the SRAM power estimates above.
+The drops are from signoff-10 and rest on the SRAM power estimates above.
 
 Estimates
 ---------
@@ -548,19 +576,15 @@ then be closed again.
 Open items
 ----------
 
-Release 1.0 is signed off: the release run (signoff-05) and the run
-before it (signoff-04) both gave SIGNOFF PASS on the same database, with
-setup at +14.6 ps at SS and hold at +4.65 ps at FF. Release 1.1 (pass 7)
-is signed off with +27.2 ps and +7.20 ps (signoff-08), and
-signoff/pending is empty.
+The top level should know the following.
 
-The top level should also know the following.
-
-* Hold at FF passes by 7.20 ps inside the block in release 1.1 (4.65 ps in 1.0). Hold inside a block can
-  read a few ps worse in flat timing at the top than alone, so the top
-  should check hold flat at FF with the netlist and SPEF.
-* The DRC deck ran on 110 of the die's 546 windows, and the markers of
-  the 16 rules that stock blocks also break were not judged.
+* Hold at FF passes by 5.95 ps inside the block (signoff-10), at the
+  input ``apb_pwdata[8]``. Hold inside a block can read a few ps worse in
+  flat timing at the top than alone, so the top should check hold flat
+  at FF with the netlist and SPEF.
+* The DRC deck ran on 110 of the die's 546 windows, and the 49,753
+  markers of the 16 rules that stock blocks also break were not judged
+  (signoff-10).
 * The kit has no antenna rules and no LVS deck, so antennas were not
   checked and LVS traced metal to the cell pins without extracting
   devices.
@@ -585,10 +609,10 @@ minutes. ``TOPLEVEL_BUILD`` (default ``build/minicoy_ice``) and
 The budgets of the table above become input and output delays on two
 virtual clocks, ``clk_top`` and ``pclk_top``, which stand for the
 neighbours' registers. Their latency is the block's mean register
-arrival, measured in the flat session of each corner (359.64 ps on
-``clk`` and 186.20 ps on ``pclk`` at SS in toplevel-01, within 0.1 ps of
-the figures above), so every budget counts from where the block was
-closed to it. The resets are bounded at
+arrival, measured in the flat session of each corner (338.50 ps on
+``clk`` and 196.48 ps on ``pclk`` at SS, 202.15 ps and 115.65 ps at FF, in
+toplevel-06, within 0.1 ps of the figures above), so every budget counts
+from where the block was closed to it. The resets are bounded at
 1.0 ns with no hold check, ``scan_en`` and ``test_mode`` are held at 0,
 and the drivers, loads and uncertainties are the block's. In the flat
 session the block's cells and nets carry its own 5% derates (10% on the
@@ -596,10 +620,10 @@ SRAMs). The model session adds none, because a timing model must bring
 the block's OCV in its arcs.
 
 Note that the flat port slacks here read lower than the block's own
-figures above (``est_ready`` +6.5 ps at SS against +29.2 ps). The top
-puts the neighbours at the nominal mean arrival, while the block's
-constraints count from a reference register whose arrival is derated
-with the path, late for setup and early for hold.
+figures (``est_ready`` +40.65 ps at SS in toplevel-06 against +62.4 ps in
+signoff-10). The top puts the neighbours at the nominal mean arrival,
+while the block's constraints count from a reference register whose
+arrival is derated with the path, late for setup and early for hold.
 
 The comparison is made port by port. The model's slack minus the flat
 slack must lie between -10 and +2 ps. The model comes from the same
@@ -616,11 +640,10 @@ unreadable report. ``make check-toplevel-selftest`` shows each of these
 on bad inputs, among them a setup view whose ``est_ready`` arc was made
 30 ps faster.
 
-The views that ``make handoff`` writes pass it on the final-05 database
-(run toplevel-02), pass 6's on final-06 (toplevel-03), and the committed
-views of release 1.1 on final-07 (toplevel-04, which the table gives).
-Slacks are in ps, and the difference is model minus flat, so a positive
-one is optimistic.
+The table gives the committed views of release 1.2, built from final-08,
+judged with the SS and FF parasitics of signoff-11 (run toplevel-06). Slacks
+are in ps, and the difference is model minus flat, so a positive one is
+optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -638,111 +661,115 @@ one is optimistic.
    * - ``fft``
      - in
      - 115
-     - 272.17
-     - 277.12
-     - -4.95
-     - 38.95
-     - 39.31
-     - -0.36
+     - 269.49
+     - 274.17
+     - -4.68
+     - 34.79
+     - 36.38
+     - -1.59
    * - ``est``
      - in
      - 111
-     - 221.86
-     - 226.95
-     - -5.09
-     - 36.00
-     - 36.46
-     - -0.46
+     - 196.62
+     - 201.50
+     - -4.88
+     - 40.87
+     - 42.92
+     - -2.05
    * - ``est``
      - out
      - 1
-     - 92.34
-     - 94.77
-     - -2.43
-     - 51.01
-     - 51.46
-     - -0.45
+     - 37.97
+     - 40.65
+     - -2.68
+     - 44.34
+     - 44.58
+     - -0.24
    * - ``wht``
      - in
      - 1
-     - 74.45
-     - 78.98
-     - -4.53
-     - 23.99
-     - 24.88
-     - -0.89
+     - 30.51
+     - 34.74
+     - -4.23
+     - 53.34
+     - 55.23
+     - -1.89
    * - ``wht``
      - out
      - 112
-     - 182.61
-     - 186.10
-     - -3.49
-     - 43.68
-     - 43.52
-     - +0.16
+     - 214.95
+     - 218.48
+     - -3.53
+     - 43.55
+     - 43.38
+     - +0.17
    * - ``apb_*``, ``irq``
      - in
      - 35
-     - 1733.88
-     - 1734.52
-     - -0.64
-     - 19.75
-     - 18.73
-     - +1.02
+     - 1550.60
+     - 1552.81
+     - -2.21
+     - 14.76
+     - 14.47
+     - +0.29
    * - ``apb_*``, ``irq``
      - out
      - 34
-     - 2290.42
-     - 2292.75
-     - -2.33
-     - 44.27
-     - 45.21
-     - -0.94
+     - 2132.59
+     - 2134.64
+     - -2.05
+     - 41.03
+     - 42.77
+     - -1.74
    * - ``rst_n``, ``presetn``
      - in
      - 2
-     - 909.77
-     - 913.63
-     - -3.86
+     - 913.08
+     - 916.46
+     - -3.38
      - no check
      -
      -
    * - ``scan_in``, ``scan_out``
      - in
      - 8
-     - 192.71
-     - 197.74
-     - -5.03
-     - 24.65
-     - 25.00
-     - -0.35
+     - 190.81
+     - 195.66
+     - -4.85
+     - 23.77
+     - 23.36
+     - +0.41
    * - ``scan_in``, ``scan_out``
      - out
      - 8
-     - 216.91
-     - 220.36
-     - -3.45
-     - 49.69
-     - 49.53
-     - +0.16
+     - 175.01
+     - 178.89
+     - -3.88
+     - 40.28
+     - 42.02
+     - -1.74
 
 Each model and flat figure is the worst over the interface's ports, and
 the two can come from different ports. Port by port the model lies
-between 5.14 ps pessimistic and 0.60 ps pessimistic at SS setup, and
-between 1.45 ps pessimistic and 1.69 ps optimistic at FF hold
-(toplevel-04). The
-committed 1.0 views, written by ``write_timing_model`` alone, failed the
-same comparison at every timed port (toplevel-01): they were optimistic
+between 4.93 ps pessimistic and 1.26 ps pessimistic at SS setup, and
+between 2.08 ps pessimistic and 1.13 ps optimistic at FF hold
+(toplevel-06, ``TOPLEVEL PASS: 19 judged interface checks``). The FF
+view's input hold arcs are measured with a driven clock pin (Hand-off
+views). Measured with an ideal edge, as pass 8's first views were, seven
+``pclk`` inputs read up to 2.15 ps optimistic and failed the check
+(toplevel-05). Views written by ``write_timing_model`` alone, as the 1.0 views
+were, fail the same comparison at every timed port (toplevel-01). The 1.0
+views were optimistic
 by 7.9 to 40.2 ps at SS setup and 8.9 to 32.5 ps at FF hold, and by
 258.5 ps on ``est_ready`` and 251.6 ps on ``wht_valid`` at FF hold. The
 causes and the correction are described under Hand-off views.
 
 The flat figures are positive at both corners, so the block meets its
-budgets at the top, and the corrected SS view can be used for setup and
-the FF view for hold. Neither view serves the other check. The FF view's
-outputs carry the shortest paths, so setup at FF with it reads up to
-217 ps too good, and the SS view's outputs carry the longest, so hold at
-SS reads up to 261 ps too good (toplevel-04). The ``shift`` mode has no Liberty and is
+budgets at the top. The SS view can be used for setup and the FF view for
+hold. Neither view serves the
+other check. The FF view's outputs carry the shortest paths, so setup at
+FF with it reads up to 255 ps too good, and the SS view's outputs carry
+the longest, so hold at SS reads up to 319 ps too good (toplevel-06). The ``shift`` mode has no Liberty and is
 not compared. ``apb_pready`` (tied), ``apb_pwdata[31:20]`` and
 ``test_mode`` (unread) and ``scan_en`` (held) have no timed path in either
 view. The neighbours' own OCV and the top's wires are not modelled.
@@ -814,7 +841,8 @@ the difference.
    * - Input setup and hold
      - worst path of each edge, data late and clock early for setup and
        the reverse for hold, ideal clock edge
-     - the same at FF
+     - the same at FF, but hold with the clock pin driven by ``BUFx4`` and
+       that driver's own delay taken off
    * - Clock to output
      - longest path of each edge, late, with the clock pin driven by
        ``BUFx4`` and that driver's own delay taken off
@@ -827,26 +855,27 @@ An output table is shifted so that it gives the derated figure at the
 constraints' load of 5 fF. A constraint is a single value, and the
 correction stops the build if the value measured without derates differs
 from the model's by more than 0.05 ps, since the two must describe the
-same path. For example, ``est_ready`` in the SS view rises 831.55 ps after
-the clock edge with the clock driven and 811.31 ps once the driver's own
-20.24 ps is taken off, where ``write_timing_model`` wrote 768.6 ps at 5 fF.
-In the FF view its rising arc is 252.6 ps at 5 fF, the path from
-``u_est_buffer.ready`` with the early derate, in place of the 533.1 ps of
-the path from ``u_cdc.clk_running`` that ``write_timing_model`` wrote.
+same path. For example, ``est_ready`` in the SS view of final-08 rises
+756.6 ps after the clock edge once the driver's own 19.73 ps is taken off,
+where ``write_timing_model`` wrote 710.2 ps at 5 fF. In the FF view its
+rising arc is 244.1 ps at 5 fF, the shortest path with the early derate,
+in place of the 480.0 ps of the longest path that ``write_timing_model``
+wrote.
 
 The choice of clock edge matters for about 12 ps at ``est_ready`` at SS
-(798.95 ps with an ideal edge against 811.31 ps). A slower edge at
+(798.95 ps with an ideal edge against 811.31 ps on final-05). A slower edge at
 the clock pin makes every register of the block later, which delays the
 outputs and relaxes the input setup constraints but tightens the input
-hold constraints. The SS view's outputs are therefore taken with the
-``BUFx4`` edge that the budgets assume, and a weaker clock driver at the
-top must be timed flat. Everything else keeps the ideal edge of
+hold constraints. The SS view's outputs and the FF view's input hold
+constraints are therefore taken with the ``BUFx4`` edge that the budgets
+assume, and a weaker clock driver at the top must be timed flat. With the
+ideal edge the FF view of final-08 read input hold up to 2.15 ps better
+than flat timing (``apb_pwrite``, ``apb_pwdata[15]`` and ``scan_in[7]``,
+toplevel-05). Everything else keeps the ideal edge of
 ``write_timing_model``, which is the safe side for input setup and output
-hold. Input hold is the exception: with ``BUFx4`` on ``clk`` the FF view
-read up to 1.37 ps better than flat timing (``apb_pwdata[19]``,
-toplevel-02), inside the check's 2 ps, and a weaker clock driver would
-widen that. The SS view is for setup only and the FF view for hold only,
+hold. The SS view is for setup only and the FF view for hold only,
 outputs included.
+
 There is no Liberty of the shift mode, so shift timing at the top level
 is done flat.
 
@@ -858,6 +887,5 @@ clock pin inside the block (``-reference_pin``), so it must be read with
 the block's netlist.
 
 The LEF and the two Liberty files committed in ``views/`` are those of
-final-07, release 1.1, written with the corrected arcs. The 1.0 views, at
-commit 6d95ffa, were written before the arcs were corrected and fail the
-top-level check (toplevel-01).
+final-08, release 1.2. The LEF is the same file as in 1.0 and 1.1, and the
+two Liberty files replace theirs.

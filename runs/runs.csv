@@ -63,3 +63,13 @@ signoff-07,2026-12-25,make signoff SIGNOFF_ARGS=--record on pass 7 at bcfcb32 (S
 signoff-08,2026-12-25,signoff run --record on pass 7 at 03b2f2c (SIGNOFF PASS: 29 passed; CHECKS PASS; 1,938 hold cells; clock slew at TT 52.3 ps; power 46.5 mW; 12 threads),27.2,0.0,7.20,0,0,26345
 toplevel-04,2026-12-25,top-level check of pass 7's committed views against flat timing on signoff-07's SPEF (TOPLEVEL PASS),,,,,,
 signoff-09,2026-12-26,signoff run --release on pass 7 at 1cc4188 (SIGNOFF PASS: 30 passed; record compared; project checks not repeated; 12 threads),27.2,0.0,7.20,0,0,26345
+probe-01,2026-12-26,directed APB and factor-order probes outside the repository on d42c116 and 33bdf35 (MEM_ADDR refusal at the compute reset edges fixed by 33bdf35),,,,,,
+synth-09,2026-12-26,synthesis of pass 8: release 1.2 build of fb8ba71 from scratch (12 threads; OpenROAD 26Q2 and Yosys 0.69),,,,,,23157
+place-08,2026-12-26,placement of pass 8 (release 1.0 die and pins; 12 threads),-52.9,-3828.2,0.0,,,25944
+cts-12,2026-12-26,clock stage of pass 8 (64 leaf buffers to BUFx12; 965 hold cells inserted),-9.4,-105.0,0.0,,,26380
+route-08,2026-12-26,detailed route of pass 8 (no global-route overflow; setup +1.3 ps and hold +1.0 ps on global-route parasitics; 12 threads),0.0,0.0,0.0,0,0,26417
+eco-06,2026-12-26,ECO of pass 8 on its extraction (+11.2 ps setup and 0.0 ps hold before; 3 leaves split and extracted; 59 hold cells; two full reroutes),0.0,0.0,0.0,,0,
+final-08,2026-12-26,fill and extraction of pass 8 after the ECO (setup +10.48 ps at SS and hold +5.95 ps at FF alone; trim swapped no cell),0.0,0.0,0.0,0,0,26424
+signoff-10,2026-12-26,signoff run --record on pass 8 at ef18450 (SIGNOFF PASS: 29 passed; CHECKS PASS; 2,002 hold cells; clock slew at TT 55.2 ps; power 46.6 mW; 12 threads),10.5,0.0,5.95,0,0,26424
+toplevel-05,2026-12-26,top-level check of pass 8's first views on signoff-10's SPEF (TOPLEVEL FAIL: 7 pclk input hold arcs at FF 2.02 to 2.15 ps optimistic; fixed by cf0e0d6),,,,,,
+toplevel-06,2026-12-26,top-level check of pass 8's views rebuilt with cf0e0d6 on signoff-11's SPEF (TOPLEVEL PASS: 19 judged interface checks),,,,,,
