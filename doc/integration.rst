@@ -5,7 +5,7 @@ The modem top level takes ``minicoy_ice`` as one hard macro of 252.288 x
 201.960 um. Inside it are the whole CSI-IM covariance engine, its six SRAM
 macros, the clock trees of ``clk`` and ``pclk`` and a supply grid that ends
 in M7 straps. These notes describe release 1.2, the layout of pass 8
-(database final-08, sign-off run signoff-10). Each figure names the run
+(database final-08, sign-off runs signoff-10 and, on the committed views, signoff-11). Each figure names the run
 that gave it.
 
 Release 1.2 for the top-level owner

@@ -11,159 +11,129 @@ accumulate lanes and six SRAM macros.
 
 ![Routed minicoy_ice](doc/images/final.png)
 
-The picture is pass 7 (final-07), release 1.1: estimate banks in the
+The picture is pass 8 (final-08), release 1.2: estimate banks in the
 north corners, covariance and factor pairs on the south edge, FFT pins on
 the west, estimate pins on the north, whitened outputs on the east. Die,
 pins and supply straps are those of release 1.0.
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is signed off.** It has the function, ports and footprint
-of release 1.0 at lower power and area. `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 70c46a5 beside the
-locked limits built pass 7 from scratch at the default twelve threads,
-with no stage reused (route-07); the views it built were committed
-(bcfcb32) before its sign-off run. That run failed only on the two
-rows that `signoff/pending` still held for pass 6, under which nothing
-failed any more (signoff-07); the rows were removed (commit 03b2f2c), and
-`signoff run signoff/minicoy_ice.toml -j 12 --record` in the same clone,
-moved to 03b2f2c, which changes no stage input, gave SIGNOFF PASS with 29
-checks passed (the record check not applicable while recording) and the
-lock judged, and wrote `runs/signoff.csv` (signoff-08). The project's checks passed on the same database (CHECKS
-PASS). The release run, `signoff run signoff/minicoy_ice.toml -j 12
---release` in the same clone moved to commit 1cc4188, which adds the
-record, applied the release bars, compared the figures with the record
-and gave SIGNOFF PASS with 30 checks passed (signoff-09); the project's
-checks, already passed on the same database, were not repeated there. The views in
-`views/` are pass 7's (commit bcfcb32) and pass the top-level check
-(toplevel-04).
+**Release 1.2 is signed off.** It has the ports and footprint of
+release 1.1, with the same abstract LEF and rebuilt Liberty views, and
+mends two faults of its RTL:
 
-What changed from release 1.0, each with the run that judged it:
+- Factor writes of one subband reach the factor banks in the order in
+  which their matrices were accepted, the identity of an all-zero subband
+  included (specification, Factor banks and memory reads). In 1.1 two
+  closes of one subband within the wait of a factorization could leave the
+  older factor in the banks.
+- No APB transfer is accepted while the logic behind it is in reset. A
+  transfer whose access phase falls in an APB reset, and a `MEM_ADDR`
+  write while `STATUS` bit 1 is set, complete with `apb_pslverr` high and
+  change nothing (interface, APB). The error comes from registers, so it
+  has no same-cycle path from the APB inputs.
 
-- The SRAM macros run behind clock gates of their own, which pass the
-  clock only in cycles that read or write the bank (synth-06). The
-  kit's Liberty charges every macro clock edge, and the banks are enabled
-  in 2 to 12% of the workload's cycles.
-- The accumulator and the factor matrix register keep no Q half of a
-  diagonal entry, which no reader used: 560 flops fewer (synth-06).
-  Mutant 22 went with them.
-- The clock tree uses leaf clusters of up to 40 flops within 50 um and
-  no dummy loads (cts-06), and hangs each SRAM's clock gate ahead of the
-  registers that launch into the macro (cts-09). Leaf buffers over 55 ps
-  at SS go to BUFx12 (64 in pass 7), and the ECO splits the leaves whose
-  slowest flop reads over 64 ps on the route extraction, in a round of
-  its own that is routed and extracted before the repairs (eco-04; 3 in
-  pass 7).
-- Hold repair may use the kit's delay cells (cts-07) and aims 5 ps high
-  at endpoints whose estimate matches extraction, 15 ps elsewhere
-  (hold-01, cts-09).
-- The ECO repairs setup to 20 ps by sizing and Vt swaps only, and a trim
-  stage after finishing swaps the LVT cells of the worst paths to SLVT
-  when setup is under 20 ps (route-06; pass 7 needed none).
-- The die and pins come from the release 1.0 abstract
-  (`flow/minicoy_ice/release_pins.txt`), and `check-floorplan` compares
-  them. Pass 7's abstract LEF equals 1.0's.
-- The hand-off Liberty carries the block's derates and the shortest
-  output paths, and `make check-toplevel` compares it with flat timing
-  (toplevel-02, toplevel-04).
+Pass 8 built the release from scratch with `make handoff` in a clean
+clone of commit fb8ba71 at the default twelve threads (route-08), and its
+views were committed (ef18450). In that clone, `signoff run
+signoff/minicoy_ice.toml -j 12 --record` gave SIGNOFF PASS with 29 checks
+passed and the lock judged (signoff-10), and `make checks` (CHECKS PASS),
+`make hold-count excerpts` and `make check-toplevel` ran beside it on the
+same database. The top-level check failed by 0.15 ps on seven `pclk`
+input hold arcs of the FF view (toplevel-05). The hand-off now measures
+those arcs with a driven clock edge (cf0e0d6), the views were rebuilt in
+the same clone from the same database and committed, and the sign-off
+was run again on them with `--record` (signoff-11, SIGNOFF PASS, 29 checks passed) with the
+top-level check beside it (toplevel-06, TOPLEVEL PASS).
 
-Clock gates on the enable registers were tried and not taken: they cost
-2,059 more hold cells at the clock stage and left a hold miss (cts-08).
-
-Release 1.1 can be rebuilt as it was: `make signoff SIGNOFF_ARGS=--record`
+Release 1.2 can be rebuilt as it was: `make signoff SIGNOFF_ARGS=--record`
 in a clean checkout of the release commit beside the locked limits, at
 the default thread count.
 
-## Release 1.0
+## Earlier releases
 
-**Release 1.0 is signed off.** `make signoff` in a clean checkout of
-commit e88cb41, beside the locked limits, gave SIGNOFF PASS with 29
-checks passed and the lock judged (signoff-04, with `--record`), and the
-project's own checks passed on the same database (CHECKS PASS). The
-release run, `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
-commit 6d95ffa, which adds the recorded figures, applied the release bars,
-compared the figures with the record and gave SIGNOFF PASS with 30
-checks passed (signoff-05). The layout is pass 5 (route-05),
-with the ECO stage on extracted parasitics in the chain. Its synthesis
-to placement were reused from pass 3 by content stamp, since their inputs
-had not changed, and the two sign-off runs reused every stage of pass 5
-the same way. `signoff/pending` is empty, and the hand-off views build
-with `make handoff` (see Building).
-
-Release 1.0 stays buildable: `git worktree add ../minicoy-1.0 6d95ffa`,
-then `make signoff NUM_THREADS=12` in that folder beside the locked
-limits rebuilds it. Its views are the ones committed at that commit.
+Release 1.1 is pass 7 of commit 70c46a5 (route-07), recorded at 1cc4188
+(signoff-08) and released by the run at that commit (signoff-09). Release
+1.0 is pass 5 of commit e88cb41 (signoff-04), released at 6d95ffa
+(signoff-05). Either rebuilds with `make signoff` in a worktree of its
+release commit beside the locked limits, and its views are the ones
+committed there. Both carry the two RTL faults that release 1.2 mends.
 
 The modem's top level takes the block as a hard macro. Its integration
 notes are in `doc/integration.rst`, and the abstract LEF and the SS and FF
 Liberty are committed in `views/`, where every sign-off run compares them
-with its rebuild. The committed views are pass 7's, release 1.1.
+with its rebuild. The committed views are pass 8's, release 1.2.
 
-## RTL freeze
+## RTL
 
 The RTL was frozen at commit 789cabe. After freeze an RTL change needs a
-reason from a report, a review or a failing test. Commit 654a474 gives the
-factor read slot and the covariance tags a register for each consumer
-group, for the worst setup paths of signoff-01 (runs/synth-04). Synthesis
-keeps every register under its RTL name and gives 145,342 cells, 22,549
-flops and 23,740 um2 with the six macros. The die is the 1.25:1 rectangle
-of the outline goals, 252.288 x 201.960 um (50,952 um2), and the core
-247.968 x 197.640 um, which starts at 48.7% by the cells' LEF sizes and
-48.5% by the synthesis report's area (pass 3). Coverage is part of CI
-from freeze on.
+reason from a report, a review or a failing test. Coverage is part of CI
+from freeze on. Changes since, each with its bench, mutant and coverage
+run:
 
-For release 1.1 the RTL changed twice, each change with its finding and
-with the bench, mutants and coverage run on it: the SRAM wrappers gate
-their macro clocks with the bank's chip enable (power report of
-signoff-04), and the diagonal entries of the accumulator and of the
-factor matrix register keep only their I half (the unread-register
-finding, verification plan, Unread registers). Synthesis then gives
-139,565 cells, 21,989 flops and 23,108 um2 with the macros (synth-06).
+| Commit | Change | Reason |
+|---|---|---|
+| 654a474 | a register for each consumer group of the factor read slot and the covariance tags | worst setup paths of signoff-01 (synth-04) |
+| before release 1.1 (synth-06) | SRAM macro clocks gated by the bank's chip enable; no Q half kept for diagonal entries | power of signoff-04; unread registers (verification plan, Unread registers) |
+| d42c116, 33bdf35 | factor writes in order of acceptance; APB transfers refused during resets | failing runs `backpressure` and `registers` of the locked testbench; probe-01 |
+
+Synthesis of the release 1.2 RTL gives 140,458 cells, 22,007 flops and
+23,156.7 um2 with the macros (route-08). The die is the
+1.25:1 rectangle of the outline goals, 252.288 x 201.960 um (50,952 um2),
+with a core of 247.968 x 197.640 um.
 
 ## Targets and results
 
-The release 1.1 targets, with release 1.0 (signoff-04), pass 6
-(signoff-06) and release 1.1 (pass 7: sign-off figures of signoff-08, the
-project's checks, hold-cell count and excerpts on the same database):
+Release 1.2 (pass 8) against release 1.1 (pass 7). Sign-off figures are
+from signoff-10 and equal in signoff-11, which differs only in the FF
+view; the project's checks, hold-cell count and excerpts ran on the same
+database beside signoff-10 (runs/hold_buffers/final-08.txt,
+runs/excerpts/final-08.txt).
 
-| Target of 1.1 | Aim | 1.0 | Pass 6 | 1.1 (pass 7) |
-|---|---|---|---|---|
-| Power on the workload at SS | at most 65.0 mW | 72.1 mW | 46.4 mW | 46.5 mW (clock tree 6.3, registers 17.3, logic 9.8, SRAM 13.0) |
-| Hold cells in the final netlist, all stages | at most 3,000 | 7,635 | 1,943 | 1,938 (`make hold-count`, runs/hold_buffers/final-07.txt) |
-| Cell area | at most 21,800 um2 | 22,436.5 um2 | 20,558.6 um2 | 20,563.7 um2 |
-| Setup at SS, extracted | at least +14.6 ps | +14.6 ps | +27.1 ps | +27.2 ps |
-| Hold at FF, extracted | at least +4.65 ps | +4.65 ps | +8.01 ps | +7.20 ps |
-| Worst slew at SS (limit 320 ps) | no closer than 1.0 | 318.2 ps | 282.5 ps | 283.4 ps |
-| SLVT share | at most 35% | 2.03% | 2.05% | 2.03% |
-| Footprint | 1.0's die, pins, layers and M7 straps | | equal | equal (`check-floorplan` release items, abstract LEF equal) |
-| Sign-off | SIGNOFF PASS, then CHECKS PASS | PASS, CHECKS PASS | FAIL on clock slew at TT and the record; CHECKS PASS | PASS (signoff-08), CHECKS PASS |
-
-The targets of the specification, release 1.0 against release 1.1:
-
-| Target | Specification | 1.0 (signoff-04) | 1.1 (signoff-08) |
+| Target | Specification | 1.1 (signoff-08) | 1.2 (signoff-10) |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs | 12 of 12 bench runs |
+| Function | bit-exact against the reference model | 12 of 12 bench runs, two faults found later | 12 of 12 bench runs of the locked testbench |
 | Tones dropped, four-carrier workload | 0 | 0 | 0 |
 | Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | 10.00 |
 | Whitening while tones arrive | reported | 20.52 cycles a PRB | 20.52 cycles a PRB |
 | Operand loop | at most 10 cycles | 10 | 10 |
 | Covariance rate | 2.5 cycles a tone | 2.51 | 2.51 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 99.6% / 98.7% | 99.6% / 98.7% |
-| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -19.0 ps (place-03) | -34.0 ps (route-07) |
-| Compute clock at SS with OCV, routed and extracted | no negative slack | +14.6 ps (shift +251.9 ps) | +27.2 ps (shift +343.1 ps) |
-| Hold at FF | no negative slack | +4.65 ps | +7.20 ps |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | 99.6% / 98.7% | 99.6% / 98.8% |
+| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -34.0 ps (route-07) | -52.9 ps (route-08) |
+| Compute clock at SS with OCV, routed and extracted | no negative slack | +27.2 ps (shift +343.1 ps) | +10.5 ps (shift +302.3 ps) |
+| Hold at FF | no negative slack | +7.20 ps | +5.95 ps |
 | APB clock | 200 MHz | no `pclk` path fails | no `pclk` path fails |
-| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 133,375 at synthesis, 157,516 placed | 128,263 at synthesis, 140,931 placed |
-| Outline | 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization at most | 1.2492:1, 50,952 um2, 48.7% | 1.2492:1, 50,952 um2, 47.4% |
-| Scan | full scan, 8 chains | 7 x 3,115 on `clk`, 744 on `pclk` | 7 x 3,035 on `clk`, 744 on `pclk`, all shift |
+| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 139,559 at synthesis | 140,452 at synthesis, 129,070 without buffers and ties |
+| Outline | 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization at most | 1.2492:1, 50,952 um2, 47.4% | 1.2492:1, 50,952 um2, 47.48% |
+| Scan | full scan, 8 chains | all chains shift | all chains shift (SCAN SHIFT PASS) |
 | Routing | no violation | 0 markers | 0 markers |
-| Slew and capacitance | within the limits | 0 pins over, worst slew 318.2 ps at SS | 0 pins over, worst slew 283.4 ps at SS |
-| Clock slew at TT | at most 60 ps | 43.4 ps | 52.3 ps |
-| Static IR drop | at most 3% a rail | 0.60% | 0.84% |
+| Slew and capacitance | within the limits | worst slew 283.4 ps at SS | worst slew 310 ps at SS (limit 320) |
+| Clock slew at TT | at most 60 ps | 52.3 ps | 55.2 ps |
+| Static IR drop | at most 3% a rail | 0.84% / 0.41% | 0.90% / 0.51% |
 | DRC, LVS | clean | pass | pass |
 | Hand-off views | equal to the rebuild | 3 of 3 | 3 of 3 |
-| Top-level check of the views | model within +2 / -10 ps of flat | fails (toplevel-01) | passes (toplevel-04) |
+| Top-level check of the views | model within +2 / -10 ps of flat | passes (toplevel-04) | passes (toplevel-06) |
+
+The aims that release 1.1 set itself against 1.0:
+
+| Aim of 1.1 | Aim | 1.1 (pass 7) | 1.2 (pass 8) |
+|---|---|---|---|
+| Power on the workload at SS | at most 65.0 mW | 46.5 mW | 46.6 mW (clock tree 6.4, registers 17.4, logic 9.8, SRAM 13.0) |
+| Hold cells in the final netlist | at most 3,000 | 1,938 | 2,002 |
+| Cell area | at most 21,800 um2 | 20,563.7 um2 | 20,643.3 um2 |
+| Setup at SS, extracted | at least +14.6 ps | +27.2 ps | +10.5 ps, missed |
+| Hold at FF, extracted | at least +4.65 ps | +7.20 ps | +5.95 ps |
+| Worst slew at SS | no closer to 320 ps than 318.2 ps | 283.4 ps | 310 ps |
+| SLVT share | at most 35% | 2.03% | 2.30% |
+| Footprint | 1.0's die, pins, layers and M7 straps | equal | equal (abstract LEF equal) |
+
+Release 1.2 misses one of these aims: setup at SS is +10.5 ps, under the
++14.6 ps of release 1.0. It meets the locked limit (no negative slack).
+The worst path runs from the `wht_ready` input, 407 ps after the clock,
+to `u_whiten_out.port_valid`, all of whose cells are already SLVT
+(route-08). The SRAM power and IR drop rest on the SRAM estimates
+(integration notes, Estimates).
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -217,29 +187,35 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-These are known and listed; none of them keeps release 1.1 from being
+These are known and listed. None of them keeps release 1.2 from being
 signed off, and `signoff/pending` is empty.
 
-- The ECO stage reroutes every signal net, once more when it splits
-  clock leaves: 3,203 s and 29.4 GB at twelve threads in pass 7. The
-  repairs time the nets they create without parasitics; in pass 7 the
-  extraction after the reroute read +27.19 ps of setup and +7.20 ps of
-  hold against the ECO's aims of 20 and 8 ps (route-07).
+- Setup at SS is +10.5 ps, under release 1.1's +27.2 ps and the +14.6 ps
+  that 1.1 aimed at. The worst paths start at `wht_ready` and are SLVT
+  already (route-08). Placement read -52.9 ps, outside the 51 ps within
+  which we like to start the clock stage. Pass 8 was built with newer
+  OpenROAD and Yosys than pass 7, and we have not separated that from
+  the RTL change.
+- A `MEM_ADDR` write in the two or three `pclk` cycles between the start
+  of a compute reset and `STATUS` bit 1 rising is accepted, and its read
+  is then cancelled like any pending read, so `MEM_DATA` keeps an older
+  word. The interface states the refusal in terms of `STATUS` bit 1
+  (probe-01).
+- Mutant 109 (ring slot 4 of the tone FIFO written without its second
+  entry) survives and is observable by our reading when the FIFO holds 27
+  or 28 entries. A test for it needs a new case in the locked testbench.
+  Mutants 2 and 91 survive and are argued unobservable (verification
+  plan, Mutants).
+- The ECO stage reroutes every signal net, once more when it splits clock
+  leaves: 4,130 s and 29.9 GB at twelve threads in pass 8. The repairs
+  time the nets they create without parasitics (route-08).
 - The clock leaf split acts only on the route extraction. The placement
-  and global-route estimates do not show the slew that the detailed
-  route gives a leaf (eco-04), so a leaf can only be judged once routed.
-  The trial of the split on pass 6 (eco-04) was stopped before its last
-  reroute, so the split was judged on pass 7 alone.
+  and global-route estimates do not show the slew that the detailed route
+  gives a leaf (eco-04), so a leaf can only be judged once routed.
 - The SRAMs are abstracts with a typical-only Liberty, so their timing,
-  power and layout are estimates (doc/integration.rst, Estimates). The
-  SRAM power of pass 7 is 2.0 mW from that Liberty plus the
-  specification's constant 11.0 mW.
-- Two mutants survive (2 and 91), each argued unobservable in the
-  verification plan. Mutant 22 survived in release 1.0 and went with the
-  unread register it changed (synth-06).
+  power and layout are estimates (integration notes, Estimates).
 - The clock gates on the enable registers that synth-05 tried are not in
-  the design (cts-08). A gating that keeps whole pipelines on one gate
-  would save more power but needs the RTL reworked group by group.
+  the design (cts-08).
 - `duplicates` lists nine lines of extraction that `flow/extract.tcl` and
   `flow/finish.tcl` share, and a Liberty table shift of the same shape in
   `flow/handoff_arcs.py` and `scripts/toplevel/edit_model.py`, not merged.
