@@ -47,8 +47,9 @@ was run again on them with `--record` (signoff-11, SIGNOFF PASS, 29 checks passe
 top-level check beside it (toplevel-06, TOPLEVEL PASS).
 
 Release 1.2 can be rebuilt as it was: `make signoff SIGNOFF_ARGS=--record`
-in a clean checkout of the release commit beside the locked limits, at
-the default thread count.
+in a clean checkout of commit 4eb5c3f, which records it, beside the
+locked limits, at the default thread count. Its stages have the inputs
+of fb8ba71 but for the hand-off of cf0e0d6.
 
 ## Earlier releases
 
