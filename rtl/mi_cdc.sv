@@ -210,24 +210,32 @@ module mi_cdc (
   // Memory read, pclk end
   logic       mem_accept;
   logic       mem_busy;
+  logic       mem_capture;
   logic [9:0] mem_hold;
 
   assign mem_accept = mem_start & ~mem_busy & ~pclk_end_reset;
+  assign mem_capture = mem_request & mem_served_sync & ~pclk_end_reset;
 
+  // The pclk domain learns of a compute reset only through u_sync_compute_state,
+  // so a read can be accepted after the compute domain has entered reset. A
+  // compute reset therefore keeps a pending read (mem_busy and mem_hold) and
+  // only drops its request while compute_in_reset is set; the request is
+  // raised again once the reset has ended and the acknowledge is low, and
+  // the clk end serves it then. An APB reset cancels the read.
   always_ff @(posedge pclk) begin
-    if (pclk_end_reset) begin
+    if (pclk_rst) begin
       mem_busy <= 1'b0;
       mem_request <= 1'b0;
     end else begin
       if (mem_accept)
         mem_busy <= 1'b1;
-      else if (mem_request & mem_served_sync)
+      else if (mem_capture)
         mem_busy <= 1'b0;
 
-      if (mem_busy & ~mem_request & ~mem_served_sync)
-        mem_request <= 1'b1;
-      else if (mem_served_sync)
+      if (compute_in_reset | mem_served_sync)
         mem_request <= 1'b0;
+      else if (mem_busy)
+        mem_request <= 1'b1;
     end
   end
 
@@ -297,10 +305,7 @@ module mi_cdc (
     mem_word <= mem_rdata;
 
   // Memory data, pclk end
-  logic mem_capture;
   logic mem_data_clk;
-
-  assign mem_capture = mem_request & mem_served_sync & ~pclk_end_reset;
 
   mi_clock_gate u_gate_mem_data (
     .clk       (pclk),
