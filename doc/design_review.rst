@@ -65,8 +65,9 @@ names are the bench's ``+test=`` values (Minicoy-ICE verification).
        request that cannot be acknowledged.
      - high
      - Reset states synchronized into the other domain, both ends of every
-       handshake cleared by either reset, full configuration sent again
-       when a reset ends, transfer register loaded only when idle.
+       handshake held idle by either reset, full configuration sent again
+       when a reset ends, transfer register loaded only when idle. A memory
+       read stays pending through a compute reset and is served after it.
      - resets, reset_min
    * - DR-7
      - With bank addresses from an arrival count, a reset in mid-subband

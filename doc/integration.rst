@@ -396,12 +396,13 @@ specification, Resets).
    * - ``rst_n`` alone
      - ``est_ready`` and ``wht_valid`` are low and FFT REs are ignored. The
        valid state of every subband is cleared and the estimate banks are
-       emptied. The counters are cleared and read 0 over APB, ``STATUS``
-       bit 1 is set, and a pending memory read is cancelled. The APB
-       registers keep their values and can be read and written.
+       emptied. The counters are cleared and read 0 over APB, and
+       ``STATUS`` bit 1 is set. A pending memory read stays pending. The
+       APB registers keep their values and can be read and written.
      - The APB side sends the whole configuration again, arm bits
-       included. Whitening uses the identity until new factors are
-       written. SRAM contents are never reset.
+       included, and serves a pending memory read. Whitening uses the
+       identity until new factors are written. SRAM contents are never
+       reset.
    * - ``presetn`` alone
      - The APB registers return to their reset values, and every occasion
        in progress is cut and counted in ``OCCASIONS_CUT``. The engine
@@ -424,8 +425,12 @@ During a reset the top must hold the following.
 
 An APB access whose access phase falls in an APB reset completes with
 ``apb_pslverr`` high and changes nothing, and so does a ``MEM_ADDR`` write
-during a compute reset. Other accesses during a compute reset alone are
-served as usual.
+while ``STATUS`` bit 1 is set. That bit rises one or two pclk cycles
+after the compute domain enters reset and falls one or two pclk cycles
+after it leaves (Minicoy-ICE specification, Resets). A ``MEM_ADDR`` write
+that completes without error in the first cycles of a compute reset is
+served when the reset ends, like any read that is pending during the reset.
+Other accesses during a compute reset alone are served as usual.
 
 The FFT, the estimator and the whitened-channel receiver need not change
 their behaviour, because the block's ready and valid outputs are low and

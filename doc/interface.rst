@@ -109,8 +109,12 @@ to ``MEM_ADDR`` while a memory read is pending or ``STATUS`` bit 1 (compute
 domain in reset) is set, and of every access whose access phase falls while
 the APB domain is in reset. Such a transfer changes nothing. The first
 access whose access phase follows the end of either reset completes as
-usual. Writes to read-only registers are ignored without error. Unused bits
-read 0. A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its
+usual, except a ``MEM_ADDR`` write while ``STATUS`` bit 1 still reads 1, up
+to two pclk cycles after a compute reset ends. Because ``STATUS`` bit 1
+learns of a compute reset through a synchronizer, a ``MEM_ADDR`` write can
+also complete without error in the first pclk cycle or two of the reset,
+and its read is then served when the reset ends. Writes to read-only
+registers are ignored without error. Unused bits read 0. A write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its
 event sets the bit leaves it set.
 
 =======  ==============  ====  ============================================
@@ -206,13 +210,15 @@ Estimate fill of a group still being        Allowed. The banks are
 whitened in the other bank                  independent.
 APB access during a compute reset           Registers read and write as
                                             usual. Counters read 0. A
-                                            write to ``MEM_ADDR`` completes
-                                            with ``apb_pslverr`` high and
-                                            changes nothing. A pending
-                                            memory read is cancelled, and
-                                            MEM_DATA keeps its value. The
-                                            configuration is sent when the
-                                            reset ends.
+                                            write to ``MEM_ADDR`` while
+                                            ``STATUS`` bit 1 is set
+                                            completes with ``apb_pslverr``
+                                            high and changes nothing. A
+                                            memory read that is pending
+                                            during the reset stays pending
+                                            and is served when the reset
+                                            ends. The configuration is
+                                            sent when the reset ends.
 APB reset alone                             Every APB access completes with
                                             ``apb_pslverr`` high and
                                             changes nothing. The

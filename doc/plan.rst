@@ -906,9 +906,18 @@ handshake between the domains are held idle. When a reset ends, the APB
 domain sends its whole configuration again, arm bits included, so the engine
 and the APB registers agree after a reset of either domain alone. The APB
 registers stay readable and writable while only ``rst_n`` is asserted,
-except that a ``MEM_ADDR`` write is refused, and the engine takes the values
-once its reset ends. While the APB domain is in reset, every APB access
-completes with ``apb_pslverr`` high and changes nothing.
+and the engine takes the values once its reset ends. The exception is a
+``MEM_ADDR`` write, which is refused while ``STATUS`` bit 1 is set. That bit
+follows the compute domain's reset through a second synchronizer. It rises
+at the second pclk edge after the domain enters reset and falls at the
+second pclk edge after the domain leaves it, one edge later in either case
+if the synchronizer's first stage resolves late. A ``MEM_ADDR`` write whose
+access phase begins up to one pclk cycle after the domain enters reset
+(two, with a late first stage) therefore completes without error, and its
+read is served after the reset (Memory reads). One whose access phase
+begins up to one pclk cycle after the domain leaves reset (two) is refused.
+While the APB domain is in reset, every APB access completes with
+``apb_pslverr`` high and changes nothing.
 
 A compute reset clears every per-subband valid bit, so whitening after it
 uses the identity until new factors are written. A reset of the APB domain
@@ -991,13 +1000,20 @@ request. The ``clk`` end copies bank and address to ``mem_bank`` and
 acknowledge rises, so that the pclk end loads ``MEM_DATA`` and clears the
 pending bit.
 
-A compute reset cancels a pending read at the pclk end, and ``MEM_DATA``
-keeps its value. A ``MEM_ADDR`` write while ``STATUS`` bit 1 is set, like
-one while a read is pending, completes with ``apb_pslverr`` high and
-changes nothing. An APB reset cannot take back a read that
-the core has started, because the core holds the address until
-``mem_done``. The ``clk`` end therefore waits for that ``mem_done``, drops
-the word, and only then serves a new request.
+The pclk domain learns of a compute reset only through
+``u_sync_compute_state``, so a ``MEM_ADDR`` write can be accepted after the
+compute domain has entered reset. A compute reset therefore keeps a pending
+read at the pclk end (``mem_busy`` and ``mem_hold``). While ``STATUS`` bit 1
+is set the request is held low, and once the bit has fallen and the
+acknowledge is low the request rises again, so the ``clk`` end serves the
+read after the reset and ``MEM_DATA`` gets the word that was asked for.
+``MEM_STATUS`` bit 0 stays high through the reset. A ``MEM_ADDR`` write
+while ``STATUS`` bit 1 is set, like one while a read is pending, completes
+with ``apb_pslverr`` high and changes nothing. An APB reset cancels a
+pending read, but it cannot take back a read that the core has started,
+because the core holds the address until ``mem_done``. The ``clk`` end
+therefore waits for that ``mem_done``, drops the word, and only then serves
+a new request.
 
 Counter copies
 ~~~~~~~~~~~~~~
@@ -1023,7 +1039,9 @@ Each reset pin feeds only the data input of its synchronizer's first stage.
 ``apb_in_reset`` and ``compute_in_reset`` carry each domain's state to the
 other through one more ``mi_sync``. The ``clk`` ends of the handshakes are
 held idle by ``clk_rst`` or ``apb_in_reset``, and the pclk ends by
-``pclk_rst`` or ``compute_in_reset``. The held registers have no reset and
+``pclk_rst`` or ``compute_in_reset``. For the memory read,
+``compute_in_reset`` only holds the request low and keeps a pending read
+(Memory reads). The held registers have no reset and
 are loaded only by a running, idle pclk end, so they stay still while a
 stale request passes through a synchronizer. While the pclk end is held the
 set stays dirty, and it is sent again as soon as both domains run.

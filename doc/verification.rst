@@ -177,8 +177,8 @@ Runs
        after the cut occasion of its carrier), a column outside its group, and
        200 tones at one RE a cycle. Then a width change and a cleared arm bit
        during an occasion, a width of 0, APB accesses during a long compute
-       reset, and reads and writes inside and outside the map during a long
-       APB reset.
+       reset, a ``MEM_ADDR`` write just as a compute reset starts, and reads
+       and writes inside and outside the map during a long APB reset.
      - Reset values, exact RW fields, RO writes ignored, ``apb_pslverr``
        outside the map and on the second ``MEM_ADDR`` write, ``STATUS[0]`` set
        by the write and cleared within 16 ``pclk`` cycles, each counter and its
@@ -186,11 +186,15 @@ Runs
        show that sums start again after a cut. The running occasion keeps its
        width and finishes after its arm bit is cleared, and a width of 0 keeps
        nothing. During the compute reset ``STATUS[1]`` is set, counters read 0,
-       registers take writes, a memory read is cancelled with ``MEM_DATA``
-       unchanged, and a ``MEM_ADDR`` write completes with an error and changes
-       nothing. During the APB reset every read and write, inside the map and
-       outside it, completes with ``apb_pslverr`` high, and the registers are
-       unchanged afterwards.
+       registers take writes, a ``MEM_ADDR`` write completes with an error
+       and changes nothing, and ``MEM_DATA`` keeps the word read before the
+       reset. A ``MEM_ADDR`` write whose access phase follows the fall of
+       ``rst_n`` by less than one pclk cycle, with the compute domain already
+       in reset, either completes with an error and changes nothing, or
+       completes without error and leaves its own word in ``MEM_DATA`` once
+       the reset is over. During the APB reset every read and write, inside
+       the map and outside it, completes with ``apb_pslverr`` high, and the
+       registers are unchanged afterwards.
      - register map, interrupt, configuration transfer
    * - ``estlink``
      - Three groups with the output held, bad tags, a shuffled group with a

@@ -74,3 +74,4 @@ signoff-10,2026-12-26,signoff run --record on pass 8 at ef18450 (SIGNOFF PASS: 2
 toplevel-05,2026-12-26,top-level check of pass 8's first views on signoff-10's SPEF (TOPLEVEL FAIL: 7 pclk input hold arcs at FF 2.02 to 2.15 ps optimistic; fixed by cf0e0d6),,,,,,
 toplevel-06,2026-12-26,top-level check of pass 8's views rebuilt with cf0e0d6 on signoff-11's SPEF (TOPLEVEL PASS: 19 judged interface checks),,,,,,
 signoff-11,2026-12-26,signoff run --record on pass 8 at cf0e0d6 with the rebuilt FF view (SIGNOFF PASS: 29 passed; figures equal to signoff-10; 12 threads),10.5,0.0,5.95,0,0,26424
+probe-02,2026-12-26,directed APB sweeps of MEM_ADDR writes and pending reads across compute and APB resets outside the repository on ea8324c and e4e5af7 (21728 points; no violation at e4e5af7; refusal after a compute reset ends up to 4.996 ns),,,,,,

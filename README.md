@@ -197,11 +197,6 @@ signed off, and `signoff/pending` is empty.
   which we like to start the clock stage. Pass 8 was built with newer
   OpenROAD and Yosys than pass 7, and we have not separated that from
   the RTL change.
-- A `MEM_ADDR` write in the two or three `pclk` cycles between the start
-  of a compute reset and `STATUS` bit 1 rising is accepted, and its read
-  is then cancelled like any pending read, so `MEM_DATA` keeps an older
-  word. The interface states the refusal in terms of `STATUS` bit 1
-  (probe-01).
 - Mutant 109 (ring slot 4 of the tone FIFO written without its second
   entry) survives and is observable by our reading when the FIFO holds 27
   or 28 entries. A test for it needs a new case in the locked testbench.
