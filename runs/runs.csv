@@ -75,3 +75,9 @@ toplevel-05,2026-12-26,top-level check of pass 8's first views on signoff-10's S
 toplevel-06,2026-12-26,top-level check of pass 8's views rebuilt with cf0e0d6 on signoff-11's SPEF (TOPLEVEL PASS: 19 judged interface checks),,,,,,
 signoff-11,2026-12-26,signoff run --record on pass 8 at cf0e0d6 with the rebuilt FF view (SIGNOFF PASS: 29 passed; figures equal to signoff-10; 12 threads),10.5,0.0,5.95,0,0,26424
 probe-02,2026-12-26,directed APB sweeps of MEM_ADDR writes and pending reads across compute and APB resets outside the repository on ea8324c and e4e5af7 (21728 points; no violation at e4e5af7; refusal after a compute reset ends up to 4.996 ns),,,,,,
+synth-10,2026-12-27,synthesis of pass 9: release 1.3 build of e4e5af7 from scratch (12 threads),,,,,,23124
+place-09,2026-12-27,placement of pass 9 (release 1.0 die and pins; 12 threads),-43.3,-2667.6,0.0,,,25879
+cts-13,2026-12-27,clock stage of pass 9 (79 leaf buffers to BUFx12; 60 hold cells inserted),-19.1,-313.6,-5.6,,,26285
+route-09,2026-12-27,detailed route of pass 9 (no global-route overflow; setup -0.8 ps and hold +4.2 ps on global-route parasitics; 0 violations; 12 threads),-0.8,-1.8,0.0,0,0,26321
+eco-07,2026-12-27,ECO of pass 9 on its extraction (+19.1 ps setup and 0.0 ps hold before; 2 leaves split and extracted; 83 hold cells and 1 buffer; two full reroutes),0.0,0.0,0.0,,0,26331
+final-09,2026-12-27,fill and extraction of pass 9 after the ECO (setup -0.43 ps with both corners and +1.22 ps at SS alone; hold +5.04 ps at FF; trim swapped no cell),0.0,0.0,0.0,0,0,26331
