@@ -81,3 +81,5 @@ cts-13,2026-12-27,clock stage of pass 9 (79 leaf buffers to BUFx12; 60 hold cell
 route-09,2026-12-27,detailed route of pass 9 (no global-route overflow; setup -0.8 ps and hold +4.2 ps on global-route parasitics; 0 violations; 12 threads),-0.8,-1.8,0.0,0,0,26321
 eco-07,2026-12-27,ECO of pass 9 on its extraction (+19.1 ps setup and 0.0 ps hold before; 2 leaves split and extracted; 83 hold cells and 1 buffer; two full reroutes),0.0,0.0,0.0,,0,26331
 final-09,2026-12-27,fill and extraction of pass 9 after the ECO (setup -0.43 ps with both corners and +1.22 ps at SS alone; hold +5.04 ps at FF; trim swapped no cell),0.0,0.0,0.0,0,0,26331
+signoff-12,2026-12-27,signoff run --record on pass 9 at ea75f5a (SIGNOFF PASS: 29 passed; CHECKS PASS; 1866 hold cells; clock slew at TT 58.0 ps; power 46.5 mW; 12 threads),1.2,0.0,5.04,0,0,26331
+toplevel-07,2026-12-27,top-level check of pass 9's committed views on signoff-12's SPEF (TOPLEVEL PASS: 19 judged interface checks),,,,,,
