@@ -63,4 +63,8 @@ the ECO touched is the next step for the flow.
 Sign-off
 --------
 
-{SIGNOFF}
+``signoff run signoff/minicoy_ice.toml -j 12 --record`` in the same
+clone at ea75f5a gave SIGNOFF PASS with 29 checks passed (signoff-12). It
+read the same worst path at SS, +1.218 ps from ``wht_ready`` to
+``u_whiten_out.send_column[0]``, and +5.04 ps of hold at FF, equal to the
+flow's figures.
