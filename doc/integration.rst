@@ -4,34 +4,37 @@ Minicoy-ICE integration notes
 The modem top level takes ``minicoy_ice`` as one hard macro of 252.288 x
 201.960 um. Inside it are the whole CSI-IM covariance engine, its six SRAM
 macros, the clock trees of ``clk`` and ``pclk`` and a supply grid that ends
-in M7 straps. These notes describe release 1.2, the layout of pass 8
-(database final-08, sign-off runs signoff-10 and, on the committed views, signoff-11). Each figure names the run
+in M7 straps. These notes describe release 1.3, the layout of pass 9
+(database final-09, sign-off run signoff-12). Each figure names the run
 that gave it.
 
-Release 1.2 for the top-level owner
+Release 1.3 for the top-level owner
 -----------------------------------
 
-Release 1.2 replaces releases 1.0 and 1.1, which were both signed off.
-Pass 8 gave SIGNOFF PASS in signoff-10, with setup at +10.5 ps at SS and
-hold at +5.95 ps at FF. The release keeps the footprint of 1.0 and 1.1. The die, every pin's layer, position and shape, the
-obstructions and the M7 supply straps are unchanged, and the abstract LEF
-of pass 8 is byte for byte the one committed for 1.0 and 1.1. A floorplan,
-supply grid and routing made for either release need no change.
+Release 1.3 replaces releases 1.0, 1.1 and 1.2, which were all signed
+off. Pass 9 gave SIGNOFF PASS in signoff-12, with setup at +1.2 ps at SS
+on the input ``wht_ready`` (Open items) and hold at +5.04 ps at FF. The
+release keeps the footprint of the earlier releases. The die, every pin's
+layer, position and shape, the obstructions and the M7 supply straps are
+unchanged, and the abstract LEF of pass 9 is byte for byte the one
+committed for 1.0 to 1.2. A floorplan, supply grid and routing made for
+any of them need no change.
 
-The Liberty views are rebuilt from pass 8, so a top that was timed with
-the views of 1.0 or 1.1 must be timed again with the new ones (Hand-off
-views). At SS the mean insertion delay at the port registers of each
-interface differs from 1.1's by up to 12 ps (final-08 against final-07),
-earlier on ``clk`` and later on ``pclk`` (Clocks).
+The Liberty views are rebuilt from pass 9, so a top that was timed with
+the views of an earlier release must be timed again with the new ones
+(Hand-off views). At SS the mean insertion delay at the port registers of
+each interface is within 2 ps of 1.2's (final-09 against final-08), 1.2 to
+1.4 ps earlier for every group but the two ``pclk`` scan registers, which
+are 1.8 ps later (Clocks). The clock pins load less than in 1.2, 12.6 fF
+instead of 14.1 fF on ``clk`` at SS.
 
-Two changes of the RTL can be seen at the ports:
-
-* An APB access whose access phase falls in an APB reset, and a
-  ``MEM_ADDR`` write while ``STATUS`` bit 1 is set, complete with
-  ``apb_pslverr`` high and change nothing (Minicoy-ICE interface, APB).
-* Factor writes of one subband land in the factor banks in the order in
-  which their matrices were accepted (Minicoy-ICE specification, Factor
-  banks and memory reads).
+One change of the RTL can be seen at the ports. A compute reset no longer
+cancels a pending memory read. The read stays pending through the reset,
+with ``MEM_STATUS`` bit 0 set, and is served when the reset ends. This
+includes a read whose ``MEM_ADDR`` write completed without error in the
+first pclk cycles of the reset, before ``STATUS`` bit 1 rose. An APB reset
+still cancels a pending read (Minicoy-ICE interface, APB and Where
+requests meet).
 
 Outline and layers
 ------------------
@@ -45,16 +48,16 @@ Outline and layers
      - Run
    * - Die (LEF size, origin at the lower left)
      - 252.288 x 201.960 um, 50,952 um2, 1.2492:1
-     - signoff-10
+     - signoff-12
    * - Core
      - 247.968 x 197.640 um, 2.16 um inside the die on every side
-     - signoff-10
+     - signoff-12
    * - Layers used for signals
-     - M2 to M7, with 20.2% of the routed wire on M5 to M7
-     - final-08
+     - M2 to M7, with 19.7% of the routed wire on M5 to M7
+     - final-09
    * - Obstructions in the LEF
      - M1 to M7 and the Vt layers, each over the whole macro
-     - final-08
+     - final-09
    * - Left to the modem
      - M8 and M9, for the supply grid only
      -
@@ -167,14 +170,14 @@ Clocks
    * - ``clk``
      - 1017.25 ps (983.04 MHz), 10 ns in shift
      - 21,261 flops and the six SRAM macros
-     - 14.1 / 14.5 fF
+     - 12.6 / 13.0 fF
    * - ``pclk``
      - 5 ns (200 MHz), 10 ns in shift
      - 746 flops (APB registers, interrupt, counter copies and the
        ``pclk`` ends of the crossings)
-     - 6.7 / 7.2 fF
+     - 6.5 / 6.9 fF
 
-The pin capacitances come from the hand-off Liberty of final-08. The two
+The pin capacitances come from the hand-off Liberty of final-09. The two
 clocks are asynchronous. Every crossing between them is synchronized
 inside the block (Minicoy-ICE specification, Clock-domain crossings) and
 bounded at 1.0 ns by the block's own constraints, so the top level needs no
@@ -189,7 +192,7 @@ value, as the sign-off takes it, so that the 5% derates cancel. The
 ``apb`` group includes ``irq``, and the ``scan`` group holds ``scan_in`` and
 ``scan_out`` only, since ``scan_en`` reaches every flop.
 ``scripts/integration_figures.tcl`` measures them, and the figures are from
-final-08.
+final-09.
 
 .. list-table::
    :header-rows: 1
@@ -203,41 +206,41 @@ final-08.
    * - ``fft``
      - ``clk``
      - 115
-     - 323.5 / 346.0 / 358.6
-     - 192.8 / 206.3 / 216.3
+     - 331.1 / 344.7 / 359.3
+     - 198.4 / 207.4 / 216.5
    * - ``est``
      - ``clk``
      - 113
-     - 335.7 / 344.5 / 352.4
-     - 198.0 / 206.3 / 212.8
+     - 329.6 / 343.3 / 349.5
+     - 198.2 / 204.0 / 212.7
    * - ``wht``
      - ``clk``
      - 124
-     - 340.4 / 347.3 / 352.0
-     - 203.3 / 208.4 / 212.8
+     - 339.9 / 345.9 / 352.0
+     - 200.8 / 205.1 / 212.7
    * - ``scan``
      - ``clk``
      - 14
-     - 340.2 / 348.9 / 355.9
-     - 202.7 / 209.5 / 215.8
+     - 339.7 / 347.5 / 356.1
+     - 203.4 / 209.5 / 213.7
    * - ``apb``
      - ``pclk``
      - 159
-     - 196.8 / 206.0 / 211.5
-     - 113.9 / 123.5 / 128.6
+     - 200.2 / 204.7 / 207.6
+     - 117.5 / 121.8 / 124.1
    * - ``scan``
      - ``pclk``
      - 2
-     - 203.3 / 203.4 / 203.5
-     - 120.6 / 120.7 / 120.8
+     - 204.8 / 205.2 / 205.7
+     - 122.5 / 122.9 / 123.3
 
 Each SRAM runs behind a clock gate of its own, which passes the clock only
 in cycles that read or write the bank. The gate sits next to the macro's
 clock pin and has a clock buffer of its own, fed from an early point of
 the register tree, so that the macro is clocked ahead of the registers
 that launch into it (Minicoy-ICE specification, Floorplan and clocking).
-At SS the SRAM clocks arrive 31 to 78 ps ahead of the mean register
-(final-08 and signoff-10).
+At SS the SRAM clocks arrive 31 to 103 ps ahead of the mean register
+(final-09 and signoff-12).
 
 .. list-table::
    :header-rows: 1
@@ -247,29 +250,29 @@ At SS the SRAM clocks arrive 31 to 78 ps ahead of the mean register
      - SS (ps)
      - FF (ps)
    * - ``u_cov_ram0.u_macro``
-     - 300.1
-     - 173.8
+     - 305.2
+     - 179.1
    * - ``u_cov_ram1.u_macro``
-     - 307.2
-     - 179.2
+     - 307.9
+     - 181.1
    * - ``u_est_ram0.u_macro``
-     - 260.3
-     - 153.9
+     - 236.8
+     - 143.1
    * - ``u_est_ram1.u_macro``
-     - 260.7
-     - 156.7
+     - 286.4
+     - 167.8
    * - ``u_fac_ram0.u_macro``
-     - 288.7
-     - 170.8
+     - 279.2
+     - 161.5
    * - ``u_fac_ram1.u_macro``
-     - 303.2
-     - 177.8
+     - 297.9
+     - 172.9
 
-Over all registers, sign-off measured a mean arrival of 338.5 ps on
-``clk`` and 196.5 ps on ``pclk`` at SS, and 202.2 ps and 115.7 ps at FF.
-The skew among the port registers was 20.1 ps on ``clk`` and 15.0 ps on
-``pclk`` at SS, and the worst clock slew at a register was 55.2 ps at TT,
-against the 60 ps limit (signoff-10).
+Over all registers, sign-off measured a mean arrival of 339.3 ps on
+``clk`` and 198.7 ps on ``pclk`` at SS, and 202.5 ps and 116.9 ps at FF.
+The skew among the port registers was 20.0 ps on ``clk`` and 9.0 ps on
+``pclk`` at SS, and the worst clock slew at a register was 58.0 ps at TT,
+against the 60 ps limit (signoff-12).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -328,7 +331,7 @@ after the 31 ps setup uncertainty.
 
 For example, the FFT's output register must deliver ``fft_data`` at the
 pin within 458 ps of the moment the same ``clk`` edge reaches the block's
-registers, which is about 339 ps after the pin at SS (signoff-10). If the
+registers, which is about 339 ps after the pin at SS (signoff-12). If the
 top's tree reaches that FFT register 50 ps earlier than the block's
 registers, the FFT gains 50 ps for setup. Its clock to output and wire
 must then take at least 50 ps at every corner, because the block's hold
@@ -339,13 +342,13 @@ insertion delays above. The hand-off Liberty carries the clock tree paths
 of ``clk`` and ``pclk`` for the top's clock tree tool.
 
 Every input was timed as driven by ``BUFx4_ASAP7_75t_L`` and every output
-as loaded with 5 fF. In the hand-off Liberty of final-08 the other inputs
-present 0.71 to 2.39 fF at SS, and the unread inputs
+as loaded with 5 fF. In the hand-off Liberty of final-09 the other inputs
+present 0.70 to 2.77 fF at SS, and the unread inputs
 (``apb_pwdata[31:20]`` and ``test_mode``) present none. A stronger driver
 or a smaller load only helps, and a weaker one must be timed with the
 Liberty, which has no driver built in.
 
-In signoff-10, with one corner loaded at a time, the tightest port paths
+In signoff-12, with one corner loaded at a time, the tightest port paths
 were the following.
 
 .. list-table::
@@ -357,23 +360,27 @@ were the following.
      - Corner
      - Slack
    * - Input setup
-     - ``wht_ready`` to ``u_whiten_out.port_valid``
+     - ``wht_ready`` to ``u_whiten_out.send_column[0]``
      - SS
-     - +10.5 ps
+     - +1.2 ps
    * - Output setup
      - ``u_cdc.clk_running`` to ``est_ready``
      - SS
-     - +62.4 ps
+     - +87.2 ps
    * - Input hold
-     - ``apb_pwdata[8]`` to ``u_cdc.mem_hold[8]``
+     - ``apb_pwdata[2]`` to ``u_apb_regs.carrier_width[0][2]``
      - FF
-     - +5.95 ps
+     - +15.95 ps
    * - Output hold
-     - ``apb_prdata[6]`` register to ``scan_out[7]``
+     - ``irq`` register to ``irq``
      - FF
-     - +50.0 ps
+     - +48.2 ps
 
-The input paths are also the block's worst setup and hold paths.
+The input setup path is also the block's worst setup path. For input hold,
+``scan_in[4]`` to the scan input of ``fac_ram_wdata[85]`` ties with the
+path in the table. The block's worst hold path, +5.04 ps at FF, lies
+inside it (``u_whiten_out.slot_column[0][164]`` to the scan input of
+``u_whiten_out.slot_column[2][140]``).
 
 Resets
 ------
@@ -467,13 +474,13 @@ crosses a clock and none has a lockup latch. Chain k runs from
      - 746
      - true, after 746 shift clocks
 
-The chains are from final-08. Each stage passes its inverted output
+The chains are from final-09. Each stage passes its inverted output
 (``QN``) to the next, so a chain with an odd number of flops returns its
 input inverted. In the shift mode both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1. The clock gates take their test enable
 from ``scan_en``, so every register is clocked during shift. ``test_mode``
 has no reader and only marks the mode. The scan shift simulation of the
-final-08 netlist (``make checks``) shifted all eight chains bit for bit,
+final-09 netlist (``make checks``) shifted all eight chains bit for bit,
 with ``rst_n`` and ``presetn`` held high.
 
 The modem's test controller must do the following.
@@ -488,8 +495,8 @@ The modem's test controller must do the following.
 * Expect chains 1, 2, 4, 5 and 6 to return their data inverted, and
   chains 0, 3 and 7 true.
 
-In signoff-10 the shift mode had +302.3 ps of setup slack at SS and
-+5.95 ps of hold at FF. The project has run no capture cycle and no test
+In signoff-12 the shift mode had +365.7 ps of setup slack at SS and
++5.04 ps of hold at FF. The project has run no capture cycle and no test
 pattern, only the shift.
 
 Power
@@ -520,18 +527,18 @@ comes from a simulation without cell delays, so glitch power is left out.
      - 13.0
      - estimate, see below
    * - Total
-     - 46.6
-     - 1,753 nJ over the window, 74.0 mA at 0.63 V
+     - 46.5
+     - 1,750 nJ over the window, 73.9 mA at 0.63 V
 
-The figures are from signoff-10 on pass 8. The SRAM figure has two parts.
+The figures are from signoff-12 on pass 9. The SRAM figure has two parts.
 The typical-only fakeram Liberty gives 2.0 mW for the six macros, whose
 clocks run only in the cycles that read or write them. The sign-off adds
 the assumed 1.5 mW for each 256x64 macro and 2.5 mW for each 256x128
 macro at full access rate, 11.0 mW in all. Both parts are estimates, and
 together they may count the SRAM access power twice. Without the assumed
 11.0 mW, the cells and the SRAM
-models give 23.2 mW of internal power, 9.3 mW of switching power and
-3.1 mW of leakage.
+models give 23.2 mW of internal power, 9.4 mW of switching power and
+3.0 mW of leakage.
 
 The static IR drop inside the block was computed at that power with every
 M7 strap held at the ideal supply. The limit is 3% a rail, shared between
@@ -548,15 +555,15 @@ M7 straps.
      - Worst place
      - Left for the modem's grid
    * - ``VDD``
-     - 5.69 mV, 0.90%
-     - ``clkbuf_5_20__f_clk_regs`` (185.2, 46.2 um)
-     - 13.21 mV, 2.10% of 0.63 V
+     - 6.80 mV, 1.08%
+     - ``clkbuf_5_20__f_clk_regs`` (185.1, 46.2 um)
+     - 12.10 mV, 1.92% of 0.63 V
    * - ``VSS``
-     - 3.18 mV, 0.51%
-     - ``clkbuf_leaf_289_clk_regs`` (160.4, 13.0 um)
-     - 15.72 mV, 2.49% of 0.63 V
+     - 4.01 mV, 0.64%
+     - ``clkbuf_leaf_290_clk_regs`` (160.4, 13.5 um)
+     - 14.89 mV, 2.36% of 0.63 V
 
-The drops are from signoff-10 and rest on the SRAM power estimates above.
+The drops are from signoff-12 and rest on the SRAM power estimates above.
 
 Estimates
 ---------
@@ -583,13 +590,16 @@ Open items
 
 The top level should know the following.
 
-* Hold at FF passes by 5.95 ps inside the block (signoff-10), at the
-  input ``apb_pwdata[8]``. Hold inside a block can read a few ps worse in
+* Setup at SS passes by 1.2 ps (signoff-12), on the input ``wht_ready``.
+  Its 407 ps budget has no room left, so a receiver that drives
+  ``wht_ready`` later than the budget makes the block fail setup.
+* Hold at FF passes by 5.04 ps inside the block (signoff-12), on a scan
+  path in ``u_whiten_out``. Hold inside a block can read a few ps worse in
   flat timing at the top than alone, so the top should check hold flat
   at FF with the netlist and SPEF.
-* The DRC deck ran on 110 of the die's 546 windows, and the 49,753
-  markers of the 16 rules that stock blocks also break were not judged
-  (signoff-10).
+* The DRC deck ran on 110 of the die's 546 windows, and the 49,212
+  markers of the 15 rules that stock blocks also break were not judged
+  (signoff-12).
 * The kit has no antenna rules and no LVS deck, so antennas were not
   checked and LVS traced metal to the cell pins without extracting
   devices.
@@ -614,9 +624,9 @@ minutes. ``TOPLEVEL_BUILD`` (default ``build/minicoy_ice``) and
 The budgets of the table above become input and output delays on two
 virtual clocks, ``clk_top`` and ``pclk_top``, which stand for the
 neighbours' registers. Their latency is the block's mean register
-arrival, measured in the flat session of each corner (338.50 ps on
-``clk`` and 196.48 ps on ``pclk`` at SS, 202.15 ps and 115.65 ps at FF, in
-toplevel-06, within 0.1 ps of the figures above), so every budget counts
+arrival, measured in the flat session of each corner (339.29 ps on
+``clk`` and 198.64 ps on ``pclk`` at SS, 202.52 ps and 116.89 ps at FF, in
+toplevel-07, within 0.1 ps of the figures above), so every budget counts
 from where the block was closed to it. The resets are bounded at
 1.0 ns with no hold check, ``scan_en`` and ``test_mode`` are held at 0,
 and the drivers, loads and uncertainties are the block's. In the flat
@@ -624,11 +634,13 @@ session the block's cells and nets carry its own 5% derates (10% on the
 SRAMs). The model session adds none, because a timing model must bring
 the block's OCV in its arcs.
 
-Note that the flat port slacks here read lower than the block's own
-figures (``est_ready`` +40.65 ps at SS in toplevel-06 against +62.4 ps in
-signoff-10). The top puts the neighbours at the nominal mean arrival,
-while the block's constraints count from a reference register whose
-arrival is derated with the path, late for setup and early for hold.
+Note that the flat port slacks here differ from the block's own figures,
+lower at the outputs and higher at the inputs (at SS in toplevel-07,
+``est_ready`` +65.23 ps against +87.2 ps in signoff-12, and ``wht_ready``
++25.63 ps against +1.2 ps). The top puts the neighbours at the nominal
+mean arrival, while the block's constraints count from a reference
+register whose arrival is derated with the path, late for setup and early
+for hold.
 
 The comparison is made port by port. The model's slack minus the flat
 slack must lie between -10 and +2 ps. The model comes from the same
@@ -645,8 +657,8 @@ unreadable report. ``make check-toplevel-selftest`` shows each of these
 on bad inputs, among them a setup view whose ``est_ready`` arc was made
 30 ps faster.
 
-The table gives the committed views of release 1.2, built from final-08,
-judged with the SS and FF parasitics of signoff-11 (run toplevel-06). Slacks
+The table gives the committed views of release 1.3, built from final-09,
+judged with the SS and FF parasitics of signoff-12 (run toplevel-07). Slacks
 are in ps, and the difference is model minus flat, so a positive one is
 optimistic.
 
@@ -666,103 +678,103 @@ optimistic.
    * - ``fft``
      - in
      - 115
-     - 269.49
-     - 274.17
-     - -4.68
-     - 34.79
-     - 36.38
-     - -1.59
+     - 269.92
+     - 274.37
+     - -4.45
+     - 42.32
+     - 43.70
+     - -1.38
    * - ``est``
      - in
      - 111
-     - 196.62
-     - 201.50
-     - -4.88
-     - 40.87
-     - 42.92
-     - -2.05
+     - 214.54
+     - 219.48
+     - -4.94
+     - 44.70
+     - 46.14
+     - -1.44
    * - ``est``
      - out
      - 1
-     - 37.97
-     - 40.65
-     - -2.68
-     - 44.34
-     - 44.58
-     - -0.24
+     - 63.21
+     - 65.23
+     - -2.02
+     - 35.99
+     - 36.70
+     - -0.71
    * - ``wht``
      - in
      - 1
-     - 30.51
-     - 34.74
-     - -4.23
-     - 53.34
-     - 55.23
-     - -1.89
+     - 22.42
+     - 25.63
+     - -3.21
+     - 50.46
+     - 50.22
+     - +0.24
    * - ``wht``
      - out
      - 112
-     - 214.95
-     - 218.48
-     - -3.53
-     - 43.55
-     - 43.38
-     - +0.17
+     - 206.22
+     - 208.75
+     - -2.53
+     - 39.53
+     - 39.95
+     - -0.42
    * - ``apb_*``, ``irq``
      - in
      - 35
-     - 1550.60
-     - 1552.81
-     - -2.21
-     - 14.76
-     - 14.47
-     - +0.29
+     - 1703.08
+     - 1704.91
+     - -1.83
+     - 25.19
+     - 24.70
+     - +0.49
    * - ``apb_*``, ``irq``
      - out
      - 34
-     - 2132.59
-     - 2134.64
-     - -2.05
-     - 41.03
-     - 42.77
-     - -1.74
+     - 2156.88
+     - 2159.01
+     - -2.13
+     - 38.56
+     - 40.07
+     - -1.51
    * - ``rst_n``, ``presetn``
      - in
      - 2
-     - 913.08
-     - 916.46
-     - -3.38
+     - 911.33
+     - 915.03
+     - -3.70
      - no check
      -
      -
    * - ``scan_in``, ``scan_out``
      - in
      - 8
-     - 190.81
-     - 195.66
-     - -4.85
-     - 23.77
-     - 23.36
-     - +0.41
+     - 186.30
+     - 191.14
+     - -4.84
+     - 28.54
+     - 29.84
+     - -1.30
    * - ``scan_in``, ``scan_out``
      - out
      - 8
-     - 175.01
-     - 178.89
-     - -3.88
-     - 40.28
-     - 42.02
-     - -1.74
+     - 222.97
+     - 225.88
+     - -2.91
+     - 48.16
+     - 48.29
+     - -0.13
 
 Each model and flat figure is the worst over the interface's ports, and
 the two can come from different ports. Port by port the model lies
-between 4.93 ps pessimistic and 1.26 ps pessimistic at SS setup, and
-between 2.08 ps pessimistic and 1.13 ps optimistic at FF hold
-(toplevel-06, ``TOPLEVEL PASS: 19 judged interface checks``). The FF
+between 4.95 ps pessimistic and 1.42 ps pessimistic at SS setup, and
+between 1.65 ps pessimistic and 0.98 ps optimistic at FF hold
+(toplevel-07, ``TOPLEVEL PASS: 19 judged interface checks``). The FF
 view's input hold arcs are measured with a driven clock pin (Hand-off
-views). Measured with an ideal edge, as pass 8's first views were, seven
-``pclk`` inputs read up to 2.15 ps optimistic and failed the check
-(toplevel-05). Views written by ``write_timing_model`` alone, as the 1.0 views
+views). Measured with an ideal edge, as the first views of pass 8 were,
+seven ``pclk`` inputs read up to 2.15 ps optimistic and failed the check
+(toplevel-05, on final-08). Views written by ``write_timing_model`` alone, as the 1.0 views
 were, fail the same comparison at every timed port (toplevel-01). The 1.0
 views were optimistic
 by 7.9 to 40.2 ps at SS setup and 8.9 to 32.5 ps at FF hold, and by
@@ -773,8 +785,8 @@ The flat figures are positive at both corners, so the block meets its
 budgets at the top. The SS view can be used for setup and the FF view for
 hold. Neither view serves the
 other check. The FF view's outputs carry the shortest paths, so setup at
-FF with it reads up to 255 ps too good, and the SS view's outputs carry
-the longest, so hold at SS reads up to 319 ps too good (toplevel-06). The ``shift`` mode has no Liberty and is
+FF with it reads up to 238 ps too good, and the SS view's outputs carry
+the longest, so hold at SS reads up to 309 ps too good (toplevel-07). The ``shift`` mode has no Liberty and is
 not compared. ``apb_pready`` (tied), ``apb_pwdata[31:20]`` and
 ``test_mode`` (unread) and ``scan_en`` (held) have no timed path in either
 view. The neighbours' own OCV and the top's wires are not modelled.
@@ -860,11 +872,11 @@ An output table is shifted so that it gives the derated figure at the
 constraints' load of 5 fF. A constraint is a single value, and the
 correction stops the build if the value measured without derates differs
 from the model's by more than 0.05 ps, since the two must describe the
-same path. For example, ``est_ready`` in the SS view of final-08 rises
-756.6 ps after the clock edge once the driver's own 19.73 ps is taken off,
-where ``write_timing_model`` wrote 710.2 ps at 5 fF. In the FF view its
-rising arc is 244.1 ps at 5 fF, the shortest path with the early derate,
-in place of the 480.0 ps of the longest path that ``write_timing_model``
+same path. For example, ``est_ready`` in the SS view of final-09 rises
+734.1 ps after the clock edge once the driver's own 18.30 ps is taken off,
+where ``write_timing_model`` wrote 689.3 ps at 5 fF. In the FF view its
+rising arc is 237.1 ps at 5 fF, the shortest path with the early derate,
+in place of the 455.9 ps of the longest path that ``write_timing_model``
 wrote.
 
 The choice of clock edge matters for about 12 ps at ``est_ready`` at SS
@@ -892,5 +904,5 @@ clock pin inside the block (``-reference_pin``), so it must be read with
 the block's netlist.
 
 The LEF and the two Liberty files committed in ``views/`` are those of
-final-08, release 1.2. The LEF is the same file as in 1.0 and 1.1, and the
-two Liberty files replace theirs.
+final-09, release 1.3. The LEF is the same file as in releases 1.0 to 1.2,
+and the two Liberty files replace theirs.
