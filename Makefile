@@ -139,13 +139,17 @@ check-floorplan-case: $(BUILD)/$(CHECK_STAGE).odb scripts/check_floorplan.tcl te
 
 # Die and pins of release 1.0, listed from its committed abstract. The
 # floorplan places every pin from the list and check-floorplan compares.
+# Release 1.0 drew clk and pclk 0.048 um wide on M5, twice the minimum
+# width, which the kit's rule M5.W.3 forbids (no M5 width that is an even
+# multiple of the minimum); they keep their centres and are one track wide.
 RELEASE_LEF_COMMIT := e88cb41
+RELEASE_PIN_WIDTHS := clk=0.024 pclk=0.024
 release-pins:
 	@mkdir -p $(BUILD)
 	git show $(RELEASE_LEF_COMMIT):views/$(TOP).lef > $(BUILD)/release.lef
 	$(PYTHON) scripts/release_pins.py $(BUILD)/release.lef \
 	  --source "the abstract of release 1.0 (views/$(TOP).lef at commit $(RELEASE_LEF_COMMIT))" \
-	  > flow/$(TOP)/release_pins.txt
+	  $(addprefix --width ,$(RELEASE_PIN_WIDTHS)) > flow/$(TOP)/release_pins.txt
 
 early: $(BUILD)/$(CHECK_STAGE).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/$(TOP).early
