@@ -12,7 +12,14 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+# The M2 to M5 via stacks leave an M3 pad 90 nm across and 28 nm tall,
+# with a 80 nm wide part 34 nm tall. An M3 wire on the track beside a pad
+# must keep 25 nm from the pad's short edges (design rule manual, M3.S.2),
+# while the router keeps only 18 nm. At an offset of 0.3 um the VSS pads
+# lay 21 nm from the wire on the track to their left. At 0.308 um the VSS
+# pads' left edges lie 29 nm from that wire and the VDD pads' 5 nm, which
+# blocks that track, with 31 nm on their right.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.308
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $top_strap_width -spacing 0.544 -pitch $top_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
