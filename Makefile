@@ -36,7 +36,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn gpl place cts route extract eco final gds image check-floorplan check-floorplan-case release-pins early signoff-sources ci signoff clean-flow FORCE
+.PHONY: synth floorplan pdn gpl place cts route extract eco final gds image check-floorplan check-floorplan-case metal-rules check-metal-rules-case release-pins early signoff-sources ci signoff clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -151,6 +151,26 @@ release-pins:
 	  --source "the abstract of release 1.0 (views/$(TOP).lef at commit $(RELEASE_LEF_COMMIT))" \
 	  $(addprefix --width ,$(RELEASE_PIN_WIDTHS)) > flow/$(TOP)/release_pins.txt
 
+# Own metal rules (rules/metal.drc): W.3 of M4 to M7 and the short-edge
+# spacings of M2 and M3, over the whole die. signoff's drc check runs the
+# deck on the final GDS; metal-rules runs it on any GDS and counts the
+# markers, and check-metal-rules-case holds it to its bad and good cases.
+METAL_RULES_GDS ?= $(BUILD)/final.gds
+METAL_RULES_DIR := build/metal_rules
+metal-rules: rules/metal.drc scripts/metal_rules_case.py
+	@mkdir -p $(METAL_RULES_DIR)
+	klayout -b -r rules/metal.drc -rd input=$(abspath $(METAL_RULES_GDS)) -rd top_cell=$(TOP) \
+	  -rd report=$(abspath $(METAL_RULES_DIR))/die.lyrdb > $(METAL_RULES_DIR)/die.log 2>&1 || { cat $(METAL_RULES_DIR)/die.log; exit 1; }
+	@$(PYTHON) scripts/metal_rules_case.py --count $(METAL_RULES_DIR)/die.lyrdb > $(METAL_RULES_DIR)/die.txt; \
+	  status=$$?; cat $(METAL_RULES_DIR)/die.txt; exit $$status
+
+check-metal-rules-case: rules/metal.drc tests/cases/metal_rules/layout.py scripts/metal_rules_case.py
+	@mkdir -p $(METAL_RULES_DIR)
+	klayout -b -r tests/cases/metal_rules/layout.py -rd gds=$(METAL_RULES_DIR)/cases.gds -rd cases=$(METAL_RULES_DIR)/cases.txt
+	klayout -b -r rules/metal.drc -rd input=$(abspath $(METAL_RULES_DIR))/cases.gds -rd top_cell=metal_rules \
+	  -rd report=$(abspath $(METAL_RULES_DIR))/cases.lyrdb > $(METAL_RULES_DIR)/cases.log 2>&1 || { cat $(METAL_RULES_DIR)/cases.log; exit 1; }
+	$(PYTHON) scripts/metal_rules_case.py $(METAL_RULES_DIR)/cases.txt $(METAL_RULES_DIR)/cases.lyrdb
+
 early: $(BUILD)/$(CHECK_STAGE).odb
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(BUILD)/$(CHECK_STAGE).odb --out build/signoff/$(TOP).early
 
@@ -161,12 +181,13 @@ signoff-sources:
 
 # The README's test command: the sources' sign-off, then the flow through
 # global placement with its checks and the early sign-off of the placed
-# database.
+# database, then the own metal rules deck on its cases.
 ci:
 	@passed=0; failed=0; \
 	  if $(MAKE) signoff-sources; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  if $(MAKE) gpl check-floorplan check-floorplan-case early CHECK_STAGE=gpl; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  if $(MAKE) check-metal-rules-case; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
 
