@@ -109,12 +109,17 @@ abuts the west edge, which is what its short input budget assumes.
      - 4
      - x = 123.132, 125.148, 127.164 and 129.132
 
-A signal pin is 0.024 um wide and reaches 0.084 um into the macro. Pins sit
-on every second routing track, a pitch of 0.096 um on the 0.048 um tracks
-of M4 and M5. The ``clk`` and ``pclk`` pins are 0.048 um wide, twice a signal
-pin, and each has a free track on either side. The four clock and reset
-pins sit in the middle of the south edge, about 2 um apart, and no other
-pin comes within 4 um of them. The full list of pins and their directions
+A signal pin is 0.024 um wide, the minimum width of M4 and M5, and reaches
+0.084 um into the macro. Pins sit on every second routing track, a pitch
+of 0.096 um on the 0.048 um tracks of M4 and M5. In release 1.3 the
+``clk`` and ``pclk`` pins are 0.048 um wide, twice a signal pin, with a
+free track on either side. That width breaks the kit's rule M5.W.3, which
+allows no M5 width that is an even multiple of the minimum (Open items).
+The flow now draws both pins 0.024 um wide on the same centres; no
+release has been built with them yet. A wire that the top level brings to
+a pin on M5 must be an odd number of minimum widths wide. The four clock and reset pins sit in the middle of
+the south edge, about 2 um apart, and no other pin comes within 4 um of
+them. The full list of pins and their directions
 is in Minicoy-ICE interface, section Ports.
 
 Supply
@@ -597,9 +602,19 @@ The top level should know the following.
   path in ``u_whiten_out``. Hold inside a block can read a few ps worse in
   flat timing at the top than alone, so the top should check hold flat
   at FF with the netlist and SPEF.
-* The DRC deck ran on 110 of the die's 546 windows, and the 49,212
-  markers of the 15 rules that stock blocks also break were not judged
-  (signoff-12).
+* Release 1.3's GDS breaks two rules of the kit that its sign-off did
+  not find. M5.W.3 at the ``clk`` and ``pclk`` pins, which are two minimum
+  widths wide (Pins). M3.S.2 at the core grid's M2 to M5 via stacks of
+  ``VSS``: their M3 pads stood 21 nm from the wires of usable M3 tracks,
+  where the rule asks 25 nm. The sign-off's DRC deck ran on 110 of the
+  die's 546 windows, does not find short-edge gaps on M2 and M3, and the
+  49,212 markers of the 15 rules that stock blocks also break were not
+  judged (signoff-12). The flow now narrows both pins and moves the core
+  grid's M5 straps 8 nm, and an own deck measures these rules over the
+  whole die (Project sign-off checks, Metal rules over the whole die).
+  The routed database of the next pass has no marker of them (route-10),
+  but that pass is not yet finished or signed off, so the GDS to merge at
+  the top is still 1.3's.
 * The kit has no antenna rules and no LVS deck, so antennas were not
   checked and LVS traced metal to the cell pins without extracting
   devices.

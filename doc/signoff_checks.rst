@@ -2,7 +2,8 @@ Project sign-off checks
 =======================
 
 ``minicoy_ice`` is signed off by the ``signoff`` command together with three
-short checks of our own. They cover what the command leaves to the project:
+short checks of our own and an own rules deck that the command runs
+(Metal rules over the whole die). They cover what the command leaves to the project:
 the scan chains of the final netlist, unknown outputs after reset in the
 RTL, and the floorplan, threshold-voltage and clock targets of the
 specification that the command does not measure. ``make signoff`` runs them
@@ -149,6 +150,49 @@ SDC is read, since OpenSTA cannot be asked for the limit afterwards. At
 present neither SDC sets one, and the item prints as N/A with that reason
 while the worst clock slews are still reported.
 
+Metal rules over the whole die
+------------------------------
+
+The kit has no sign-off deck, and the ``signoff`` command's drc check runs
+the flow's KLayout deck on a sample of the die's 10 um windows, 110 of
+546 for this die, which a seed draws. That deck codes the spacing rules of
+M1 to M3 at short edges (design rule manual, M1-M3 rules S.2 to S.5) so
+that it drops each marker that touches an edge outside the rule's class,
+which leaves tip-to-side and tip-to-tip gaps unmarked. ``rules/metal.drc``
+measures these rules, and W.3 of M4 to M7, over the whole die. The
+command runs it in the same drc check as an own deck (``[decks]`` in
+``signoff/minicoy_ice.toml``), and each of its rules is an item
+``own/metal/RULE`` that allows no marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rules
+     - Measured
+   * - M4.W.3 to M7.W.3
+     - a width across the routing direction of two, four and so on
+       minimum widths, up to the layer's maximum width, between two facing
+       edges of one shape (M4 and M6 run horizontally, M5 and M7
+       vertically); pin shapes count as metal
+   * - M2.S.2, M3.S.2
+     - 25 nm from an edge of 36 nm or less to a facing edge over 36 nm
+   * - M2.S.3, M3.S.3
+     - 27 nm between two facing edges of 24 to 36 nm
+   * - M2.S.4, M3.S.4
+     - 31 nm between two facing edges under 24 nm
+   * - M2.S.5, M3.S.5
+     - 31 nm from an edge under 24 nm to a facing one of 24 to 36 nm
+
+Edges face each other where their projections overlap; corner to corner
+spacing is left to the kit's deck. M1 is not measured: the kit's own cells
+break its short-edge rules, and the flow routes no signal on M1. ``make
+metal-rules`` runs the deck on any GDS (``METAL_RULES_GDS``, default
+``build/minicoy_ice/final.gds``) and counts the markers of each rule in
+``build/metal_rules/die.txt``. ``make check-metal-rules-case``, part of
+``make ci``, runs it on the bad and good shapes that
+``tests/cases/metal_rules/layout.py`` writes (Bad inputs).
+
 Bad inputs
 ----------
 
@@ -156,6 +200,16 @@ Bad inputs
 when every one makes its check fail with the lines given in the case's
 ``.expect`` file. The square case is built at run time from its netlist by
 ``square_block.tcl``, database and parasitics alike.
+
+The metal rules deck has its own cases. ``tests/cases/metal_rules/layout.py``
+writes 19 bad shapes and 23 good ones: every even and odd width from one to
+five minimum widths on M4 to M7, the two-track M5 clock pin of release 1.3
+under a one-track wire, and on M2 and M3 a 30 nm stub and a via stack's pad
+beside a long wire, two stubs on next tracks and two line ends on one
+track, each at a failing and at a passing distance. ``make
+check-metal-rules-case`` passes only when each bad shape is marked by its
+own rule and nothing else is marked; with M2.S.2 and M3.S.2 set at 20 nm
+instead of 25 nm, the two stack pad cases go unmarked and it fails.
 
 .. list-table::
    :header-rows: 1

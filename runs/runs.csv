@@ -83,3 +83,8 @@ eco-07,2026-12-27,ECO of pass 9 on its extraction (+19.1 ps setup and 0.0 ps hol
 final-09,2026-12-27,fill and extraction of pass 9 after the ECO (setup -0.43 ps with both corners and +1.22 ps at SS alone; hold +5.04 ps at FF; trim swapped no cell),0.0,0.0,0.0,0,0,26331
 signoff-12,2026-12-27,signoff run --record on pass 9 at ea75f5a (SIGNOFF PASS: 29 passed; CHECKS PASS; 1866 hold cells; clock slew at TT 58.0 ps; power 46.5 mW; 12 threads),1.2,0.0,5.04,0,0,26331
 toplevel-07,2026-12-27,top-level check of pass 9's committed views on signoff-12's SPEF (TOPLEVEL PASS: 19 judged interface checks),,,,,,
+synth-11,2026-12-27,synthesis of pass 10: build of the layout rule fixes at 010cc58 from scratch (12 threads; RTL of e4e5af7),,,,,,23124
+place-10,2026-12-27,placement of pass 10 (clk and pclk pins 0.024 um wide; core M5 straps at 0.308 um; 12 threads; equal to place-09),-43.3,-2667.6,0.0,,,25879
+cts-14,2026-12-27,clock stage of pass 10 (79 leaf buffers to BUFx12; 60 hold cells; equal to cts-13),-19.1,-313.6,-5.6,,,26285
+route-10,2026-12-27,detailed route of pass 10 (no global-route overflow; setup -0.94 ps and hold +4.20 ps on global-route parasitics; 0 violations; own metal rules deck 0 markers over the whole die; extraction +15.54 ps setup and -2.43 ps hold),-0.9,-2.6,0.0,0,0,26322
+signoff-13,2026-12-27,signoff run --only drc --seed 2 on route-10's GDS and database (drc passed: own metal deck 12 rules and no marker; kit deck 0 judged markers on 110 of 546 windows; SIGNOFF PARTIAL),,,,,0,

@@ -48,6 +48,44 @@ in a clean checkout of commit 8ac648e, which records it, beside the
 locked limits, at the default thread count. Its stages have the inputs of
 e4e5af7.
 
+## Layout rules that release 1.3 breaks
+
+Release 1.3's GDS breaks two rules of the kit's design rule manual that
+its sign-off did not find, and no release that mends them has been
+built yet.
+
+- M5.W.3, no M5 width that is an even multiple of the minimum width: the
+  `clk` and `pclk` pins, 0.048 um wide since release 1.0, at (125.148,
+  0.084) and (127.164, 0.084) um. The sign-off's drc check runs the
+  kit's deck on a fifth of the die's windows, and only `--seed 2` draws
+  these.
+- M3.S.2, 25 nm from a short edge (36 nm or less) to a longer one: the M3
+  pads of the core grid's M2 to M5 via stacks on `VSS`, 28 and 34 nm
+  tall, stood 21 nm from the wires of usable M3 tracks, and the router
+  keeps 18 nm. The kit's deck as the sign-off runs it drops such markers.
+
+The flow now draws both pins 0.024 um wide on their centres (0d133b0)
+and moves the core grid's M5 straps 8 nm right, which puts every VSS pad
+29 nm from the nearest usable track's wire and every VDD pad 31 nm on its
+open side (010cc58). An own deck, `rules/metal.drc`, measures M4.W.3 to
+M7.W.3 and the short-edge spacings M2 and M3 S.2 to S.5 over the whole
+die; `signoff run` runs it in its drc check (items `own/metal/RULE`), and
+`make check-metal-rules-case` holds it to 19 bad and 23 good shapes
+(5b89e42; Project sign-off checks, Metal rules over the whole die). M1
+is not measured, since the kit's cells break its short-edge rules.
+
+Pass 10 builds the fix from scratch at twelve threads in a clean clone
+of 010cc58. Its placement and clock stage match pass 9's to the
+picosecond (route-10). On its routed database the own deck found no
+marker over the whole die. Raised to 30 nm, its M3.S.2 marks 5,630
+places, 5,627 of them a wire edge 29 nm from a moved VSS pad, on tracks
+that lay 21 nm from the pads at the old offset (route-10). The
+sign-off's drc check passed on the same GDS with `--seed 2`, the own
+deck included (signoff-13, `--only drc`, so not signed off). This machine runs the stages about 1.5 times slower
+than pass 9's, so the ECO, the hand-off views and the sign-off of pass
+10 did not fit in the session that started it; release 1.3 stays the
+signed-off release, with the faults above.
+
 ## Earlier releases
 
 Release 1.2 is pass 8 of commit fb8ba71 (route-08), recorded at 4eb5c3f
@@ -170,7 +208,7 @@ command; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), then the flow through global placement with the floorplan check and the early sign-off |
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), then the flow through global placement with the floorplan check and the early sign-off, then the own metal rules deck on its cases |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make bench` | builds and runs the twelve bench runs in Verilator |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `route`, `final` | one flow stage each, database under `build/minicoy_ice/` |
@@ -182,7 +220,9 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make dead-registers` | after `make synth`, lists the registers that no output port or macro input depends on |
 | `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
-| `make release-pins` | lists the die and pins of the release 1.0 abstract in `flow/minicoy_ice/release_pins.txt`, which the floorplan places and `check-floorplan` compares |
+| `make metal-rules` | the own metal rules deck (`rules/metal.drc`) over the whole die of `METAL_RULES_GDS` (default the final GDS), with the markers of each rule in `build/metal_rules/die.txt` |
+| `make check-metal-rules-case` | the same deck on the bad and good shapes of `tests/cases/metal_rules`, each bad one marked by its rule alone |
+| `make release-pins` | lists the die and pins of the release 1.0 abstract in `flow/minicoy_ice/release_pins.txt`, with `clk` and `pclk` one track wide, which the floorplan places and `check-floorplan` compares |
 | `make hold-count` | the hold buffers of `final.odb` by stage (against `cts.odb`, `route.odb` and `eco.odb`) and by the class of the endpoints they serve; each pass's count is kept in `runs/hold_buffers/` |
 | `make excerpts` | the five worst setup paths at SS and hold paths at FF in both modes, the clock gate checks and the wiring by layer, from `final.odb` and its SPEF (`EXCERPT_SPEF_ss`, `EXCERPT_SPEF_ff`), one session per corner and mode; kept in `runs/excerpts/` |
 | `make reports-selftest` | both reports on their bad inputs, which must fail |
