@@ -115,8 +115,9 @@ of 0.096 um on the 0.048 um tracks of M4 and M5. In release 1.3 the
 ``clk`` and ``pclk`` pins are 0.048 um wide, twice a signal pin, with a
 free track on either side. That width breaks the kit's rule M5.W.3, which
 allows no M5 width that is an even multiple of the minimum (Open items).
-The flow now draws both pins 0.024 um wide on the same centres; no
-release has been built with them yet. A wire that the top level brings to
+The flow now draws both pins 0.024 um wide on the same centres. The
+abstract that pass 10 built with them differs from 1.3's in these two
+rectangles only (route-10); it is not yet signed off or committed. A wire that the top level brings to
 a pin on M5 must be an odd number of minimum widths wide. The four clock and reset pins sit in the middle of
 the south edge, about 2 um apart, and no other pin comes within 4 um of
 them. The full list of pins and their directions
@@ -612,9 +613,9 @@ The top level should know the following.
   judged (signoff-12). The flow now narrows both pins and moves the core
   grid's M5 straps 8 nm, and an own deck measures these rules over the
   whole die (Project sign-off checks, Metal rules over the whole die).
-  The routed database of the next pass has no marker of them (route-10),
-  but that pass is not yet finished or signed off, so the GDS to merge at
-  the top is still 1.3's.
+  The routed and the final GDS of pass 10 have no marker of them
+  (route-10), but that pass is not yet signed off, so the GDS and views
+  to use at the top are still 1.3's.
 * The kit has no antenna rules and no LVS deck, so antennas were not
   checked and LVS traced metal to the cell pins without extracting
   devices.

@@ -31,13 +31,26 @@ routing     4,151 s   26.6 GB  no global-route overflow, 0 router violations;
                                setup -0.94 ps, hold +4.20 ps on global-route
                                parasitics
 extract     235 s     3.6 GB   setup +15.54 ps, hold -2.43 ps
+ECO         7,096 s   29.8 GB  1 clock leaf split, rerouted and extracted;
+                               then 85 hold cells, full reroute, 0 router
+                               violations
+finish      381 s     4.1 GB   setup +4.68 ps, hold +6.25 ps with both corners
+                               loaded
+trim        285 s     2.4 GB   no cell to SLVT (setup +5.25 ps at SS alone),
+                               hold +6.25 ps at FF alone
+stream      28 s      0.9 GB   final.gds, 170 cells
 ==========  ========  =======  =================================================
 
 Slacks are the flow's. Placement and the clock stage give pass 9's
 figures to the picosecond: the pins keep their centres, and the M5
 straps do not reach the placement, which sees only the rails. The route
 extraction reads 3.6 ps less setup than pass 9's (+19.1 ps) and 2.4 ps
-of hold to repair, which pass 9 did not have. The stages took about 1.5
+of hold to repair, which pass 9 did not have. After the ECO's two full
+reroutes the worst setup path is again ``wht_ready`` to
+``u_whiten_out.send_column[0]``, at +4.68 ps with both corners loaded and
++5.25 ps at SS alone (pass 9: -0.43 ps and +1.22 ps), and the worst hold
+path at FF runs from ``cov_ram_wdata[9]`` to ``u_cov_ram1.u_macro`` at
++6.25 ps (pass 9: +5.04 ps). The stages took about 1.5
 times pass 9's time (routing 4,151 s against 2,779 s, the clock stage
 890 s against 523 s with nothing else running). The placement ran for
 part of its time beside a KLayout run of the kit's whole deck on the
@@ -85,3 +98,39 @@ those unjudged rules, the spacing rules of M4 and M5 that the technology
 LEF does not give the router had markers in these windows: M4.S.3 30,
 M4.S.4 22, M4.S.5 1,827 and M5.S.5 160. They are not measured over the
 whole die.
+
+Metal rules on the final GDS
+----------------------------
+
+The ECO reroutes every signal net twice, so the rules were measured
+again on ``final.gds`` as the flow streamed it, with ``make metal-rules
+METAL_RULES_GDS=...`` on a copy, whole die, in 132 s::
+
+   M4.W.3 0   M5.W.3 0   M6.W.3 0   M7.W.3 0
+   M2.S.2 0   M2.S.3 0   M2.S.4 0   M2.S.5 0
+   M3.S.2 0   M3.S.3 0   M3.S.4 0   M3.S.5 0
+   metal_rules: 0 markers in 12 rules: PASS
+
+The same drc check as in signoff-13 ran on the final GDS and
+``final.odb`` (signoff-14, ``--only drc --seed 2 -j 6``, beside the
+hand-off) and passed in 1,772 s::
+
+   PASS  drc          4 of 4 items passed, 1772 s
+         note: the deck ran on 110 of the die's 546 windows; --seed draws others
+         note: 50632 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Among the unjudged rules, M4.S.3 had 36 markers in these windows, M4.S.4
+26, M4.S.5 1,889 and M5.S.5 152.
+
+Hand-off views
+--------------
+
+``make handoff`` ended at the views (model SS 683 s, FF 510 s, each
+mode's SDC about 120 s). The abstract LEF differs from the committed one
+of release 1.3 in the two clock pin rectangles only::
+
+   666c666   <         RECT  125.124 0 125.172 0.084 ;   >         RECT  125.136 0 125.16 0.084 ;
+   2498c2498 <         RECT  127.14 0 127.188 0.084 ;    >         RECT  127.152 0 127.176 0.084 ;
+
+The views were not committed, and no full sign-off run was made on pass
+10 in the session that built it.

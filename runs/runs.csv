@@ -88,3 +88,6 @@ place-10,2026-12-27,placement of pass 10 (clk and pclk pins 0.024 um wide; core 
 cts-14,2026-12-27,clock stage of pass 10 (79 leaf buffers to BUFx12; 60 hold cells; equal to cts-13),-19.1,-313.6,-5.6,,,26285
 route-10,2026-12-27,detailed route of pass 10 (no global-route overflow; setup -0.94 ps and hold +4.20 ps on global-route parasitics; 0 violations; own metal rules deck 0 markers over the whole die; extraction +15.54 ps setup and -2.43 ps hold),-0.9,-2.6,0.0,0,0,26322
 signoff-13,2026-12-27,signoff run --only drc --seed 2 on route-10's GDS and database (drc passed: own metal deck 12 rules and no marker; kit deck 0 judged markers on 110 of 546 windows; SIGNOFF PARTIAL),,,,,0,
+eco-08,2026-12-27,ECO of pass 10 on its extraction (+15.54 ps setup and -2.43 ps hold before; 1 leaf split and extracted; 85 hold cells; two full reroutes; 12 threads),0.0,0.0,0.0,,0,26331
+final-10,2026-12-27,fill and extraction of pass 10 after the ECO (setup +4.68 ps with both corners and +5.25 ps at SS alone; hold +6.25 ps at FF; trim swapped no cell; own metal rules deck 0 markers on final.gds over the whole die),0.0,0.0,0.0,0,0,26331
+signoff-14,2026-12-27,signoff run --only drc --seed 2 on final-10's GDS and database (drc passed: own metal deck 12 rules and no marker; kit deck 0 judged markers on 110 of 546 windows; SIGNOFF PARTIAL),,,,,0,

@@ -18,7 +18,9 @@ pins and supply straps are those of release 1.0.
 
 ## Release 1.3
 
-**Release 1.3 is signed off.** It has the ports and footprint of
+**Release 1.3 is signed off**, and its GDS breaks two rules of the kit
+that the sign-off did not find (Layout rules that release 1.3 breaks). It
+has the ports and footprint of
 release 1.2, with the same abstract LEF and rebuilt Liberty views, and
 mends one fault of its RTL. A `MEM_ADDR` write whose access phase fell in
 the first `pclk` cycle of a compute reset, before `STATUS` bit 1 could
@@ -74,17 +76,21 @@ die; `signoff run` runs it in its drc check (items `own/metal/RULE`), and
 (5b89e42; Project sign-off checks, Metal rules over the whole die). M1
 is not measured, since the kit's cells break its short-edge rules.
 
-Pass 10 builds the fix from scratch at twelve threads in a clean clone
+Pass 10 built the fix from scratch at twelve threads in a clean clone
 of 010cc58. Its placement and clock stage match pass 9's to the
-picosecond (route-10). On its routed database the own deck found no
-marker over the whole die. Raised to 30 nm, its M3.S.2 marks 5,630
-places, 5,627 of them a wire edge 29 nm from a moved VSS pad, on tracks
-that lay 21 nm from the pads at the old offset (route-10). The
-sign-off's drc check passed on the same GDS with `--seed 2`, the own
-deck included (signoff-13, `--only drc`, so not signed off). This machine runs the stages about 1.5 times slower
-than pass 9's, so the ECO, the hand-off views and the sign-off of pass
-10 did not fit in the session that started it; release 1.3 stays the
-signed-off release, with the faults above.
+picosecond. After the ECO and finishing it has +5.25 ps of setup at SS
+and +6.25 ps of hold at FF by the flow's figures (route-10). On its routed
+GDS and again on its final GDS the own deck found no marker over the
+whole die. Raised to 30 nm, its M3.S.2 marks 5,630 places on the routed
+GDS, 5,627 of them a wire edge 29 nm from a moved VSS pad, on tracks that
+lay 21 nm from the pads at the old offset (route-10). The sign-off's drc
+check passed with `--seed 2`, the own deck included, on the routed GDS
+(signoff-13) and on the final one (signoff-14), both runs `--only drc`
+and so not signed off. The abstract LEF that pass 10 built differs from
+1.3's in the two clock pin rectangles only. This machine runs the
+stages about 1.5 times slower than pass 9's, so a full sign-off run of pass 10 did not fit in the
+session that built it, and its views are not committed; release 1.3
+stays the signed-off release, with the faults above.
 
 ## Earlier releases
 
@@ -151,7 +157,7 @@ excerpts ran on the same database beside each sign-off
 | Slew and capacitance | within the limits | worst slew 310 ps at SS (limit 320) | worst slew 287.2 ps at SS (limit 320) |
 | Clock slew at TT | at most 60 ps | 55.2 ps | 58.0 ps |
 | Static IR drop | at most 3% a rail | 0.90% / 0.51% | 1.08% / 0.64% |
-| DRC, LVS | clean | pass | pass |
+| DRC, LVS | clean | pass | pass on the sampled windows; breaks M5.W.3 and M3.S.2 (Layout rules that release 1.3 breaks) |
 | Hand-off views | equal to the rebuild | 3 of 3 | 3 of 3 |
 | Top-level check of the views | model within +2 / -10 ps of flat | passes (toplevel-06) | passes (toplevel-07) |
 
@@ -231,8 +237,20 @@ command; only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-These are known and listed. None of them keeps release 1.3 from being
-signed off, and `signoff/pending` is empty.
+These are known and listed. `signoff/pending` is empty.
+
+- Release 1.3's GDS breaks M5.W.3 at the clock pins and M3.S.2 at the
+  VSS stack pads (Layout rules that release 1.3 breaks). Pass 10 mends
+  both, but its views are not committed and it has had no full sign-off
+  run, no `make hold-count`, `excerpts` or `check-toplevel`.
+- The M4 and M5 spacing rules that the technology LEF does not give the
+  router, M4.S.3, M4.S.4, M4.S.5 and M5.S.5, are among the rules that
+  the sign-off does not judge because stock blocks break them. On the
+  110 windows of signoff-14 pass 10's final GDS had 36, 26, 1,889 and 152
+  markers of them. They are not measured over the whole die and not
+  mended.
+- The kit's whole deck has not run over the whole die. On the grid
+  stage's GDS alone it reached line 322 of 561 in 30 minutes (route-10).
 
 - Setup at SS is +1.2 ps (signoff-12), under release 1.2's +10.5 ps
   and the +14.6 ps that release 1.1 aimed at. The ECO's full reroutes
