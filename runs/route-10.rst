@@ -132,5 +132,12 @@ of release 1.3 in the two clock pin rectangles only::
    666c666   <         RECT  125.124 0 125.172 0.084 ;   >         RECT  125.136 0 125.16 0.084 ;
    2498c2498 <         RECT  127.14 0 127.188 0.084 ;    >         RECT  127.152 0 127.176 0.084 ;
 
+``make checks`` ran in the same clone on ``final.odb`` and the flow's
+parasitics and passed: FOUR STATE PASS, SCAN SHIFT PASS on all eight
+chains, TARGETS PASS (starting utilization 47.42%, SLVT 2.03% of 141,174
+cells), CHECKS PASS.
+
 The views were not committed, and no full sign-off run was made on pass
-10 in the session that built it.
+10 in the session that built it, so neither ``make hold-count`` nor
+``excerpts`` nor ``check-toplevel``, which read sign-off's parasitics,
+has run on it.

@@ -241,8 +241,9 @@ These are known and listed. `signoff/pending` is empty.
 
 - Release 1.3's GDS breaks M5.W.3 at the clock pins and M3.S.2 at the
   VSS stack pads (Layout rules that release 1.3 breaks). Pass 10 mends
-  both, but its views are not committed and it has had no full sign-off
-  run, no `make hold-count`, `excerpts` or `check-toplevel`.
+  both and passed `make checks` (route-10), but its views are not
+  committed and it has had no full sign-off run, and so no `make
+  hold-count`, `excerpts` or `check-toplevel` on sign-off's parasitics.
 - The M4 and M5 spacing rules that the technology LEF does not give the
   router, M4.S.3, M4.S.4, M4.S.5 and M5.S.5, are among the rules that
   the sign-off does not judge because stock blocks break them. On the
