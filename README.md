@@ -88,9 +88,9 @@ check passed with `--seed 2`, the own deck included, on the routed GDS
 (signoff-13) and on the final one (signoff-14), both runs `--only drc`
 and so not signed off. The abstract LEF that pass 10 built differs from
 1.3's in the two clock pin rectangles only. This machine runs the
-stages about 1.5 times slower than pass 9's, so a full sign-off run of pass 10 did not fit in the
-session that built it, and its views are not committed; release 1.3
-stays the signed-off release, with the faults above.
+stages about 1.5 times slower than pass 9's, and a full sign-off run of
+pass 10 has not been made yet. Its views are not committed, and release
+1.3 stays the signed-off release, with the faults above.
 
 ## Earlier releases
 
