@@ -4,37 +4,35 @@ Minicoy-ICE integration notes
 The modem top level takes ``minicoy_ice`` as one hard macro of 252.288 x
 201.960 um. Inside it are the whole CSI-IM covariance engine, its six SRAM
 macros, the clock trees of ``clk`` and ``pclk`` and a supply grid that ends
-in M7 straps. These notes describe release 1.3, the layout of pass 9
-(database final-09, sign-off run signoff-12). Each figure names the run
+in M7 straps. These notes describe release 1.4, the layout of pass 10
+(database final-10, sign-off run signoff-15). Each figure names the run
 that gave it.
 
-Release 1.3 for the top-level owner
+Release 1.4 for the top-level owner
 -----------------------------------
 
-Release 1.3 replaces releases 1.0, 1.1 and 1.2, which were all signed
-off. Pass 9 gave SIGNOFF PASS in signoff-12, with setup at +1.2 ps at SS
-on the input ``wht_ready`` (Open items) and hold at +5.04 ps at FF. The
-release keeps the footprint of the earlier releases. The die, every pin's
-layer, position and shape, the obstructions and the M7 supply straps are
-unchanged, and the abstract LEF of pass 9 is byte for byte the one
-committed for 1.0 to 1.2. A floorplan, supply grid and routing made for
-any of them need no change.
+Release 1.4 replaces releases 1.0 to 1.3, which were all signed off.
+Pass 10 gave SIGNOFF PASS in signoff-15, with setup at +5.25 ps at SS on
+the input ``wht_ready`` (Open items) and hold at +6.25 ps at FF. Its RTL
+is that of release 1.3. The die, the obstructions, the M7 supply straps
+and the layer, position and shape of every pin but two are unchanged.
+The ``clk`` and ``pclk`` pins are 0.024 um wide on their old centres,
+where releases 1.0 to 1.3 drew them 0.048 um wide (Pins), and these two
+rectangles are the only difference between the abstract LEFs of 1.3 and
+1.4. A floorplan and supply grid made for an earlier release need no
+change. The top's wires to ``clk`` and ``pclk`` must be checked against
+the narrower pins.
 
-The Liberty views are rebuilt from pass 9, so a top that was timed with
+Release 1.3's GDS breaks two rules of the kit: M5.W.3 at the two clock
+pins and M3.S.2 at the M3 pads of the core grid's ``VSS`` via stacks.
+Release 1.4's GDS has no marker of either, measured over the whole die
+(Open items).
+
+The Liberty views are rebuilt from pass 10, so a top that was timed with
 the views of an earlier release must be timed again with the new ones
 (Hand-off views). At SS the mean insertion delay at the port registers of
-each interface is within 2 ps of 1.2's (final-09 against final-08), 1.2 to
-1.4 ps earlier for every group but the two ``pclk`` scan registers, which
-are 1.8 ps later (Clocks). The clock pins load less than in 1.2, 12.6 fF
-instead of 14.1 fF on ``clk`` at SS.
-
-One change of the RTL can be seen at the ports. A compute reset no longer
-cancels a pending memory read. The read stays pending through the reset,
-with ``MEM_STATUS`` bit 0 set, and is served when the reset ends. This
-includes a read whose ``MEM_ADDR`` write completed without error in the
-first pclk cycles of the reset, before ``STATUS`` bit 1 rose. An APB reset
-still cancels a pending read (Minicoy-ICE interface, APB and Where
-requests meet).
+each interface is within 0.7 ps of 1.3's (final-10 against final-09)
+(Clocks). The ``clk`` pin loads 12.5 fF at SS, against 12.6 fF in 1.3.
 
 Outline and layers
 ------------------
@@ -48,16 +46,16 @@ Outline and layers
      - Run
    * - Die (LEF size, origin at the lower left)
      - 252.288 x 201.960 um, 50,952 um2, 1.2492:1
-     - signoff-12
+     - signoff-15
    * - Core
      - 247.968 x 197.640 um, 2.16 um inside the die on every side
-     - signoff-12
+     - signoff-15
    * - Layers used for signals
-     - M2 to M7, with 19.7% of the routed wire on M5 to M7
-     - final-09
+     - M2 to M7, with 19.6% of the routed wire on M5 to M7
+     - final-10
    * - Obstructions in the LEF
      - M1 to M7 and the Vt layers, each over the whole macro
-     - final-09
+     - final-10
    * - Left to the modem
      - M8 and M9, for the supply grid only
      -
@@ -111,14 +109,13 @@ abuts the west edge, which is what its short input budget assumes.
 
 A signal pin is 0.024 um wide, the minimum width of M4 and M5, and reaches
 0.084 um into the macro. Pins sit on every second routing track, a pitch
-of 0.096 um on the 0.048 um tracks of M4 and M5. In release 1.3 the
-``clk`` and ``pclk`` pins are 0.048 um wide, twice a signal pin, with a
-free track on either side. That width breaks the kit's rule M5.W.3, which
-allows no M5 width that is an even multiple of the minimum (Open items).
-The flow now draws both pins 0.024 um wide on the same centres. The
-abstract that pass 10 built with them differs from 1.3's in these two
-rectangles only (route-10); it is not yet signed off or committed. A wire that the top level brings to
-a pin on M5 must be an odd number of minimum widths wide. The four clock and reset pins sit in the middle of
+of 0.096 um on the 0.048 um tracks of M4 and M5. The ``clk`` and
+``pclk`` pins are 0.024 um wide too, on the centres that releases 1.0 to
+1.3 gave them. In those releases they were 0.048 um wide, which breaks
+the kit's rule M5.W.3: no M5 width may be an even multiple of the
+minimum. The abstract of release 1.4 differs from 1.3's in these two
+rectangles only. A wire that the top level brings to a pin on M5 must be
+an odd number of minimum widths wide. The four clock and reset pins sit in the middle of
 the south edge, about 2 um apart, and no other pin comes within 4 um of
 them. The full list of pins and their directions
 is in Minicoy-ICE interface, section Ports.
@@ -176,14 +173,14 @@ Clocks
    * - ``clk``
      - 1017.25 ps (983.04 MHz), 10 ns in shift
      - 21,261 flops and the six SRAM macros
-     - 12.6 / 13.0 fF
+     - 12.5 / 13.0 fF
    * - ``pclk``
      - 5 ns (200 MHz), 10 ns in shift
      - 746 flops (APB registers, interrupt, counter copies and the
        ``pclk`` ends of the crossings)
      - 6.5 / 6.9 fF
 
-The pin capacitances come from the hand-off Liberty of final-09. The two
+The pin capacitances come from the hand-off Liberty of final-10. The two
 clocks are asynchronous. Every crossing between them is synchronized
 inside the block (Minicoy-ICE specification, Clock-domain crossings) and
 bounded at 1.0 ns by the block's own constraints, so the top level needs no
@@ -198,7 +195,7 @@ value, as the sign-off takes it, so that the 5% derates cancel. The
 ``apb`` group includes ``irq``, and the ``scan`` group holds ``scan_in`` and
 ``scan_out`` only, since ``scan_en`` reaches every flop.
 ``scripts/integration_figures.tcl`` measures them, and the figures are from
-final-09.
+final-10.
 
 .. list-table::
    :header-rows: 1
@@ -212,33 +209,33 @@ final-09.
    * - ``fft``
      - ``clk``
      - 115
-     - 331.1 / 344.7 / 359.3
-     - 198.4 / 207.4 / 216.5
+     - 330.5 / 344.0 / 358.9
+     - 197.9 / 206.8 / 216.2
    * - ``est``
      - ``clk``
      - 113
-     - 329.6 / 343.3 / 349.5
-     - 198.2 / 204.0 / 212.7
+     - 334.5 / 343.6 / 349.9
+     - 199.8 / 204.3 / 211.4
    * - ``wht``
      - ``clk``
      - 124
-     - 339.9 / 345.9 / 352.0
-     - 200.8 / 205.1 / 212.7
+     - 340.0 / 346.6 / 352.6
+     - 202.0 / 205.7 / 211.4
    * - ``scan``
      - ``clk``
      - 14
-     - 339.7 / 347.5 / 356.1
-     - 203.4 / 209.5 / 213.7
+     - 338.4 / 347.4 / 355.8
+     - 202.5 / 209.5 / 213.6
    * - ``apb``
      - ``pclk``
      - 159
-     - 200.2 / 204.7 / 207.6
-     - 117.5 / 121.8 / 124.1
+     - 199.7 / 204.2 / 207.1
+     - 117.2 / 121.4 / 123.8
    * - ``scan``
      - ``pclk``
      - 2
-     - 204.8 / 205.2 / 205.7
-     - 122.5 / 122.9 / 123.3
+     - 204.2 / 204.6 / 205.1
+     - 122.1 / 122.5 / 122.9
 
 Each SRAM runs behind a clock gate of its own, which passes the clock only
 in cycles that read or write the bank. The gate sits next to the macro's
@@ -246,7 +243,7 @@ clock pin and has a clock buffer of its own, fed from an early point of
 the register tree, so that the macro is clocked ahead of the registers
 that launch into it (Minicoy-ICE specification, Floorplan and clocking).
 At SS the SRAM clocks arrive 31 to 103 ps ahead of the mean register
-(final-09 and signoff-12).
+(final-10 and signoff-15).
 
 .. list-table::
    :header-rows: 1
@@ -256,29 +253,29 @@ At SS the SRAM clocks arrive 31 to 103 ps ahead of the mean register
      - SS (ps)
      - FF (ps)
    * - ``u_cov_ram0.u_macro``
-     - 305.2
-     - 179.1
+     - 304.9
+     - 178.8
    * - ``u_cov_ram1.u_macro``
-     - 307.9
-     - 181.1
+     - 307.7
+     - 180.9
    * - ``u_est_ram0.u_macro``
-     - 236.8
-     - 143.1
+     - 236.0
+     - 142.5
    * - ``u_est_ram1.u_macro``
-     - 286.4
-     - 167.8
+     - 286.9
+     - 168.2
    * - ``u_fac_ram0.u_macro``
-     - 279.2
-     - 161.5
+     - 280.1
+     - 162.2
    * - ``u_fac_ram1.u_macro``
-     - 297.9
-     - 172.9
+     - 298.1
+     - 173.1
 
-Over all registers, sign-off measured a mean arrival of 339.3 ps on
-``clk`` and 198.7 ps on ``pclk`` at SS, and 202.5 ps and 116.9 ps at FF.
-The skew among the port registers was 20.0 ps on ``clk`` and 9.0 ps on
-``pclk`` at SS, and the worst clock slew at a register was 58.0 ps at TT,
-against the 60 ps limit (signoff-12).
+Over all registers, sign-off measured a mean arrival of 338.8 ps on
+``clk`` and 197.7 ps on ``pclk`` at SS, and 202.2 ps and 116.4 ps at FF.
+The skew among the port registers was 20.1 ps on ``clk`` and 9.3 ps on
+``pclk`` at SS, and the worst clock slew at a register was 53.2 ps at TT,
+against the 60 ps limit (signoff-15).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -337,7 +334,7 @@ after the 31 ps setup uncertainty.
 
 For example, the FFT's output register must deliver ``fft_data`` at the
 pin within 458 ps of the moment the same ``clk`` edge reaches the block's
-registers, which is about 339 ps after the pin at SS (signoff-12). If the
+registers, which is about 339 ps after the pin at SS (signoff-15). If the
 top's tree reaches that FFT register 50 ps earlier than the block's
 registers, the FFT gains 50 ps for setup. Its clock to output and wire
 must then take at least 50 ps at every corner, because the block's hold
@@ -348,13 +345,13 @@ insertion delays above. The hand-off Liberty carries the clock tree paths
 of ``clk`` and ``pclk`` for the top's clock tree tool.
 
 Every input was timed as driven by ``BUFx4_ASAP7_75t_L`` and every output
-as loaded with 5 fF. In the hand-off Liberty of final-09 the other inputs
-present 0.70 to 2.77 fF at SS, and the unread inputs
+as loaded with 5 fF. In the hand-off Liberty of final-10 the other inputs
+present 0.69 to 2.81 fF at SS, and the unread inputs
 (``apb_pwdata[31:20]`` and ``test_mode``) present none. A stronger driver
 or a smaller load only helps, and a weaker one must be timed with the
 Liberty, which has no driver built in.
 
-In signoff-12, with one corner loaded at a time, the tightest port paths
+In signoff-15, with one corner loaded at a time, the tightest port paths
 were the following.
 
 .. list-table::
@@ -368,25 +365,25 @@ were the following.
    * - Input setup
      - ``wht_ready`` to ``u_whiten_out.send_column[0]``
      - SS
-     - +1.2 ps
+     - +5.25 ps
    * - Output setup
      - ``u_cdc.clk_running`` to ``est_ready``
      - SS
-     - +87.2 ps
+     - +89.2 ps
    * - Input hold
      - ``apb_pwdata[2]`` to ``u_apb_regs.carrier_width[0][2]``
      - FF
-     - +15.95 ps
+     - +15.61 ps
    * - Output hold
      - ``irq`` register to ``irq``
      - FF
-     - +48.2 ps
+     - +48.6 ps
 
 The input setup path is also the block's worst setup path. For input hold,
-``scan_in[4]`` to the scan input of ``fac_ram_wdata[85]`` ties with the
-path in the table. The block's worst hold path, +5.04 ps at FF, lies
-inside it (``u_whiten_out.slot_column[0][164]`` to the scan input of
-``u_whiten_out.slot_column[2][140]``).
+``scan_in[4]`` to the scan input of ``fac_ram_wdata[85]`` comes next, at
++16.41 ps. The block's worst hold path, +6.25 ps at FF, lies inside it
+(the ``cov_ram_wdata[9]`` register to the write data pin ``wd_in[9]`` of
+``u_cov_ram1.u_macro``).
 
 Resets
 ------
@@ -480,13 +477,13 @@ crosses a clock and none has a lockup latch. Chain k runs from
      - 746
      - true, after 746 shift clocks
 
-The chains are from final-09. Each stage passes its inverted output
+The chains are from final-10. Each stage passes its inverted output
 (``QN``) to the next, so a chain with an odd number of flops returns its
 input inverted. In the shift mode both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1. The clock gates take their test enable
 from ``scan_en``, so every register is clocked during shift. ``test_mode``
 has no reader and only marks the mode. The scan shift simulation of the
-final-09 netlist (``make checks``) shifted all eight chains bit for bit,
+final-10 netlist (``make checks``) shifted all eight chains bit for bit,
 with ``rst_n`` and ``presetn`` held high.
 
 The modem's test controller must do the following.
@@ -501,8 +498,8 @@ The modem's test controller must do the following.
 * Expect chains 1, 2, 4, 5 and 6 to return their data inverted, and
   chains 0, 3 and 7 true.
 
-In signoff-12 the shift mode had +365.7 ps of setup slack at SS and
-+5.04 ps of hold at FF. The project has run no capture cycle and no test
+In signoff-15 the shift mode had +369.9 ps of setup slack at SS and
++6.25 ps of hold at FF. The project has run no capture cycle and no test
 pattern, only the shift.
 
 Power
@@ -533,10 +530,12 @@ comes from a simulation without cell delays, so glitch power is left out.
      - 13.0
      - estimate, see below
    * - Total
-     - 46.5
+     - 46.6
      - 1,750 nJ over the window, 73.9 mA at 0.63 V
 
-The figures are from signoff-12 on pass 9. The SRAM figure has two parts.
+The figures are from signoff-15 on pass 10, split by group from its
+instance report (clock buffers and clock gates, registers, the other
+cells, and the macros with their assumed power). The SRAM figure has two parts.
 The typical-only fakeram Liberty gives 2.0 mW for the six macros, whose
 clocks run only in the cycles that read or write them. The sign-off adds
 the assumed 1.5 mW for each 256x64 macro and 2.5 mW for each 256x128
@@ -561,15 +560,15 @@ M7 straps.
      - Worst place
      - Left for the modem's grid
    * - ``VDD``
-     - 6.80 mV, 1.08%
+     - 6.77 mV, 1.07%
      - ``clkbuf_5_20__f_clk_regs`` (185.1, 46.2 um)
-     - 12.10 mV, 1.92% of 0.63 V
+     - 12.13 mV, 1.93% of 0.63 V
    * - ``VSS``
-     - 4.01 mV, 0.64%
+     - 4.04 mV, 0.64%
      - ``clkbuf_leaf_290_clk_regs`` (160.4, 13.5 um)
-     - 14.89 mV, 2.36% of 0.63 V
+     - 14.86 mV, 2.36% of 0.63 V
 
-The drops are from signoff-12 and rest on the SRAM power estimates above.
+The drops are from signoff-15 and rest on the SRAM power estimates above.
 
 Estimates
 ---------
@@ -596,26 +595,30 @@ Open items
 
 The top level should know the following.
 
-* Setup at SS passes by 1.2 ps (signoff-12), on the input ``wht_ready``.
-  Its 407 ps budget has no room left, so a receiver that drives
+* Setup at SS passes by 5.25 ps (signoff-15), on the input ``wht_ready``.
+  Its 407 ps budget has almost no room left, so a receiver that drives
   ``wht_ready`` later than the budget makes the block fail setup.
-* Hold at FF passes by 5.04 ps inside the block (signoff-12), on a scan
-  path in ``u_whiten_out``. Hold inside a block can read a few ps worse in
-  flat timing at the top than alone, so the top should check hold flat
-  at FF with the netlist and SPEF.
+* Hold at FF passes by 6.25 ps inside the block (signoff-15), on the
+  write data of ``u_cov_ram1.u_macro``, a path through the SRAM estimates
+  (Estimates). Hold inside a block can read a few ps worse in flat timing
+  at the top than alone, so the top should check hold flat at FF with the
+  netlist and SPEF.
 * Release 1.3's GDS breaks two rules of the kit that its sign-off did
-  not find. M5.W.3 at the ``clk`` and ``pclk`` pins, which are two minimum
-  widths wide (Pins). M3.S.2 at the core grid's M2 to M5 via stacks of
-  ``VSS``: their M3 pads stood 21 nm from the wires of usable M3 tracks,
-  where the rule asks 25 nm. The sign-off's DRC deck ran on 110 of the
-  die's 546 windows, does not find short-edge gaps on M2 and M3, and the
-  49,212 markers of the 15 rules that stock blocks also break were not
-  judged (signoff-12). The flow now narrows both pins and moves the core
-  grid's M5 straps 8 nm, and an own deck measures these rules over the
-  whole die (Project sign-off checks, Metal rules over the whole die).
-  The routed and the final GDS of pass 10 have no marker of them
-  (route-10), but that pass is not yet signed off, so the GDS and views
-  to use at the top are still 1.3's.
+  not find: M5.W.3 at the ``clk`` and ``pclk`` pins, which are two
+  minimum widths wide, and M3.S.2 at the M3 pads of the core grid's M2 to
+  M5 via stacks of ``VSS``, which stand 21 nm from the wires of usable M3
+  tracks where the rule asks 25 nm. Use release 1.4's GDS and views. An
+  own deck measures M4.W.3 to M7.W.3 and the short-edge spacings of M2
+  and M3 over the whole die (Project sign-off checks, Metal rules over the
+  whole die), and found no marker on release 1.4's GDS (final-10,
+  signoff-15). M1 is not measured, since the kit's cells break its
+  short-edge rules.
+* The kit's own deck ran on 110 of the die's 546 windows in signoff-15,
+  and its 49,220 markers there of the 15 rules that stock blocks also
+  break were not judged. Among them are the M4 and M5 tip-to-tip and
+  parallel-run rules that the technology LEF does not give the router:
+  M4.S.3 (37), M4.S.4 (31), M4.S.5 (1,708) and M5.S.5 (139). They are not
+  measured over the whole die and not mended.
 * The kit has no antenna rules and no LVS deck, so antennas were not
   checked and LVS traced metal to the cell pins without extracting
   devices.
@@ -640,9 +643,9 @@ minutes. ``TOPLEVEL_BUILD`` (default ``build/minicoy_ice``) and
 The budgets of the table above become input and output delays on two
 virtual clocks, ``clk_top`` and ``pclk_top``, which stand for the
 neighbours' registers. Their latency is the block's mean register
-arrival, measured in the flat session of each corner (339.29 ps on
-``clk`` and 198.64 ps on ``pclk`` at SS, 202.52 ps and 116.89 ps at FF, in
-toplevel-07, within 0.1 ps of the figures above), so every budget counts
+arrival, measured in the flat session of each corner (338.77 ps on
+``clk`` and 197.70 ps on ``pclk`` at SS, 202.15 ps and 116.41 ps at FF, in
+toplevel-08, within 0.1 ps of the figures above), so every budget counts
 from where the block was closed to it. The resets are bounded at
 1.0 ns with no hold check, ``scan_en`` and ``test_mode`` are held at 0,
 and the drivers, loads and uncertainties are the block's. In the flat
@@ -651,9 +654,9 @@ SRAMs). The model session adds none, because a timing model must bring
 the block's OCV in its arcs.
 
 Note that the flat port slacks here differ from the block's own figures,
-lower at the outputs and higher at the inputs (at SS in toplevel-07,
-``est_ready`` +65.23 ps against +87.2 ps in signoff-12, and ``wht_ready``
-+25.63 ps against +1.2 ps). The top puts the neighbours at the nominal
+lower at the outputs and higher at the inputs (at SS in toplevel-08,
+``est_ready`` +65.99 ps against +89.2 ps in signoff-15, and ``wht_ready``
++30.89 ps against +5.25 ps). The top puts the neighbours at the nominal
 mean arrival, while the block's constraints count from a reference
 register whose arrival is derated with the path, late for setup and early
 for hold.
@@ -673,8 +676,8 @@ unreadable report. ``make check-toplevel-selftest`` shows each of these
 on bad inputs, among them a setup view whose ``est_ready`` arc was made
 30 ps faster.
 
-The table gives the committed views of release 1.3, built from final-09,
-judged with the SS and FF parasitics of signoff-12 (run toplevel-07). Slacks
+The table gives the committed views of release 1.4, built from final-10,
+judged with the SS and FF parasitics of signoff-15 (run toplevel-08). Slacks
 are in ps, and the difference is model minus flat, so a positive one is
 optimistic.
 
@@ -694,99 +697,99 @@ optimistic.
    * - ``fft``
      - in
      - 115
-     - 269.92
-     - 274.37
-     - -4.45
-     - 42.32
-     - 43.70
-     - -1.38
+     - 268.73
+     - 273.30
+     - -4.57
+     - 41.87
+     - 43.11
+     - -1.24
    * - ``est``
      - in
      - 111
-     - 214.54
-     - 219.48
-     - -4.94
-     - 44.70
-     - 46.14
-     - -1.44
+     - 215.10
+     - 220.02
+     - -4.92
+     - 43.72
+     - 45.15
+     - -1.43
    * - ``est``
      - out
      - 1
-     - 63.21
-     - 65.23
-     - -2.02
-     - 35.99
-     - 36.70
-     - -0.71
+     - 63.94
+     - 65.99
+     - -2.05
+     - 36.50
+     - 37.20
+     - -0.70
    * - ``wht``
      - in
      - 1
-     - 22.42
-     - 25.63
-     - -3.21
-     - 50.46
-     - 50.22
-     - +0.24
+     - 27.77
+     - 30.89
+     - -3.12
+     - 51.32
+     - 51.03
+     - +0.29
    * - ``wht``
      - out
      - 112
-     - 206.22
-     - 208.75
-     - -2.53
-     - 39.53
-     - 39.95
-     - -0.42
+     - 208.64
+     - 211.16
+     - -2.52
+     - 41.61
+     - 41.95
+     - -0.34
    * - ``apb_*``, ``irq``
      - in
      - 35
-     - 1703.08
-     - 1704.91
-     - -1.83
-     - 25.19
-     - 24.70
-     - +0.49
+     - 1702.92
+     - 1704.78
+     - -1.86
+     - 25.00
+     - 24.43
+     - +0.57
    * - ``apb_*``, ``irq``
      - out
      - 34
-     - 2156.88
-     - 2159.01
-     - -2.13
-     - 38.56
-     - 40.07
-     - -1.51
+     - 2159.24
+     - 2161.26
+     - -2.02
+     - 38.79
+     - 40.37
+     - -1.58
    * - ``rst_n``, ``presetn``
      - in
      - 2
-     - 911.33
-     - 915.03
-     - -3.70
+     - 910.78
+     - 914.46
+     - -3.68
      - no check
      -
      -
    * - ``scan_in``, ``scan_out``
      - in
      - 8
-     - 186.30
-     - 191.14
-     - -4.84
-     - 28.54
-     - 29.84
-     - -1.30
+     - 187.25
+     - 192.08
+     - -4.83
+     - 29.31
+     - 30.60
+     - -1.29
    * - ``scan_in``, ``scan_out``
      - out
      - 8
-     - 222.97
-     - 225.88
-     - -2.91
-     - 48.16
-     - 48.29
-     - -0.13
+     - 221.89
+     - 224.79
+     - -2.90
+     - 47.47
+     - 47.74
+     - -0.27
 
 Each model and flat figure is the worst over the interface's ports, and
 the two can come from different ports. Port by port the model lies
-between 4.95 ps pessimistic and 1.42 ps pessimistic at SS setup, and
-between 1.65 ps pessimistic and 0.98 ps optimistic at FF hold
-(toplevel-07, ``TOPLEVEL PASS: 19 judged interface checks``). The FF
+between 4.92 ps pessimistic and 1.44 ps pessimistic at SS setup, and
+between 1.70 ps pessimistic and 0.94 ps optimistic at FF hold
+(toplevel-08, ``TOPLEVEL PASS: 19 judged interface checks``). The FF
 view's input hold arcs are measured with a driven clock pin (Hand-off
 views). Measured with an ideal edge, as the first views of pass 8 were,
 seven ``pclk`` inputs read up to 2.15 ps optimistic and failed the check
@@ -801,8 +804,8 @@ The flat figures are positive at both corners, so the block meets its
 budgets at the top. The SS view can be used for setup and the FF view for
 hold. Neither view serves the
 other check. The FF view's outputs carry the shortest paths, so setup at
-FF with it reads up to 238 ps too good, and the SS view's outputs carry
-the longest, so hold at SS reads up to 309 ps too good (toplevel-07). The ``shift`` mode has no Liberty and is
+FF with it reads up to 237.3 ps too good, and the SS view's outputs carry
+the longest, so hold at SS reads up to 307.8 ps too good (toplevel-08). The ``shift`` mode has no Liberty and is
 not compared. ``apb_pready`` (tied), ``apb_pwdata[31:20]`` and
 ``test_mode`` (unread) and ``scan_en`` (held) have no timed path in either
 view. The neighbours' own OCV and the top's wires are not modelled.
@@ -888,11 +891,11 @@ An output table is shifted so that it gives the derated figure at the
 constraints' load of 5 fF. A constraint is a single value, and the
 correction stops the build if the value measured without derates differs
 from the model's by more than 0.05 ps, since the two must describe the
-same path. For example, ``est_ready`` in the SS view of final-09 rises
-734.1 ps after the clock edge once the driver's own 18.30 ps is taken off,
-where ``write_timing_model`` wrote 689.3 ps at 5 fF. In the FF view its
-rising arc is 237.1 ps at 5 fF, the shortest path with the early derate,
-in place of the 455.9 ps of the longest path that ``write_timing_model``
+same path. For example, ``est_ready`` in the SS view of final-10 rises
+732.9 ps after the clock edge once the driver's own 18.21 ps is taken off,
+where ``write_timing_model`` wrote 688.2 ps at 5 fF. In the FF view its
+rising arc is 237.2 ps at 5 fF, the shortest path with the early derate,
+in place of the 455.3 ps of the longest path that ``write_timing_model``
 wrote.
 
 The choice of clock edge matters for about 12 ps at ``est_ready`` at SS
@@ -920,5 +923,6 @@ clock pin inside the block (``-reference_pin``), so it must be read with
 the block's netlist.
 
 The LEF and the two Liberty files committed in ``views/`` are those of
-final-09, release 1.3. The LEF is the same file as in releases 1.0 to 1.2,
-and the two Liberty files replace theirs.
+final-10, release 1.4. The LEF differs from that of releases 1.0 to 1.3
+in the ``clk`` and ``pclk`` pin rectangles only, and the two Liberty files
+replace theirs.

@@ -235,7 +235,7 @@ The sign-off mutant check (``signoff run signoff/minicoy_ice.toml --only
 mutants``) must catch 26 of the 30 mutants drawn over all modules and 14 of
 the 20 drawn in control logic. The draw follows the RTL. On the release 1.2
 RTL it catches 29 of 30 and 18 of 20 (signoff-10), and so does the
-release 1.3 RTL (signoff-12). The table lists the
+release 1.3 RTL, which release 1.4 keeps (signoff-12, signoff-15). The table lists the
 survivors by the check's own numbers.
 
 .. list-table::

@@ -137,7 +137,6 @@ parasitics and passed: FOUR STATE PASS, SCAN SHIFT PASS on all eight
 chains, TARGETS PASS (starting utilization 47.42%, SLVT 2.03% of 141,174
 cells), CHECKS PASS.
 
-The views were not committed, and no full sign-off run has been made on
-pass 10, so neither ``make hold-count`` nor
-``excerpts`` nor ``check-toplevel``, which read sign-off's parasitics,
-has run on it.
+The views are committed at d6616d8. The full sign-off run of pass 10,
+with ``make hold-count``, ``excerpts`` and ``check-toplevel`` on its
+parasitics, is signoff-15.

@@ -91,3 +91,5 @@ signoff-13,2026-12-27,signoff run --only drc --seed 2 on route-10's GDS and data
 eco-08,2026-12-27,ECO of pass 10 on its extraction (+15.54 ps setup and -2.43 ps hold before; 1 leaf split and extracted; 85 hold cells; two full reroutes; 12 threads),0.0,0.0,0.0,,0,26331
 final-10,2026-12-27,fill and extraction of pass 10 after the ECO (setup +4.68 ps with both corners and +5.25 ps at SS alone; hold +6.25 ps at FF; trim swapped no cell; own metal rules deck 0 markers on final.gds over the whole die),0.0,0.0,0.0,0,0,26331
 signoff-14,2026-12-27,signoff run --only drc --seed 2 on final-10's GDS and database (drc passed: own metal deck 12 rules and no marker; kit deck 0 judged markers on 110 of 546 windows; SIGNOFF PARTIAL),,,,,0,
+signoff-15,2026-12-27,signoff run --record on pass 10 at d6616d8 (SIGNOFF PASS: 29 passed; own metal deck no marker over the whole die; 1866 hold cells; clock slew at TT 53.2 ps; power 46.6 mW; 12 threads),5.2,0.0,6.25,0,0,26331
+toplevel-08,2026-12-27,top-level check of pass 10's committed views on signoff-15's SPEF (TOPLEVEL PASS: 19 judged interface checks),,,,,,

@@ -11,90 +11,68 @@ accumulate lanes and six SRAM macros.
 
 ![Routed minicoy_ice](doc/images/final.png)
 
-The picture is pass 9 (final-09), release 1.3: estimate banks in the
+The picture is pass 10 (final-10), release 1.4: estimate banks in the
 north corners, covariance and factor pairs on the south edge, FFT pins on
 the west, estimate pins on the north, whitened outputs on the east. Die,
-pins and supply straps are those of release 1.0.
+pins and M7 supply straps are those of release 1.0, but for the `clk`
+and `pclk` pins, which are one minimum width wide on the same centres.
 
-## Release 1.3
+## Release 1.4
 
-**Release 1.3 is signed off**, and its GDS breaks two rules of the kit
-that the sign-off did not find (Layout rules that release 1.3 breaks). It
-has the ports and footprint of
-release 1.2, with the same abstract LEF and rebuilt Liberty views, and
-mends one fault of its RTL. A `MEM_ADDR` write whose access phase fell in
-the first `pclk` cycle of a compute reset, before `STATUS` bit 1 could
-show the reset, completed without error, and its read was lost, so
-`MEM_DATA` kept an older word once the reset had ended. The `pclk` end of
-the memory read now keeps a pending read through a compute reset and only
-drops its request while `STATUS` bit 1 is set. The read is served when
-the reset ends, so a `MEM_ADDR` write that completes without error always
-leaves its own word in `MEM_DATA` (specification, Memory reads). A
-`MEM_ADDR` write is still refused while `STATUS` bit 1 is set, which lasts
-up to one `pclk` cycle past the end of a compute reset, two if the
-synchronizer's first stage resolves late (interface, APB). probe-02 swept
-both edges of a compute reset against a write and a pending read.
+**Release 1.4 is signed off.** It mends the two rules of the kit that
+release 1.3's GDS breaks (Layout rules that release 1.3 breaks) and keeps
+release 1.3's RTL, ports, die and M7 supply straps. Its abstract LEF
+differs from 1.3's only in the `clk` and `pclk` pin rectangles, 0.024 um
+wide on the same centres, and its Liberty views are rebuilt.
 
-Pass 9 built the release from scratch with `make handoff` in a clean
-clone of commit e4e5af7 at the default twelve threads (route-09), and its
-views were committed (ea75f5a). In that clone, at ea75f5a, `signoff run
-signoff/minicoy_ice.toml -j 12 --record` gave SIGNOFF PASS with 29 checks
-passed and the lock judged (signoff-12), and `make checks` (CHECKS PASS),
-`make hold-count excerpts` and `make -j2 check-toplevel` (TOPLEVEL PASS,
-19 judged interface checks, toplevel-07) ran beside it on the same
-database. The figures it wrote to `runs/signoff.csv` are committed with
-its record.
-
-Release 1.3 can be rebuilt as it was: `make signoff SIGNOFF_ARGS=--record`
-in a clean checkout of commit 8ac648e, which records it, beside the
-locked limits, at the default thread count. Its stages have the inputs of
-e4e5af7.
+Pass 10 built the release from scratch with `make handoff` in a clean
+clone of commit 010cc58 at the default twelve threads (route-10), and
+its views were committed (d6616d8). In that clone, at d6616d8, `signoff
+run signoff/minicoy_ice.toml -j 12 --record` gave SIGNOFF PASS with 29
+checks passed and the lock judged (signoff-15), its drc check with the
+own metal rules deck among them. `make hold-count excerpts` and `make -j2
+check-toplevel` (TOPLEVEL PASS, 19 judged interface checks, toplevel-08)
+ran beside it on its parasitics, and `make checks` had passed on the same
+database (CHECKS PASS, route-10). The figures it wrote to
+`runs/signoff.csv` are committed with its record.
 
 ## Layout rules that release 1.3 breaks
 
 Release 1.3's GDS breaks two rules of the kit's design rule manual that
-its sign-off did not find, and no release that mends them has been
-built yet.
+its sign-off did not find. Release 1.4's does not.
 
 - M5.W.3, no M5 width that is an even multiple of the minimum width: the
-  `clk` and `pclk` pins, 0.048 um wide since release 1.0, at (125.148,
-  0.084) and (127.164, 0.084) um. The sign-off's drc check runs the
-  kit's deck on a fifth of the die's windows, and only `--seed 2` draws
-  these.
+  `clk` and `pclk` pins, 0.048 um wide in releases 1.0 to 1.3, at
+  (125.148, 0.084) and (127.164, 0.084) um. The sign-off's drc check runs
+  the kit's deck on a fifth of the die's windows, and only `--seed 2`
+  draws these.
 - M3.S.2, 25 nm from a short edge (36 nm or less) to a longer one: the M3
   pads of the core grid's M2 to M5 via stacks on `VSS`, 28 and 34 nm
-  tall, stood 21 nm from the wires of usable M3 tracks, and the router
+  tall, stand 21 nm from the wires of usable M3 tracks, and the router
   keeps 18 nm. The kit's deck as the sign-off runs it drops such markers.
 
-The flow now draws both pins 0.024 um wide on their centres (0d133b0)
-and moves the core grid's M5 straps 8 nm right, which puts every VSS pad
+The flow draws both pins 0.024 um wide on their centres, and puts the
+core grid's M5 straps at an offset of 0.308 um, which sets every VSS pad
 29 nm from the nearest usable track's wire and every VDD pad 31 nm on its
-open side (010cc58). An own deck, `rules/metal.drc`, measures M4.W.3 to
-M7.W.3 and the short-edge spacings M2 and M3 S.2 to S.5 over the whole
-die; `signoff run` runs it in its drc check (items `own/metal/RULE`), and
-`make check-metal-rules-case` holds it to 19 bad and 23 good shapes
-(5b89e42; Project sign-off checks, Metal rules over the whole die). M1
-is not measured, since the kit's cells break its short-edge rules.
+open side. An own deck, `rules/metal.drc`, measures M4.W.3 to M7.W.3 and
+the short-edge spacings M2 and M3 S.2 to S.5 over the whole die. `signoff
+run` runs it in its drc check (items `own/metal/RULE`), and `make
+check-metal-rules-case` holds it to 19 bad and 23 good shapes (Project
+sign-off checks, Metal rules over the whole die). M1 is not measured,
+since the kit's cells break its short-edge rules.
 
-Pass 10 built the fix from scratch at twelve threads in a clean clone
-of 010cc58. Its placement and clock stage match pass 9's to the
-picosecond. After the ECO and finishing it has +5.25 ps of setup at SS
-and +6.25 ps of hold at FF by the flow's figures (route-10). On its routed
-GDS and again on its final GDS the own deck found no marker over the
-whole die. Raised to 30 nm, its M3.S.2 marks 5,630 places on the routed
-GDS, 5,627 of them a wire edge 29 nm from a moved VSS pad, on tracks that
-lay 21 nm from the pads at the old offset (route-10). The sign-off's drc
-check passed with `--seed 2`, the own deck included, on the routed GDS
-(signoff-13) and on the final one (signoff-14), both runs `--only drc`
-and so not signed off. The abstract LEF that pass 10 built differs from
-1.3's in the two clock pin rectangles only. This machine runs the
-stages about 1.5 times slower than pass 9's, and a full sign-off run of
-pass 10 has not been made yet. Its views are not committed, and release
-1.3 stays the signed-off release, with the faults above.
+On pass 10 the own deck finds no marker over the whole die, on the
+routed GDS (route-10) and on the final one (final-10, and signoff-15's
+drc check). With its M3.S.2 raised to 30 nm it marks 5,630 places on the
+routed GDS, 5,627 of them a wire edge 29 nm from a VSS pad, which shows
+that it reads those pads and wires (route-10). The kit's deck passed on
+the windows of the default seed (signoff-15) and on those of `--seed 2`,
+which hold the clock pins (signoff-14, an `--only drc` run).
 
 ## Earlier releases
 
-Release 1.2 is pass 8 of commit fb8ba71 (route-08), recorded at 4eb5c3f
+Release 1.3 is pass 9 of commit e4e5af7 (route-09), recorded at 8ac648e
+(signoff-12), and breaks the two layout rules above. Release 1.2 is pass 8 of commit fb8ba71 (route-08), recorded at 4eb5c3f
 with the hand-off of cf0e0d6 (signoff-10, signoff-11). Release 1.1 is
 pass 7 of commit 70c46a5 (route-07), recorded at 1cc4188 (signoff-08) and
 released by the run at that commit (signoff-09). Release 1.0 is pass 5 of
@@ -103,12 +81,13 @@ rebuilds with `make signoff` in a worktree of its release commit beside
 the locked limits, and its views are the ones committed there. Releases
 1.0 and 1.1 carry the two RTL faults that release 1.2 mends, and all
 three lose the read of a `MEM_ADDR` write at the start of a compute reset,
-which release 1.3 mends.
+which release 1.3 mends. Releases 1.0 to 1.3 break the two layout rules
+above.
 
 The modem's top level takes the block as a hard macro. Its integration
 notes are in `doc/integration.rst`, and the abstract LEF and the SS and FF
 Liberty are committed in `views/`, where every sign-off run compares them
-with its rebuild. The committed views are pass 9's, release 1.3.
+with its rebuild. The committed views are pass 10's, release 1.4.
 
 ## RTL
 
@@ -124,21 +103,22 @@ run:
 | d42c116, 33bdf35 | factor writes in order of acceptance; APB transfers refused during resets | failing runs `backpressure` and `registers` of the locked testbench; probe-01 |
 | e4e5af7 | a memory read stays pending through a compute reset | failing run `registers` of the locked testbench; probe-02 |
 
-Synthesis of the release 1.3 RTL gives 139,901 cells, 22,007 flops and
-23,124.3 um2 with the macros (route-09). The die is the
+Synthesis of the release 1.3 RTL, which release 1.4 keeps, gives 139,901
+cells, 22,007 flops and 23,124.3 um2 with the macros (route-09,
+route-10). The die is the
 1.25:1 rectangle of the outline goals, 252.288 x 201.960 um (50,952 um2),
 with a core of 247.968 x 197.640 um.
 
 ## Targets and results
 
-Release 1.3 (pass 9) against release 1.2 (pass 8). Sign-off figures are
-from signoff-12 and signoff-10. The project's checks, hold-cell count and
-excerpts ran on the same database beside each sign-off
-(runs/hold_buffers/final-09.txt, runs/excerpts/final-09.txt).
+Release 1.4 (pass 10) against release 1.3 (pass 9). Sign-off figures are
+from signoff-15 and signoff-12. The project's checks, hold-cell count and
+excerpts ran on the same database as each sign-off
+(runs/hold_buffers/final-10.txt, runs/excerpts/final-10.txt).
 
-| Target | Specification | 1.2 (signoff-10) | 1.3 (signoff-12) |
+| Target | Specification | 1.3 (signoff-12) | 1.4 (signoff-15) |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs, one fault found later | 12 of 12 bench runs of the locked testbench |
+| Function | bit-exact against the reference model | 12 of 12 bench runs of the locked testbench | 12 of 12 bench runs of the locked testbench |
 | Tones dropped, four-carrier workload | 0 | 0 | 0 |
 | Whitening, no tone waiting | at most 10 cycles a PRB | 10.00 | 10.00 |
 | Whitening while tones arrive | reported | 20.52 cycles a PRB | 20.52 cycles a PRB |
@@ -146,42 +126,40 @@ excerpts ran on the same database beside each sign-off
 | Covariance rate | 2.5 cycles a tone | 2.51 | 2.51 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | 99.6% / 98.8% | 99.6% / 98.8% |
-| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -52.9 ps (route-08) | -43.3 ps (route-09) |
-| Compute clock at SS with OCV, routed and extracted | no negative slack | +10.5 ps (shift +302.3 ps) | +1.2 ps (shift +365.7 ps) |
-| Hold at FF | no negative slack | +5.95 ps | +5.04 ps |
+| Compute clock at SS with OCV, placed | 1017.25 ps, within 51 ps | -43.3 ps (route-09) | -43.3 ps (route-10) |
+| Compute clock at SS with OCV, routed and extracted | no negative slack | +1.2 ps (shift +365.7 ps) | +5.25 ps (shift +369.9 ps) |
+| Hold at FF | no negative slack | +5.04 ps | +6.25 ps |
 | APB clock | 200 MHz | no `pclk` path fails | no `pclk` path fails |
-| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 140,452 at synthesis | 139,895 at synthesis |
-| Outline | 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization at most | 1.2492:1, 50,952 um2, 47.48% | 1.2492:1, 50,952 um2, 47.42% |
-| Scan | full scan, 8 chains | all chains shift | all chains shift (SCAN SHIFT PASS) |
+| Cells | about 50,000 (sign-off bar 150,000 without buffers) | 139,895 at synthesis | 139,895 at synthesis |
+| Outline | 1.2475 to 1.2525:1, at most 51,100 um2, 48% starting utilization at most | 1.2492:1, 50,952 um2, 47.42% | 1.2492:1, 50,952 um2, 47.42% |
+| Scan | full scan, 8 chains | all chains shift (SCAN SHIFT PASS) | all chains shift (SCAN SHIFT PASS, route-10) |
 | Routing | no violation | 0 markers | 0 markers |
-| Slew and capacitance | within the limits | worst slew 310 ps at SS (limit 320) | worst slew 287.2 ps at SS (limit 320) |
-| Clock slew at TT | at most 60 ps | 55.2 ps | 58.0 ps |
-| Static IR drop | at most 3% a rail | 0.90% / 0.51% | 1.08% / 0.64% |
-| DRC, LVS | clean | pass | pass on the sampled windows; breaks M5.W.3 and M3.S.2 (Layout rules that release 1.3 breaks) |
+| Slew and capacitance | within the limits | worst slew 287.2 ps at SS (limit 320) | worst slew 290.3 ps at SS (limit 320) |
+| Clock slew at TT | at most 60 ps | 58.0 ps | 53.2 ps |
+| Static IR drop | at most 3% a rail | 1.08% / 0.64% | 1.07% / 0.64% |
+| DRC, LVS | clean | pass on the sampled windows; breaks M5.W.3 and M3.S.2 (Layout rules that release 1.3 breaks) | pass; own metal rules deck with no marker over the whole die, kit deck on the sampled windows |
 | Hand-off views | equal to the rebuild | 3 of 3 | 3 of 3 |
-| Top-level check of the views | model within +2 / -10 ps of flat | passes (toplevel-06) | passes (toplevel-07) |
+| Top-level check of the views | model within +2 / -10 ps of flat | passes (toplevel-07) | passes (toplevel-08) |
 
 The aims that release 1.1 set itself against 1.0:
 
-| Aim of 1.1 | Aim | 1.2 (pass 8) | 1.3 (pass 9) |
+| Aim of 1.1 | Aim | 1.3 (pass 9) | 1.4 (pass 10) |
 |---|---|---|---|
-| Power on the workload at SS | at most 65.0 mW | 46.6 mW | 46.5 mW |
-| Hold cells in the final netlist | at most 3,000 | 2,002 | 1,866 |
-| Cell area | at most 21,800 um2 | 20,643.3 um2 | 20,549.6 um2 |
-| Setup at SS, extracted | at least +14.6 ps | +10.5 ps, missed | +1.2 ps, missed |
-| Hold at FF, extracted | at least +4.65 ps | +5.95 ps | +5.04 ps |
-| Worst slew at SS | no closer to 320 ps than 318.2 ps | 310 ps | 287.2 ps |
-| SLVT share | at most 35% | 2.30% | 1.99% |
-| Footprint | 1.0's die, pins, layers and M7 straps | equal (abstract LEF equal) | equal (abstract LEF equal) |
+| Power on the workload at SS | at most 65.0 mW | 46.5 mW | 46.6 mW |
+| Hold cells in the final netlist | at most 3,000 | 1,866 | 1,866 |
+| Cell area | at most 21,800 um2 | 20,549.6 um2 | 20,549.8 um2 |
+| Setup at SS, extracted | at least +14.6 ps | +1.2 ps, missed | +5.25 ps, missed |
+| Hold at FF, extracted | at least +4.65 ps | +5.04 ps | +6.25 ps |
+| Worst slew at SS | no closer to 320 ps than 318.2 ps | 287.2 ps | 290.3 ps |
+| SLVT share | at most 35% | 1.99% | 2.03% (route-10) |
+| Footprint | 1.0's die, pins, layers and M7 straps | equal (abstract LEF equal) | equal but for the `clk` and `pclk` pins, one track wide instead of two |
 
-Release 1.3 misses the setup aim by more than 1.2 did. Setup at SS is
-+1.2 ps, which meets the locked limit (no negative slack) with almost no
-margin. The route extraction of pass 9 read +19.1 ps. The ECO's two full
-reroutes then moved the wires of the `wht_ready` fan-out, and the worst
-path, from the `wht_ready` input 407 ps after the clock to
-`u_whiten_out.send_column[0]` through 15 SLVT buffers, came out 24.9 ps
-later with the same cells (route-09). The SRAM power and IR drop rest on
-the SRAM estimates (integration notes, Estimates).
+Release 1.4 misses the setup aim by 9.35 ps. Setup at SS is +5.25 ps,
+which meets the locked limit (no negative slack) with little margin. The
+route extraction of pass 10 read +15.54 ps, and the worst path after the
+ECO's two full reroutes runs from the `wht_ready` input, 407 ps after
+the clock, to `u_whiten_out.send_column[0]` (route-10). The SRAM power
+and IR drop rest on the SRAM estimates (integration notes, Estimates).
 
 The cell count is about three times the plan's estimate with `LANES` at 4,
 the only setting that keeps one lane for each port column. The runs are
@@ -239,24 +217,23 @@ command; only its SIGNOFF PASS counts as signed off.
 
 These are known and listed. `signoff/pending` is empty.
 
-- Release 1.3's GDS breaks M5.W.3 at the clock pins and M3.S.2 at the
-  VSS stack pads (Layout rules that release 1.3 breaks). Pass 10 mends
-  both and passed `make checks` (route-10), but its views are not
-  committed and it has had no full sign-off run, and so no `make
-  hold-count`, `excerpts` or `check-toplevel` on sign-off's parasitics.
-- The M4 and M5 spacing rules that the technology LEF does not give the
-  router, M4.S.3, M4.S.4, M4.S.5 and M5.S.5, are among the rules that
-  the sign-off does not judge because stock blocks break them. On the
-  110 windows of signoff-14 pass 10's final GDS had 36, 26, 1,889 and 152
-  markers of them. They are not measured over the whole die and not
-  mended.
+- The M4 and M5 tip-to-tip and parallel-run rules that the technology
+  LEF does not give the router, M4.S.3, M4.S.4, M4.S.5 and M5.S.5, are
+  among the 15 rules that the sign-off does not judge because stock
+  blocks break them. On the 110 windows of signoff-15 release 1.4's GDS
+  had 37, 31, 1,708 and 139 markers of them, and 49,220 markers of the 15
+  rules in all. They are not measured over the whole die and not mended.
 - The kit's whole deck has not run over the whole die. On the grid
   stage's GDS alone it reached line 322 of 561 in 30 minutes (route-10).
-
-- Setup at SS is +1.2 ps (signoff-12), under release 1.2's +10.5 ps
-  and the +14.6 ps that release 1.1 aimed at. The ECO's full reroutes
-  cost 24.9 ps on the worst path, which is SLVT already (route-09). A
-  reroute of only the nets that the ECO touches is the next step.
+  The sign-off runs it on 110 of the 546 windows.
+- M1's short-edge spacing rules are not measured by the own deck, since
+  the kit's cells break them.
+- Setup at SS is +5.25 ps (signoff-15), under the +14.6 ps that release
+  1.1 aimed at. It fell from +15.54 ps on pass 10's route extraction
+  through the ECO (route-10); in pass 9 it fell 24.9 ps there, which
+  route-09 traces to the ECO's full reroutes, on a worst path that is
+  SLVT already. A reroute of only the nets that the ECO touches is the
+  next step.
 - No `--release` run was made for release 1.3. signoff-12 is its record
   run.
 - Mutant 109 (ring slot 4 of the tone FIFO written without its second
