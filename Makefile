@@ -36,7 +36,7 @@ endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
 
-.PHONY: synth floorplan pdn gpl place cts route extract eco final gds image check-floorplan check-floorplan-case metal-rules check-metal-rules-case release-pins early signoff-sources ci signoff clean-flow FORCE
+.PHONY: synth floorplan pdn gpl place cts route extract eco final gds image check-floorplan check-floorplan-case metal-rules metal-rules-library check-metal-rules-case release-pins early signoff-sources ci signoff clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -163,6 +163,16 @@ metal-rules: rules/metal.drc scripts/metal_rules_case.py
 	  -rd report=$(abspath $(METAL_RULES_DIR))/die.lyrdb > $(METAL_RULES_DIR)/die.log 2>&1 || { cat $(METAL_RULES_DIR)/die.log; exit 1; }
 	@$(PYTHON) scripts/metal_rules_case.py --count $(METAL_RULES_DIR)/die.lyrdb > $(METAL_RULES_DIR)/die.txt; \
 	  status=$$?; cat $(METAL_RULES_DIR)/die.txt; exit $$status
+
+# The same deck on the kit's cell libraries alone, each cell placed once.
+METAL_RULES_LIBRARIES ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+metal-rules-library: rules/metal.drc scripts/library_sheet.py scripts/metal_rules_case.py
+	@mkdir -p $(METAL_RULES_DIR)
+	klayout -b -r scripts/library_sheet.py -rd libraries="$(METAL_RULES_LIBRARIES)" -rd gds=$(abspath $(METAL_RULES_DIR))/library.gds
+	klayout -b -r rules/metal.drc -rd input=$(abspath $(METAL_RULES_DIR))/library.gds -rd top_cell=library \
+	  -rd report=$(abspath $(METAL_RULES_DIR))/library.lyrdb > $(METAL_RULES_DIR)/library.log 2>&1 || { cat $(METAL_RULES_DIR)/library.log; exit 1; }
+	@$(PYTHON) scripts/metal_rules_case.py --count $(METAL_RULES_DIR)/library.lyrdb > $(METAL_RULES_DIR)/library.txt; \
+	  status=$$?; cat $(METAL_RULES_DIR)/library.txt; exit $$status
 
 check-metal-rules-case: rules/metal.drc tests/cases/metal_rules/layout.py scripts/metal_rules_case.py
 	@mkdir -p $(METAL_RULES_DIR)

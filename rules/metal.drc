@@ -9,14 +9,13 @@
 #   an even multiple of the layer's minimum width (design rule manual,
 #   tables of the M4-M5 and M6-M7 rules), at any size up to the layer's
 #   maximum width (W.2).
-# - S.2 to S.5 of M2 and M3: the spacing at a short edge, one of 36 nm or
-#   less (design rule manual, table of the M1-M3 rules): 25 nm from a short
-#   edge to a longer one, 27 nm between two edges of 24 to 36 nm, 31 nm
-#   where an edge under 24 nm faces one of 36 nm or less. Spacing is
-#   measured between facing edges whose projections overlap.
-#
-# M1 is left out: the kit's own cells break its short-edge rules, and the
-# flow draws no M1 wire (the routing starts at M2).
+# - S.2 to S.5 of M1, M2 and M3: the spacing at a short edge, one of 36 nm
+#   or less (design rule manual, table of the M1-M3 rules): 25 nm from a
+#   short edge to a longer one, 27 nm between two edges of 24 to 36 nm,
+#   31 nm where an edge under 24 nm faces one of 36 nm or less. Spacing is
+#   measured between facing edges whose projections overlap. On M1 the
+#   cells' shapes meet the M1 pads of the V1 vias that the router drops on
+#   their pins, and the supply rails.
 
 source($input, $top_cell)
 report("Minicoy-ICE metal rules over the whole die", $report)
@@ -58,5 +57,6 @@ def short_edges(layer, name)
   tiny.separation(middle, 31.nm, projection).output("#{name}.S.5", "#{name}.S.5 : 31 nm from an edge under 24 nm to one of 24 to 36 nm")
 end
 
+short_edges(metal(19), "M1")
 short_edges(metal(20), "M2")
 short_edges(metal(30), "M3")

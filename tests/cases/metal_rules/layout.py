@@ -12,7 +12,7 @@ import pya
 gds = globals()["gds"]
 listing = globals()["cases"]
 
-LAYERS = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
+LAYERS = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0)}
 PIN = 251
 
 layout = pya.Layout()
@@ -59,7 +59,7 @@ case("M5_signal_pin", "none", (14.0, 2.0),
      [("M5", -0.012, 0, 0.012, 0.084, PIN), ("M5", -0.012, 0.084, 0.012, 1.0)])
 
 # S.2 to S.5 on M2 (horizontal wires 18 nm wide, tracks 36 nm apart), and the
-# same shapes turned for M3 (vertical wires).
+# same shapes turned for M3 and M1 (vertical wires).
 short_edge_cases = [
     # a 30 nm stub beside a long wire, 18 nm apart: tip to side under 25 nm
     ("stub_beside_wire", "S.2", [(0, 0, 1.0, 0.018), (0.5, 0.036, 0.53, 0.054)]),
@@ -79,11 +79,18 @@ short_edge_cases = [
     ("end_to_block_25", "S.5", [(0, 0, 0.5, 0.018), (0.525, -0.006, 0.543, 0.024)]),
     ("end_to_block_31", "none", [(0, 0, 0.5, 0.018), (0.531, -0.006, 0.549, 0.024)]),
 ]
-for number, (layer, transpose) in enumerate((("M2", False), ("M3", True))):
+for number, (layer, transpose) in enumerate((("M2", False), ("M3", True), ("M1", True))):
     for column, (name, rule, boxes) in enumerate(short_edge_cases):
         origin = (2.0 * column, 12.0 + 3.0 * number)
         case(f"{layer}_{name}", rule if rule == "none" else f"{layer}.{rule}", origin,
              [(layer, *box) for box in boxes], transpose)
+
+# A V1 via's M1 pad, 18 nm wide and 22 nm tall, 18 nm beside a cell's
+# vertical M1 pin, as the router leaves it in the block, then 25 nm.
+case("M1_via_pad_beside_pin", "M1.S.2", (24.0, 18.0),
+     [("M1", 0, 0, 0.018, 0.5), ("M1", 0.036, 0.2, 0.054, 0.222)])
+case("M1_via_pad_25_from_pin", "none", (26.0, 18.0),
+     [("M1", 0, 0, 0.018, 0.5), ("M1", 0.043, 0.2, 0.061, 0.222)])
 
 layout.write(gds)
 with open(listing, "w") as out:
