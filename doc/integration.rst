@@ -11,9 +11,12 @@ that gave it.
 Release 1.4 for the top-level owner
 -----------------------------------
 
-Release 1.4 replaces releases 1.0 to 1.3, which were all signed off.
-Pass 10 gave SIGNOFF PASS in signoff-15, with setup at +5.25 ps at SS on
-the input ``wht_ready`` (Open items) and hold at +6.25 ps at FF. Its RTL
+Release 1.4 replaces releases 1.0 to 1.3. Pass 10 gave SIGNOFF PASS in
+signoff-15, with setup at +5.25 ps at SS on the input ``wht_ready`` (Open
+items) and hold at +6.25 ps at FF. Its GDS breaks the short-edge rules of
+M1 at 40,580 places, which the project's own deck has measured since, and
+with them sign-off's drc check fails (signoff-17), so release 1.4 is not
+signed off (Open items). Its RTL
 is that of release 1.3. The die, the obstructions, the M7 supply straps
 and the layer, position and shape of every pin but two are unchanged.
 The ``clk`` and ``pclk`` pins are 0.024 um wide on their old centres,
@@ -25,14 +28,13 @@ the narrower pins.
 
 Release 1.3's GDS breaks two rules of the kit: M5.W.3 at the two clock
 pins and M3.S.2 at the M3 pads of the core grid's ``VSS`` via stacks.
-Release 1.4's GDS has no marker of either, measured over the whole die
-(Open items).
+Release 1.4's GDS has no marker of either, measured over the whole die.
 
 The Liberty views are rebuilt from pass 10, so a top that was timed with
 the views of an earlier release must be timed again with the new ones
 (Hand-off views). At SS the mean insertion delay at the port registers of
-each interface is within 0.7 ps of 1.3's (final-10 against final-09)
-(Clocks). The ``clk`` pin loads 12.5 fF at SS, against 12.6 fF in 1.3.
+each interface is within 0.7 ps of 1.3's (final-10 against final-09;
+Clocks). The ``clk`` pin loads 12.5 fF at SS, against 12.6 fF in 1.3.
 
 Outline and layers
 ------------------
@@ -607,12 +609,19 @@ The top level should know the following.
   not find: M5.W.3 at the ``clk`` and ``pclk`` pins, which are two
   minimum widths wide, and M3.S.2 at the M3 pads of the core grid's M2 to
   M5 via stacks of ``VSS``, which stand 21 nm from the wires of usable M3
-  tracks where the rule asks 25 nm. Use release 1.4's GDS and views. An
-  own deck measures M4.W.3 to M7.W.3 and the short-edge spacings of M2
-  and M3 over the whole die (Project sign-off checks, Metal rules over the
-  whole die), and found no marker on release 1.4's GDS (final-10,
-  signoff-15). M1 is not measured, since the kit's cells break its
-  short-edge rules.
+  tracks where the rule asks 25 nm. An own deck measures M4.W.3 to
+  M7.W.3 and the short-edge spacings of M1, M2 and M3 over the whole die
+  (Project sign-off checks, Metal rules over the whole die). On release
+  1.4's GDS it finds no marker on M2 to M7 (final-10, signoff-15).
+* Release 1.4's GDS breaks M1.S.2 at 21,238 places, M1.S.4 at 13,226 and
+  M1.S.5 at 6,116 (probe-03), and sign-off's drc check fails on them
+  (signoff-17). 39,612 of them touch both a via and a standard cell, most
+  often a V1 via, whose M1 pad is 18 x 22 nm, on a scan flop; the kit's
+  cells alone break none of these rules.
+  These shapes lie inside the macro, under its M1 obstruction, so they
+  touch nothing of the top level, but the chip's GDS breaks the kit's
+  rules there until a layout that mends them is built. Releases 1.0 to
+  1.3 were not measured for these rules.
 * The kit's own deck ran on 110 of the die's 546 windows in signoff-15,
   and its 49,220 markers there of the 15 rules that stock blocks also
   break were not judged. Among them are the M4 and M5 tip-to-tip and

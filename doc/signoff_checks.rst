@@ -175,18 +175,23 @@ command runs it in the same drc check as an own deck (``[decks]`` in
        minimum widths, up to the layer's maximum width, between two facing
        edges of one shape (M4 and M6 run horizontally, M5 and M7
        vertically); pin shapes count as metal
-   * - M2.S.2, M3.S.2
+   * - M1.S.2, M2.S.2, M3.S.2
      - 25 nm from an edge of 36 nm or less to a facing edge over 36 nm
-   * - M2.S.3, M3.S.3
+   * - M1.S.3, M2.S.3, M3.S.3
      - 27 nm between two facing edges of 24 to 36 nm
-   * - M2.S.4, M3.S.4
+   * - M1.S.4, M2.S.4, M3.S.4
      - 31 nm between two facing edges under 24 nm
-   * - M2.S.5, M3.S.5
+   * - M1.S.5, M2.S.5, M3.S.5
      - 31 nm from an edge under 24 nm to a facing one of 24 to 36 nm
 
 Edges face each other where their projections overlap; corner to corner
-spacing is left to the kit's deck. M1 is not measured: the kit's own cells
-break its short-edge rules, and the flow routes no signal on M1. ``make
+spacing is left to the kit's deck. On M1 the block's shapes are the
+cells', the supply rails and the M1 pads of the V1 vias that the router
+and the grid generator drop. ``make metal-rules-library`` runs the deck on
+a sheet that places each cell of the kit's R, L and SL libraries once, so
+that the cells are judged alone (``build/metal_rules/library.txt``).
+``scripts/marker_cells.py GDS LYRDB`` counts the markers of a report by
+the instances that they touch, vias and standard cells. ``make
 metal-rules`` runs the deck on any GDS (``METAL_RULES_GDS``, default
 ``build/minicoy_ice/final.gds``) and counts the markers of each rule in
 ``build/metal_rules/die.txt``. ``make check-metal-rules-case``, part of
@@ -202,14 +207,15 @@ when every one makes its check fail with the lines given in the case's
 ``square_block.tcl``, database and parasitics alike.
 
 The metal rules deck has its own cases. ``tests/cases/metal_rules/layout.py``
-writes 19 bad shapes and 23 good ones: every even and odd width from one to
+writes 25 bad shapes and 29 good ones: every even and odd width from one to
 five minimum widths on M4 to M7, the two-track M5 clock pin of release 1.3
-under a one-track wire, and on M2 and M3 a 30 nm stub and a via stack's pad
-beside a long wire, two stubs on next tracks and two line ends on one
-track, each at a failing and at a passing distance. ``make
-check-metal-rules-case`` passes only when each bad shape is marked by its
-own rule and nothing else is marked; with M2.S.2 and M3.S.2 set at 20 nm
-instead of 25 nm, the two stack pad cases go unmarked and it fails.
+under a one-track wire, on M1, M2 and M3 a 30 nm stub and a via stack's
+pad beside a long wire, two stubs on next tracks and two line ends on one
+track, and on M1 a V1 via's 18 x 22 nm pad beside a cell pin, each at a
+failing and at a passing distance. ``make check-metal-rules-case`` passes
+only when each bad shape is marked by its own rule and nothing else is
+marked; with S.2 set at 20 nm instead of 25 nm, the three stack pad cases
+go unmarked and it fails.
 
 .. list-table::
    :header-rows: 1

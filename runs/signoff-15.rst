@@ -67,3 +67,6 @@ estimates. Power splits into 6.4 mW of clock buffers and clock gates,
 17.4 mW of registers, 9.8 mW of other cells and 13.0 mW of SRAM (2.0 mW
 from the macros' Liberty and 11.0 mW assumed), summed from the power
 check's instance report by cell name and type.
+
+The own deck of this run had no M1 rules. With them, the drc check fails
+on the same GDS (signoff-17).

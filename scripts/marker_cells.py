@@ -8,13 +8,17 @@ the GDS's top cell whose bounding boxes the marker box touches, and count
 the markers of each rule by what they touch: a via (a cell named VIA_*,
 as the router and the grid generator write them) and a standard cell, a
 standard cell alone, or neither. Prints the counts and the most frequent
-pairs of a standard cell and a via. Run it with the Python that has the
+pairs of a standard cell and a via, and for each rule how many of its
+markers are gaps of each width (the distance between the two parallel
+edges of an edge pair). Run it with the Python that has the
 klayout module ($PYTHON_EXE). Exit 1 if a marker cannot be read.
 """
 
 import collections
 import os
+import re
 import sys
+import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
@@ -22,6 +26,30 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from metal_rules_case import read_markers  # noqa: E402
 
 GRID_UM = 2.0
+
+
+EDGE_PAIR = re.compile(r"\(([-\d.e+]+),([-\d.e+]+);([-\d.e+]+),([-\d.e+]+)\)/"
+                       r"\(([-\d.e+]+),([-\d.e+]+);([-\d.e+]+),([-\d.e+]+)\)")
+
+
+def gaps(path):
+    """gap width in nm of each edge-pair marker, by rule"""
+    found = collections.Counter()
+    for item in ElementTree.parse(path).getroot().iterfind("items/item"):
+        rule = item.findtext("category", "").strip("'\"")
+        text = " ".join(value.text or "" for value in item.iterfind("values/value"))
+        match = EDGE_PAIR.search(text)
+        if not match:
+            sys.exit(f"marker_cells: the marker '{text}' of {rule} is not an edge pair")
+        x0, y0, x1, y1, x2, y2, x3, y3 = map(float, match.groups())
+        if abs(x0 - x1) < 1e-6 and abs(x2 - x3) < 1e-6:
+            gap = abs(x0 - x2)
+        elif abs(y0 - y1) < 1e-6 and abs(y2 - y3) < 1e-6:
+            gap = abs(y0 - y2)
+        else:
+            sys.exit(f"marker_cells: the edges of the marker '{text}' of {rule} are not parallel to an axis")
+        found[(rule, round(gap * 1000))] += 1
+    return found
 
 
 def main():
@@ -70,6 +98,11 @@ def main():
             print(rule, sum(found.values()), "; ".join(f"{kind} {number}" for kind, number in sorted(found.items())))
     print("most frequent standard cell and via pairs:",
           ", ".join(f"{cell} with {via} {number}" for (cell, via), number in pairs.most_common(8)))
+    widths = gaps(sys.argv[2])
+    for rule in rules:
+        found = sorted((gap, number) for (name, gap), number in widths.items() if name == rule)
+        if found:
+            print(f"{rule} gaps:", ", ".join(f"{gap} nm {number}" for gap, number in found))
     print(f"marker_cells: {len(markers)} markers of {len(rules)} rules read from {sys.argv[2]}")
 
 

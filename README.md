@@ -19,8 +19,12 @@ and `pclk` pins, which are one minimum width wide on the same centres.
 
 ## Release 1.4
 
-**Release 1.4 is signed off.** It mends the two rules of the kit that
-release 1.3's GDS breaks (Layout rules that release 1.3 breaks) and keeps
+**Release 1.4 is not signed off.** It mends the two rules of the kit
+that release 1.3's GDS breaks. Sign-off gave SIGNOFF PASS with the own
+metal rules deck's rules of M2 to M7 (signoff-15). The deck also
+measures the short-edge rules of M1: over the whole die they mark 40,580
+places in release 1.4's GDS, and sign-off's drc check fails on them
+(signoff-17; Layout rules that the releases break). Release 1.4 keeps
 release 1.3's RTL, ports, die and M7 supply straps. Its abstract LEF
 differs from 1.3's only in the `clk` and `pclk` pin rectangles, 0.024 um
 wide on the same centres, and its Liberty views are rebuilt.
@@ -30,13 +34,13 @@ clone of commit 010cc58 at the default twelve threads (route-10), and
 its views were committed (d6616d8). In that clone, at d6616d8, `signoff
 run signoff/minicoy_ice.toml -j 12 --record` gave SIGNOFF PASS with 29
 checks passed and the lock judged (signoff-15), its drc check with the
-own metal rules deck among them. `make hold-count excerpts` and `make -j2
+own metal rules deck of M2 to M7 among them. `make hold-count excerpts` and `make -j2
 check-toplevel` (TOPLEVEL PASS, 19 judged interface checks, toplevel-08)
 ran beside it on its parasitics, and `make checks` had passed on the same
 database (CHECKS PASS, route-10). The figures it wrote to
 `runs/signoff.csv` are committed with its record.
 
-## Layout rules that release 1.3 breaks
+## Layout rules that the releases break
 
 Release 1.3's GDS breaks two rules of the kit's design rule manual that
 its sign-off did not find. Release 1.4's does not.
@@ -55,24 +59,44 @@ The flow draws both pins 0.024 um wide on their centres, and puts the
 core grid's M5 straps at an offset of 0.308 um, which sets every VSS pad
 29 nm from the nearest usable track's wire and every VDD pad 31 nm on its
 open side. An own deck, `rules/metal.drc`, measures M4.W.3 to M7.W.3 and
-the short-edge spacings M2 and M3 S.2 to S.5 over the whole die. `signoff
-run` runs it in its drc check (items `own/metal/RULE`), and `make
-check-metal-rules-case` holds it to 19 bad and 23 good shapes (Project
-sign-off checks, Metal rules over the whole die). M1 is not measured,
-since the kit's cells break its short-edge rules.
+the short-edge spacings S.2 to S.5 of M1, M2 and M3 over the whole die.
+`signoff run` runs it in its drc check (items `own/metal/RULE`), and
+`make check-metal-rules-case` holds it to 25 bad and 29 good shapes
+(Project sign-off checks, Metal rules over the whole die).
 
-On pass 10 the own deck finds no marker over the whole die, on the
-routed GDS (route-10) and on the final one (final-10, and signoff-15's
-drc check). With its M3.S.2 raised to 30 nm it marks 5,630 places on the
+On pass 10 the deck's rules of M2 to M7 find no marker over the whole
+die, on the routed GDS (route-10) and on the final one (final-10, and
+signoff-15's drc check). With its M3.S.2 raised to 30 nm it marks 5,630 places on the
 routed GDS, 5,627 of them a wire edge 29 nm from a VSS pad, which shows
 that it reads those pads and wires (route-10). The kit's deck passed on
 the windows of the default seed (signoff-15) and on those of `--seed 2`,
 which hold the clock pins (signoff-14, an `--only drc` run).
 
+Release 1.4's GDS breaks the short-edge rules of M1 (probe-03, on
+final-10's GDS, over the whole die):
+
+| Rule | Spacing | Markers |
+|---|---|---|
+| M1.S.2 | 25 nm from an edge of 36 nm or less to a longer one | 21,238 |
+| M1.S.3 | 27 nm between two edges of 24 to 36 nm | 0 |
+| M1.S.4 | 31 nm between two edges under 24 nm | 13,226 |
+| M1.S.5 | 31 nm from an edge under 24 nm to one of 24 to 36 nm | 6,116 |
+
+39,612 of the 40,580 markers touch both a via and a standard cell, most
+often a V1 via (`VIA_VIA12`, whose M1 pad is 18 x 22 nm) on a scan flop
+(`SDFHx1`), and 968 touch standard cells only (`scripts/marker_cells.py`).
+The kit's cells alone break none of these rules: `make
+metal-rules-library` places each of the 636 cells of the R, L and SL
+libraries once, and the deck marks nothing. The technology LEF gives M1 a
+spacing of 18 nm and a tip-to-tip keep-out but no short-edge spacing:
+20,309 of the M1.S.2 markers are gaps of exactly 18 nm, and 11,896 of
+the M1.S.4 markers gaps of 22 nm. Earlier releases were not
+measured for these rules. No layout that mends them has been built.
+
 ## Earlier releases
 
 Release 1.3 is pass 9 of commit e4e5af7 (route-09), recorded at 8ac648e
-(signoff-12), and breaks the two layout rules above. Release 1.2 is pass 8 of commit fb8ba71 (route-08), recorded at 4eb5c3f
+(signoff-12), and breaks M5.W.3 and M3.S.2 above. Release 1.2 is pass 8 of commit fb8ba71 (route-08), recorded at 4eb5c3f
 with the hand-off of cf0e0d6 (signoff-10, signoff-11). Release 1.1 is
 pass 7 of commit 70c46a5 (route-07), recorded at 1cc4188 (signoff-08) and
 released by the run at that commit (signoff-09). Release 1.0 is pass 5 of
@@ -81,8 +105,8 @@ rebuilds with `make signoff` in a worktree of its release commit beside
 the locked limits, and its views are the ones committed there. Releases
 1.0 and 1.1 carry the two RTL faults that release 1.2 mends, and all
 three lose the read of a `MEM_ADDR` write at the start of a compute reset,
-which release 1.3 mends. Releases 1.0 to 1.3 break the two layout rules
-above.
+which release 1.3 mends. Releases 1.0 to 1.3 have the clock pins and
+the core grid under M5.W.3 and M3.S.2 above.
 
 The modem's top level takes the block as a hard macro. Its integration
 notes are in `doc/integration.rst`, and the abstract LEF and the SS and FF
@@ -137,7 +161,7 @@ excerpts ran on the same database as each sign-off
 | Slew and capacitance | within the limits | worst slew 287.2 ps at SS (limit 320) | worst slew 290.3 ps at SS (limit 320) |
 | Clock slew at TT | at most 60 ps | 58.0 ps | 53.2 ps |
 | Static IR drop | at most 3% a rail | 1.08% / 0.64% | 1.07% / 0.64% |
-| DRC, LVS | clean | pass on the sampled windows; breaks M5.W.3 and M3.S.2 (Layout rules that release 1.3 breaks) | pass; own metal rules deck with no marker over the whole die, kit deck on the sampled windows |
+| DRC, LVS | clean | pass on the sampled windows; breaks M5.W.3 and M3.S.2 (Layout rules that the releases break) | fails: the own deck marks 40,580 places on M1 over the whole die (signoff-17) and none on M2 to M7; kit deck clean on the sampled windows; LVS passes |
 | Hand-off views | equal to the rebuild | 3 of 3 | 3 of 3 |
 | Top-level check of the views | model within +2 / -10 ps of flat | passes (toplevel-07) | passes (toplevel-08) |
 
@@ -205,6 +229,7 @@ command; only its SIGNOFF PASS counts as signed off.
 | `make dead-registers` | after `make synth`, lists the registers that no output port or macro input depends on |
 | `make image STAGE=place IMAGE_WIDTH=640` | layout picture of a stage |
 | `make metal-rules` | the own metal rules deck (`rules/metal.drc`) over the whole die of `METAL_RULES_GDS` (default the final GDS), with the markers of each rule in `build/metal_rules/die.txt` |
+| `make metal-rules-library` | the same deck on a sheet that places each cell of the kit's R, L and SL libraries once (`build/metal_rules/library.txt`) |
 | `make check-metal-rules-case` | the same deck on the bad and good shapes of `tests/cases/metal_rules`, each bad one marked by its rule alone |
 | `make release-pins` | lists the die and pins of the release 1.0 abstract in `flow/minicoy_ice/release_pins.txt`, with `clk` and `pclk` one track wide, which the floorplan places and `check-floorplan` compares |
 | `make hold-count` | the hold buffers of `final.odb` by stage (against `cts.odb`, `route.odb` and `eco.odb`) and by the class of the endpoints they serve; each pass's count is kept in `runs/hold_buffers/` |
@@ -217,6 +242,12 @@ command; only its SIGNOFF PASS counts as signed off.
 
 These are known and listed. `signoff/pending` is empty.
 
+- Release 1.4's GDS breaks M1.S.2, M1.S.4 and M1.S.5 at 40,580 places
+  over the whole die, 39,612 of them where a via meets a standard cell
+  (probe-03), and sign-off's drc check fails on them (signoff-17). The
+  router needs the short-edge spacings of M1 for the V1 pads, and a new
+  layout pass has to be built and signed off. Releases 1.0 to 1.3 were
+  not measured for these rules.
 - The M4 and M5 tip-to-tip and parallel-run rules that the technology
   LEF does not give the router, M4.S.3, M4.S.4, M4.S.5 and M5.S.5, are
   among the 15 rules that the sign-off does not judge because stock
@@ -226,8 +257,6 @@ These are known and listed. `signoff/pending` is empty.
 - The kit's whole deck has not run over the whole die. On the grid
   stage's GDS alone it reached line 322 of 561 in 30 minutes (route-10).
   The sign-off runs it on 110 of the 546 windows.
-- M1's short-edge spacing rules are not measured by the own deck, since
-  the kit's cells break them.
 - Setup at SS is +5.25 ps (signoff-15), under the +14.6 ps that release
   1.1 aimed at. It fell from +15.54 ps on pass 10's route extraction
   through the ECO (route-10); in pass 9 it fell 24.9 ps there, which
