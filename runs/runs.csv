@@ -93,5 +93,6 @@ final-10,2026-12-27,fill and extraction of pass 10 after the ECO (setup +4.68 ps
 signoff-14,2026-12-27,signoff run --only drc --seed 2 on final-10's GDS and database (drc passed: own metal deck 12 rules and no marker; kit deck 0 judged markers on 110 of 546 windows; SIGNOFF PARTIAL),,,,,0,
 signoff-15,2026-12-27,signoff run --record on pass 10 at d6616d8 (SIGNOFF PASS: 29 passed; own metal deck no marker over the whole die; 1866 hold cells; clock slew at TT 53.2 ps; power 46.6 mW; 12 threads),5.2,0.0,6.25,0,0,26331
 toplevel-08,2026-12-27,top-level check of pass 10's committed views on signoff-15's SPEF (TOPLEVEL PASS: 19 judged interface checks),,,,,,
+signoff-16,2026-12-28,signoff run --release on pass 10 at 82fb227 with the own deck of M2 to M7 (SIGNOFF PASS: 30 passed; record compared; project checks not repeated; 12 threads),5.2,0.0,6.25,0,0,26331
 probe-03,2026-12-27,own metal rules deck with M1.S.2 to M1.S.5 over the whole die of final-10's GDS (40580 M1 markers: S.2 21238; S.4 13226; S.5 6116; 0 on M2 to M7; the kit's 636 cells alone 0),,,,,40580,
 signoff-17,2026-12-27,signoff run --only drc on final-10 at ee780c6 with the M1 rules in the own deck (SIGNOFF FAIL: own/metal M1.S.2 21238; M1.S.4 13226; M1.S.5 6116; other rules and the kit deck's windows pass; 8 threads),,,,,40580,

@@ -21,7 +21,8 @@ and `pclk` pins, which are one minimum width wide on the same centres.
 
 **Release 1.4 is not signed off.** It mends the two rules of the kit
 that release 1.3's GDS breaks. Sign-off gave SIGNOFF PASS with the own
-metal rules deck's rules of M2 to M7 (signoff-15). The deck also
+metal rules deck's rules of M2 to M7, in the record run (signoff-15) and
+in the release run, which compared the record (signoff-16, 30 passed). The deck also
 measures the short-edge rules of M1: over the whole die they mark 40,580
 places in release 1.4's GDS, and sign-off's drc check fails on them
 (signoff-17; Layout rules that the releases break). Release 1.4 keeps
