@@ -96,3 +96,4 @@ toplevel-08,2026-12-27,top-level check of pass 10's committed views on signoff-1
 signoff-16,2026-12-28,signoff run --release on pass 10 at 82fb227 with the own deck of M2 to M7 (SIGNOFF PASS: 30 passed; record compared; project checks not repeated; 12 threads),5.2,0.0,6.25,0,0,26331
 probe-03,2026-12-27,own metal rules deck with M1.S.2 to M1.S.5 over the whole die of final-10's GDS (40580 M1 markers: S.2 21238; S.4 13226; S.5 6116; 0 on M2 to M7; the kit's 636 cells alone 0),,,,,40580,
 signoff-17,2026-12-27,signoff run --only drc on final-10 at ee780c6 with the M1 rules in the own deck (SIGNOFF FAIL: own/metal M1.S.2 21238; M1.S.4 13226; M1.S.5 6116; other rules and the kit deck's windows pass; 8 threads),,,,,40580,
+probe-04,2026-12-28,route stage of pass 10 again with two end-of-line spacing rules on M1 (not committed; M1 markers 40633 -> 10260; 0 router violations; extraction setup +25.75 ps and hold -3.61 ps; 12 threads),-0.9,-2.6,0.0,0,0,26322

@@ -92,7 +92,8 @@ libraries once, and the deck marks nothing. The technology LEF gives M1 a
 spacing of 18 nm and a tip-to-tip keep-out but no short-edge spacing:
 20,309 of the M1.S.2 markers are gaps of exactly 18 nm, and 11,896 of
 the M1.S.4 markers gaps of 22 nm. Earlier releases were not
-measured for these rules. No layout that mends them has been built.
+measured for these rules. No layout that mends them has been built; the
+route stage with end-of-line rules on M1 is the first step (probe-04).
 
 ## Earlier releases
 
@@ -247,8 +248,11 @@ These are known and listed. `signoff/pending` is empty.
   over the whole die, 39,612 of them where a via meets a standard cell
   (probe-03), and sign-off's drc check fails on them (signoff-17). The
   router needs the short-edge spacings of M1 for the V1 pads, and a new
-  layout pass has to be built and signed off. Releases 1.0 to 1.3 were
-  not measured for these rules.
+  layout pass has to be built and signed off. Two end-of-line rules on M1
+  before the detailed route cut the markers of the routed stage from
+  40,633 to 10,260, with no router violation and extraction setup at
+  +25.75 ps (probe-04, not committed to the flow); 7,082 M1.S.2 gaps of
+  18 nm remain. Releases 1.0 to 1.3 were not measured for these rules.
 - The M4 and M5 tip-to-tip and parallel-run rules that the technology
   LEF does not give the router, M4.S.3, M4.S.4, M4.S.5 and M5.S.5, are
   among the 15 rules that the sign-off does not judge because stock
