@@ -68,7 +68,15 @@ violations or loss of setup on the extraction (hold before the ECO is
 1.2 ps worse), and the scan flop
 ``SDFHx1`` drops out of the most frequent pairs. 7,082 M1.S.2
 markers remain at 18 nm, most often a V1 pad on ``OA21x2``, ``XOR2x2`` or
-``AND3x1``; why the router keeps these was not read.
+``AND3x1``. Three of them were read from the GDS's shapes (at (126.198,
+16.144), (126.198, 121.714) and (142.506, 150.064)): each is a V1 pad,
+18 x 22 nm, on the 18 nm horizontal bar at the end of a cell's C-shaped
+M1 pin, reaching 11 nm past the bar into the pin's own notch, so that
+its 22 nm side faces the pin's inner edge 18 nm away. Pad and pin are one
+net, which the end-of-line rules do not cover. A V1 via whose M1 pad is
+22 nm wide and 18 nm tall would stay inside such a bar; it was tried on
+a small design, but its shapes were missing from the streamed GDS, whose
+LEF does not define it, so that trial gave no figure.
 
 Not run: the ECO, finishing, hand-off views and sign-off with the rules,
 so no layout with them is built. The routed database is kept outside the
