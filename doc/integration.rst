@@ -14,10 +14,9 @@ Release 1.4 for the top-level owner
 Release 1.4 replaces releases 1.0 to 1.3. Pass 10 gave SIGNOFF PASS in
 signoff-15, with setup at +5.25 ps at SS on the input ``wht_ready`` (Open
 items) and hold at +6.25 ps at FF. Its GDS breaks the short-edge rules of
-M1 at 40,580 places, which the project's own deck has measured since, and
-with them sign-off's drc check fails (signoff-17), so release 1.4 is not
-signed off (Open items). Its RTL
-is that of release 1.3. The die, the obstructions, the M7 supply straps
+M1 at 40,580 places, which the project's own deck measures, and
+sign-off's drc check fails on them (signoff-17), so release 1.4 is not
+signed off (Open items). Its RTL is that of release 1.3. The die, the obstructions, the M7 supply straps
 and the layer, position and shape of every pin but two are unchanged.
 The ``clk`` and ``pclk`` pins are 0.024 um wide on their old centres,
 where releases 1.0 to 1.3 drew them 0.048 um wide (Pins), and these two
