@@ -152,7 +152,7 @@ release-pins:
 	  $(addprefix --width ,$(RELEASE_PIN_WIDTHS)) > flow/$(TOP)/release_pins.txt
 
 # Own metal rules (rules/metal.drc): W.3 of M4 to M7 and the short-edge
-# spacings of M2 and M3, over the whole die. signoff's drc check runs the
+# spacings of M1 to M3, over the whole die. signoff's drc check runs the
 # deck on the final GDS; metal-rules runs it on any GDS and counts the
 # markers, and check-metal-rules-case holds it to its bad and good cases.
 METAL_RULES_GDS ?= $(BUILD)/final.gds

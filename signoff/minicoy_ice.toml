@@ -86,7 +86,7 @@ to_ns = 135000
 
 # Layout rules
 # The kit's deck, as the drc check runs it, reads a sample of the die's
-# windows and does not find the short-edge spacings of M2 and M3 (design
+# windows and does not find the short-edge spacings of M1 to M3 (design
 # rule manual, M1-M3 rules S.2 to S.5). The own deck measures those, and
 # W.3 of M4 to M7, over the whole die (items own/metal/RULE).
 [decks]

@@ -39,7 +39,11 @@ own metal rules deck of M2 to M7 among them. `make hold-count excerpts` and `mak
 check-toplevel` (TOPLEVEL PASS, 19 judged interface checks, toplevel-08)
 ran beside it on its parasitics, and `make checks` had passed on the same
 database (CHECKS PASS, route-10). The figures it wrote to
-`runs/signoff.csv` are committed with its record.
+`runs/signoff.csv` are committed with its record. Pass 10 rebuilds with
+`make handoff` in a clean checkout of 010cc58 or of any later commit up
+to this one, whose stage inputs are the same, at the default thread
+count; `make signoff` there now fails on the M1 rules, as signoff-17
+did.
 
 ## Layout rules that the releases break
 
