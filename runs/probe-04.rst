@@ -73,10 +73,13 @@ markers remain at 18 nm, most often a V1 pad on ``OA21x2``, ``XOR2x2`` or
 18 x 22 nm, on the 18 nm horizontal bar at the end of a cell's C-shaped
 M1 pin, reaching 11 nm past the bar into the pin's own notch, so that
 its 22 nm side faces the pin's inner edge 18 nm away. Pad and pin are one
-net, which the end-of-line rules do not cover. A V1 via whose M1 pad is
-22 nm wide and 18 nm tall would stay inside such a bar; it was tried on
-a small design, but its shapes were missing from the streamed GDS, whose
-LEF does not define it, so that trial gave no figure.
+net, which the end-of-line rules do not cover. A second V1 via whose M1
+pad is 22 nm wide and 18 nm tall was tried on a small design routed
+outside the repository, and left its M1 markers nearly as they were
+(27 with the end-of-line rules alone, 25 with the via): the pads read
+there sit on an M2 track 9 nm off the bar's centre, so a pad of either
+orientation reaches past the bar. A rule for same-net notches on M1, or
+pin access that keeps the pad inside the pin, is what is left to try.
 
 Not run: the ECO, finishing, hand-off views and sign-off with the rules,
 so no layout with them is built. The routed database is kept outside the
